@@ -153,27 +153,27 @@ followed by a RUN packet.
 Requests on one address or resource
 -----------------------------------
 
-================================================ ==============================================
-Case                                             Outcome
-================================================ ==============================================
-core load or store and DMA to one bank, one cycle core first, DMA waits (at most 4 cycles)
-DMA write and core read to one address           order is free while the core runs; with the
-                                                 core halted the write is complete before RUN
-two core results to one register, one cycle      DM load, then PM load, then multiplier, then
-                                                 ALU: the first named is written
-fetch and PM data access, one cycle              PM data access takes the bus, the fetch is
-                                                 served by the instruction cache
-fetch misses the cache                           one stall cycle, the fetch reads the PM bank
-                                                 and fills the line
-PM write (DMA or core store) and cache fill,     the line is left invalid; the fetch still
-same line, from the fill's read to its write     delivers the word that it read
-BIST start while DMA transfers are queued        transfers queued before the start that have
-                                                 not reached a bank complete as BISTDMA
-BIST start while the core runs                   ignored, BISTBUSY
-RUN while the core runs                          ignored, RUNBUSY
-reset during a transfer                          see Reset
-access to register n >= REG_ENTRIES              read returns 0, write is dropped
-================================================ ==============================================
+================================================== ================================================
+Case                                               Outcome
+================================================== ================================================
+core load or store and DMA to one bank, one cycle  core first, DMA waits (at most 4 cycles)
+DMA write and core read to one address             order is free while the core runs; with the
+                                                   core halted the write is complete before RUN
+two core results to one register, one cycle        DM load, then PM load, then multiplier, then
+                                                   ALU: the first named is written
+fetch and PM data access, one cycle                PM data access takes the bus, the fetch is
+                                                   served by the instruction cache
+fetch misses the cache                             one stall cycle, the fetch reads the PM bank
+                                                   and fills the line
+PM write (DMA or core store) and cache fill,       the line is left invalid; the fetch still
+same line, from the fill's read to its write       delivers the word that it read
+BIST start while DMA transfers are queued          transfers queued before the start that have
+                                                   not reached a bank complete as BISTDMA
+BIST start while the core runs                     ignored, BISTBUSY
+RUN while the core runs                            ignored, RUNBUSY
+reset during a transfer                            see Reset
+access to register n >= REG_ENTRIES                read returns 0, write is dropped
+================================================== ================================================
 
 Reset
 -----
@@ -191,6 +191,8 @@ rises. While the reset acts:
   cleared, and pending interrupts are dropped.
 * BIST stops, and BIST_STATUS, ``bist_done`` and ``bist_fail`` clear. ERROR
   clears.
+* An ``evt_irq`` or ``bist_start`` edge that arrives while the reset acts is
+  lost.
 * The address-generator registers clear to zero, and the PE flags clear.
 * Memory contents and the PE register files keep their values.
 
@@ -297,36 +299,36 @@ The multiplier sets no flags.
 ALU and shifter operations (``aop``). Flags: Z (zero), N (negative or less
 than), V (overflow or unordered).
 
-==== ====== ================================================ ====================
-aop  Name   Result                                           Flags
-==== ====== ================================================ ====================
-0    -      none                                             unchanged
-1    FADD   a + b                                            Z N V
-2    FSUB   a - b                                            Z N V
-3    FCMP   no write                                         Z: a = b, N: a < b, V: unordered
-4    FABS   abs(a)                                           Z N, V = 0
-5    FNEG   -a                                               Z N, V = 0
-6    FIX    a to int32, toward zero, saturated               Z N V (V: saturated or NaN)
-7    FLOAT  int32 a to FP32, rounded to nearest even         Z N, V = 0
-8    FMIN   smaller of a and b (a when equal)                Z N V
-9    FMAX   larger of a and b (a when equal)                 Z N V
-16   ADD    a + b                                            Z N V
-17   SUB    a - b                                            Z N V
-18   CMP    no write                                         Z: a = b, N: a < b signed, V = 0
-19   AND    a & b                                            Z N, V = 0
-20   OR     a | b                                            Z N, V = 0
-21   XOR    a ^ b                                            Z N, V = 0
-22   MIN    signed minimum                                   Z N, V = 0
-23   MAX    signed maximum                                   Z N, V = 0
-24   ABS    signed absolute value, 0x80000000 stays          Z N V (V: a = 0x80000000)
-25   PASS   a                                                Z N, V = 0
-26   LSH    a shifted left by b[7:0] (signed), logical       Z N, V = 0
-27   ASH    a shifted left by b[7:0] (signed), arithmetic    Z N, V = 0
-28   ROT    a rotated left by b[4:0]                         Z N, V = 0
-29   FEXT   (a >> b[4:0]) & ones(b[12:8]), zero-extended     Z N, V = 0
-30   FDEP   (a & ones(b[12:8])) << b[4:0], zero elsewhere    Z N, V = 0
-other -     none                                             unchanged
-==== ====== ================================================ ====================
+===== ====== ================================================ ================================
+aop   Name   Result                                           Flags
+===== ====== ================================================ ================================
+0     -      none                                             unchanged
+1     FADD   a + b                                            Z N V
+2     FSUB   a - b                                            Z N V
+3     FCMP   no write                                         Z: a = b, N: a < b, V: unordered
+4     FABS   abs(a)                                           Z N, V = 0
+5     FNEG   -a                                               Z N, V = 0
+6     FIX    a to int32, toward zero, saturated               Z N V (V: saturated or NaN)
+7     FLOAT  int32 a to FP32, rounded to nearest even         Z N, V = 0
+8     FMIN   smaller of a and b (a when equal)                Z N V
+9     FMAX   larger of a and b (a when equal)                 Z N V
+16    ADD    a + b                                            Z N V
+17    SUB    a - b                                            Z N V
+18    CMP    no write                                         Z: a = b, N: a < b signed, V = 0
+19    AND    a & b                                            Z N, V = 0
+20    OR     a | b                                            Z N, V = 0
+21    XOR    a ^ b                                            Z N, V = 0
+22    MIN    signed minimum                                   Z N, V = 0
+23    MAX    signed maximum                                   Z N, V = 0
+24    ABS    signed absolute value, 0x80000000 stays          Z N V (V: a = 0x80000000)
+25    PASS   a                                                Z N, V = 0
+26    LSH    a shifted left by b[7:0] (signed), logical       Z N, V = 0
+27    ASH    a shifted left by b[7:0] (signed), arithmetic    Z N, V = 0
+28    ROT    a rotated left by b[4:0]                         Z N, V = 0
+29    FEXT   (a >> b[4:0]) & ones(b[12:8]), zero-extended     Z N, V = 0
+30    FDEP   (a & ones(b[12:8])) << b[4:0], zero elsewhere    Z N, V = 0
+other -      none                                             unchanged
+===== ====== ================================================ ================================
 
 Shift amounts of 32 or more (or -32 or less) give zero for LSH and the sign for
 ASH. ``ones(0)`` is 32 ones. For FP results Z means the result is a zero and N
@@ -454,7 +456,7 @@ solid background and once with a checkerboard (0x5555... on even addresses,
 0xAAAA... on odd ones, inverted for the ones pass). The run takes fewer than
 6,000 cycles. ``bist_done`` and ``bist_fail`` clear when a run starts and take
 their new values when it ends, and change at no other time. Memory contents
-are lost by a BIST run.
+are lost by a BIST run, and the instruction-cache valid bits are cleared.
 
 Scan
 ----

@@ -1,0 +1,158 @@
+Spitfire-DSP design review
+==========================
+
+This table keeps the faults found in the Spitfire-DSP plan, each with the
+case that shows it. R1 to R13 were found in the plan before design work began.
+R14 was found later, in the instruction-cache fill and the ordering rules of
+program memory. The fixes are carried by ``doc/spec.rst`` and
+``doc/interface.rst``, and the last column names the testbench run, flow run
+or sign-off check that covers each finding. The bench runs are described in
+``doc/verification.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With register interlocks, each PE of the FIR kernel holds 4 samples,
+       4 coefficients, 3 products and 2 accumulators in flight, 13 live
+       values. At REG_ENTRIES = 8 the best schedule reaches about 1.0 MACs
+       per cycle and at 12 about 1.82, and throughput would then depend on
+       the sizing parameter.
+     - high
+     - Results are written after fixed delays counted in issue slots (load 4,
+       multiply 3, FP add 2). Earlier reads see the old value, there are no
+       interlocks, and a stall freezes the whole pipeline. The kernel then
+       needs six registers.
+     - fir run at the built REG_ENTRIES, the FIR on a REG_ENTRIES = 8 build,
+       and the hazard case of the directed run
+   * - R2
+     - With samples 2w and 2w+1 packed into DM word w, PE X sees only even
+       samples and no output completes.
+     - medium
+     - PE X computes outputs 0 to 127 and PE Y 128 to 255. DM word m holds
+       samples m and m + 128, and each coefficient word holds the coefficient
+       twice. The bench writes this layout over the fabric port.
+     - fir run, all 256 outputs compared with the model
+   * - R3
+     - In a loop of one or two instructions the DO is still in D when F1 must
+       compare the end of the first pass. The body is then fetched again, and
+       the loop cannot be free.
+     - medium
+     - Zero overhead needs a body of three or more instructions. Shorter
+       bodies cost two empty slots once, at loop entry, as the interface
+       states.
+     - directed run, loops with bodies of one, two and three instructions,
+       results and cycle counts
+   * - R4
+     - The shipped fakeram models OR each write into the old word. March C-
+       then fails on all macros, and a store that clears bits is wrong.
+     - medium
+     - The project writes models of all three macros.
+     - bist_pass run, whose March elements write 0 over 1 in all bits
+   * - R5
+     - ``rst_n`` falls and the synchronized reset acts two edges later, with
+       ``fab_wr_ready`` still high, so the write accepted at the next edge is
+       cleared. Outstanding reads are dropped too, and the fabric would pair
+       its next read with a stale request.
+     - high
+     - ``fab_wr_ready`` and ``fab_rd_valid`` are gated by the synchronized
+       reset, and the interface states what a reset drops.
+     - reset run, with valid held across the reset edge, reads held back by
+       ``fab_rd_ready``, and an access in the first cycle after reset
+   * - R6
+     - A packet starts BIST in normal operation, and the BIST select then
+       switches at 800 MHz and drives about 1,059 multiplexer selects up to
+       120 um away. The func mode held it at 0 and bist at 1, and these paths
+       went untimed.
+     - medium
+     - The func mode holds no case analysis on the select, and the select and
+       both inputs of each BIST multiplexer are timed at 1.25 ns.
+     - func-mode timing at sign-off, with paths from the select register to
+       the wrappers
+   * - R7
+     - ``scan_en`` was held at 0 in func and bist and at 1 in shift, and the
+       scan-enable paths of the capture edge were timed in no mode.
+     - medium
+     - The shift mode holds only ``scan_mode`` = 1, and ``scan_en`` has its
+       4.0 ns input delay to all scan enable and clock-gate test pins.
+     - shift-mode timing at sign-off, and the scan shift simulation with a
+       capture cycle
+   * - R8
+     - With the core halted for BIST, a waiting DMA request would win a bank
+       cycle that the wrapper gives to BIST, and either return March data or
+       disturb the test.
+     - medium
+     - BIST outranks DMA. A transfer during BIST completes without reaching
+       the bank (write dropped, read zero, BISTDMA set), and the DMA wait
+       bound applies against the core only.
+     - bist_pass run, with a DMA write and read queued behind a BIST start
+       and a status read after them
+   * - R9
+     - Four face-to-face macro pairs with 10 um channels need 173.8 um
+       against a 170 um die, and a channel under 14 um gets no taps.
+     - high
+     - Each row holds three pairs of 47.4 um with 14 um channels. DM 0 to 5
+       fill the south row, PM 0 to 3 and DM 6 and 7 the north row, and the
+       row ends take the fabric port and the BIST controller.
+     - floorplan check (positions, orientations, channel widths) and the tap
+       rule of ``signoff run --early``
+   * - R10
+     - The 47 um band held about 78% of the cells in 58% of the free area,
+       about 70 to 76% local density before scan and repair.
+     - high
+     - The fabric port and ``u_mbist`` move to the row ends, and the channels
+       take the wrappers, bank registers, first read-multiplexer level and
+       hold buffers. The band is held to 65% at global placement, with two
+       six-macro blocks as the fallback. The specification derives the band
+       density for each REG_ENTRIES value.
+     - floorplan check, density per region at global placement, and global
+       routing overflow
+   * - R11
+     - With 4.0 ns of output delay on the 1.25 ns clock, ``bist_done`` and
+       ``scan_out`` fail by about 2.9 ns in func and bist.
+     - medium
+     - ``scan_out`` is gated by ``scan_mode``, and ``bist_start`` is
+       asynchronous through ``sync_2ff``. ``bist_done`` and ``bist_fail``
+       carry a four-cycle multicycle path, and a bench assertion checks that
+       they change only when a run starts or ends. The 40% budget is timed in
+       shift.
+     - func and bist timing at sign-off, and the assertion in all bench runs
+   * - R12
+     - The fakeram Liberty already gives 2.15 mW from each clock pin and
+       0.13 mW of leakage, and the added macro power came on top. The macros
+       would then count 72 mW against the intended 38 mW.
+     - medium
+     - Each 256x64 macro gets about 0.7 mW added, to 3.0 mW in all. The small
+       macros keep their Liberty figures of 2.3 and 4.4 mW, which lie above
+       the 1 mW estimate.
+     - ``power/instances.tsv`` of the sign-off run, 3.0 mW for each 256x64
+       macro
+   * - R13
+     - The wrappers need about 4,200 cells rather than 2,000, and the hold
+       buffers on 1,059 macro inputs, flop-to-flop hold and the clock tree
+       about 6,000 rather than 3,000. The cell budget was about 5,200 cells
+       short.
+     - medium
+     - The specification carries the corrected unit figures, REG_ENTRIES is
+       expected below 16, and the outline follows the measured cell area.
+     - cells per unit at the first synthesis and at placement, recorded in
+       ``runs/``, and the size check at sign-off
+   * - R14
+     - A missed fetch reads PM word A to fill its line. In the next cycle a
+       waiting fabric write to A is performed and clears the valid bit while
+       the old word arrives, and the fill sets the bit again. The cache then
+       keeps the old instruction. A core store to PM had no invalidation rule
+       at all.
+     - high
+     - Every PM write, by the fabric or by a core store, clears the valid bit
+       of its line, and a write to the line between the fill's read and its
+       write leaves the line invalid. A core store to PM takes effect for the
+       instructions issued four or more slots after it.
+     - overlay run, with core stores that rewrite a cached routine and a
+       fabric write into cached code between two runs of a routine

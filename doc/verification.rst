@@ -1,0 +1,240 @@
+Spitfire-DSP verification plan
+==============================
+
+The Spitfire-DSP tile is checked at its ports against a reference model, and
+then on its netlists and layout by the ``signoff`` command and a few project
+scripts. The model and the testbench are written from
+``doc/interface.rst`` alone, independently of the RTL, and treat the tile as a
+black box at its ports. Sizes and margins that these checks hold the design to
+are derived in ``doc/spec.rst``, and the findings named below are those of
+``doc/design_review.rst``.
+
+
+Reference model
+---------------
+
+The model in ``model/`` is Python with NumPy. It executes the instruction set
+bit for bit: both PEs with REG_ENTRIES as a parameter, all multiplier, ALU
+and shifter operations under the specified FP32 rules, flags and conditions,
+result delays counted in issue slots with the priority of same-slot writes,
+empty slots after taken branches and short loop entries, both address
+generators, the loop and PC stacks, interrupts, halt, EVENT and the memories.
+A core store to PM changes the instructions issued four or more slots after
+it, as in the hardware.
+
+The model leaves out stalls, which change cycle counts and not results. The
+exact slot at which an interrupt is taken is left to the implementation, so
+interrupt cases are written to give the same results for any slot. For the FIR
+workload the model also estimates the cycle count, counting the
+instruction-cache misses of the kernel's layout.
+
+``model/test_model.py`` tests the model itself with pytest: FP32 results of
+normal operands against NumPy's float32, integer operations, address sequences
+worked by hand and slot timing. ``model/gen_cases.py`` writes the test cases
+into ``tests/cases/`` from fixed seeds, and with ``--check`` it regenerates
+them into a temporary folder and fails on any difference from the committed
+files.
+
+
+Test cases
+----------
+
+Each case is a folder in ``tests/cases/``. The generator writes the random
+streams, the hazard, addressing, arithmetic, branch, loop, interrupt and
+overlay cases, one register case for each REG_ENTRIES from 8 to 16, and the
+FIR workload. Programs end with HALT and use registers 0 to 7 unless the case
+is for one REG_ENTRIES value.
+
+================= ======================================================================
+File              Contents
+================= ======================================================================
+``load.hex``      address and data entries that the bench writes over the fabric port
+                  while the core is halted, ending with address FFFF
+``expect.hex``    entries in the same format, read back after the program halts and
+                  compared word for word
+``meta.hex``      start address, cycle limit, expected cycles between the two EVENT
+                  pulses, interrupt lines and the cycle at which they rise, the FIR flag
+                  and the REG_ENTRIES value the case needs
+``program.asm``   disassembly of the program, for readers
+================= ======================================================================
+
+The bench skips a case made for another REG_ENTRIES and says so. Cycle counts
+between EVENT pulses are checked only in code with no PM data access, no DMA
+and no interrupt, where no stall can occur.
+
+
+Testbench
+---------
+
+The top-level testbench, module ``tb`` in ``tb/``, drives and observes only the
+tile's ports. Its fabric driver holds valid and data until ready and samples
+on the rising edge, and each read-return word is checked against an
+expectation. Each run resets the tile first, reads its clock period from
+``+period_ns`` (1.25 ns unless given) and has a watchdog. The bench passes
+from any start state of registers and memories, since it judges no output
+before the reset has acted, and it runs both in Verilator, as the sign-off
+command builds it, and in the four-state simulator. It overrides no parameter,
+uses no DPI and writes no file. Its runs must take less than 40 s together,
+because gate-level checks repeat them many times.
+
+A run passes when its last line is ``BENCH PASS``. The ``fir`` run's
+``FIGURE fir_macs_per_cycle`` line becomes the sign-off figure
+``bench_fir_macs_per_cycle``. The figure is 16,384 MACs divided by the cycles
+from the kernel's first instruction to its last store, which EVENT pulses mark.
+
+============== ============================================================================ ========
+Run            Checks                                                                       Findings
+============== ============================================================================ ========
+``fir``        64-tap FP32 FIR over 256 samples in the specified data layout. All 256       R1, R2
+               outputs are compared with the model, and the run prints its MACs per cycle
+               and fails below 1.9. Its activity is the workload for power and IR.
+``random``     random instruction streams with all multiplier, ALU and shifter operations,  R1
+               random conditions, FP special values, DM and PM loads and stores, LDI,
+               branches and short loops, reads inside pending delays and same-slot writes
+               to one register
+``directed``   the hazard, addressing, FP and integer arithmetic and branch cases, loops    R1, R3
+               with bodies of one, two and three instructions and nested loops with cycle
+               counts, and missing registers for the REG_ENTRIES that the ID register
+               reports
+``irq_halt``   interrupts with a handler and RTI, ``evt_halt`` and the HALT packet during a -
+               loop, CORE_STATUS.PC, restart by RUN, EVENT pulses, RUN while running
+``dma``        DMA reads and writes to DM and PM while the core uses the same banks, the    -
+               wait bound and the forced stall, back-pressure on ``fab_rd_ready``, four
+               reads outstanding, unmapped addresses and ERROR
+``bist_pass``  BIST by packet and by pin with all fail bits clear and the cycle count below R4, R8
+               6,000, a DMA write and read queued behind the start, and a start while the
+               core runs
+``bist_fail``  a stuck bit in a DM bank, a PM bank, the cache words and the cache tags in   -
+               turn, each reported by its fail bit alone and by ``bist_fail``
+``reset``      reset with ``fab_wr_valid`` held across the reset edge, with reads held back R5
+               by ``fab_rd_ready``, and an access in the first cycle after it ends. Memory
+               is kept, the core is halted and the BIST outputs clear.
+``overlay``    core PM stores that rewrite a routine which ran through the cache, the       R14
+               routine run again, and a fabric write into cached code between two runs of a
+               routine
+``csr``        the ID register, CORE_STATUS and BIST_STATUS, the RUN, HALT and BIST         -
+               packets, and the ERROR bits
+============== ============================================================================ ========
+
+Two assertions are active in all runs. ``bist_done`` and ``bist_fail`` may
+change only when a BIST run starts or ends (R11), and ``scan_out`` must be low
+while ``scan_mode`` is low.
+
+The BIST fail runs use the project's macro models in ``tb/models/``. The
+package ``sram_fault_pkg`` names one macro instance, a bit and a value, and
+the matching model stores that bit stuck in each word it writes.
+
+The sign-off bench cannot override parameters, and the FIR on a build with
+REG_ENTRIES = 8 therefore runs outside it, as one of the project checks below.
+
+
+Project checks
+--------------
+
+These scripts cover the targets that the ``signoff`` command does not
+measure. ``make checks`` runs them after a sign-off run, and each script fails
+when its input is missing or unreadable. Each script must be seen to fail once
+on a bad input, which is kept in ``tests/cases/``.
+
+================= ========================= ==================================================== =================
+Check             Reads                     Passes when                                          Key
+================= ========================= ==================================================== =================
+scan shift        final netlist in the      a flush pattern passes each chain with the chain's   ``scan_shift``
+                  simulator, with the kit's length and polarity, and after one capture cycle a
+                  cell models               second load flushes the same way with no unknown
+                                            output
+reset, four-state final netlist from an     from the second cycle in which the reset acts until  ``xprop_reset``
+                  unknown state in the      100 cycles after it ends, no control output is
+                  four-state simulator      unknown
+SRAM margin       func timing at SS from    every path into or out of each of the 14 macros has  ``sram_margin``
+                  the sign-off run          at least 25 ps of setup slack, an estimate
+SLVT share        final netlist             SLVT cells make at most 28% of the standard cells    ``slvt_share``
+utilization       final database            the standard cells as placed fill 52% of the free    ``utilization``
+                                            core area, within one point
+floorplan         placed DEF and the flow   keep-out, pin sides, macro rows and orientations,    ``floorplan``
+                  settings                  channel widths, routing layers and chains as
+                                            specified, and band density at most 65% at global
+                                            placement
+clock skew        timing after the clock    each macro's clock pin lies within 60 ps at SS and   ``clock_skew``
+                  tree                      30 ps at FF of the registers that drive or capture
+                                            it
+BIST cycles       log of the ``bist_pass``  BIST_STATUS reports fewer than 6,000 cycles          ``bist_cycles``
+                  run
+chain lengths     final netlist             twelve chains from ``scan_in[i]`` to                 ``chain_lengths``
+                                            ``scan_out[i]``, the longest at most 5% longer than
+                                            the shortest, none ending on a synchronizer's first
+                                            flop
+FIR at 8 entries  RTL built with            the ``fir`` run reaches at least 1.9 MACs per cycle  ``fir_regs8``
+                  REG_ENTRIES = 8
+================= ========================= ==================================================== =================
+
+The control outputs of the four-state check are ``fab_wr_ready``,
+``fab_rd_valid``, ``evt_halted``, ``evt_event``, ``bist_done``, ``bist_fail``
+and ``scan_out``. ``fab_rd_data`` is a data output and is excluded. The skew
+limits are the allowances used in the SRAM budgets of ``doc/spec.rst``.
+
+
+Sign-off
+--------
+
+``signoff run signoff/dsp_tile.toml`` runs all checks of the sign-off command
+on the tile. ``signoff/dsp_tile.toml`` includes the locked limits in
+``signoff/dsp_tile.limits.toml`` and adds what follows the implementation,
+such as file paths, modes, macro models and feed points.
+
+========= ============================ ======================================================================
+Group     Checks                       On this tile
+========= ============================ ======================================================================
+function  design, bench, gatesim,      the bench on the RTL, and the same runs on the synthesized and final
+          coverage, mutants            netlists from random and all-ones starts with the project's macro
+                                       models, line and branch coverage, and mutants
+logic     size, equiv, rtl, structure, cell count against the planned size, the final netlist equal to the
+          crossings                    synthesized one and to the RTL, and the two synchronizers (``rst_n``
+                                       and ``bist_start``) as the only crossings
+timing    corners, parasitics, slack,  func, bist and shift at SS with maximum RC and at FF with minimum RC,
+          clocks, electrical, sdc,     on extracted parasitics with 5% OCV, the port budgets and
+          constrained, exceptions      uncertainties of the limits file, and a written reason for each
+                                       exception
+layout    placement, macros, grid,     legal placement with taps within 30 um, the macros on the grid,
+          routing, antenna, power, ir  routing on M1 to M7, power on the ``fir`` activity with the macro
+                                       figures of the specification, and the drop from the assumed feed
+                                       points
+decks     drc, lvs                     the kit's decks on the merged GDS. The macros have no GDS, and no
+                                       class of error beyond a stock block's is accepted.
+project   lock, goals, record          the locked limits file, the goal of 1.9 MACs per cycle, and the main
+                                       figures within 2% of ``runs/signoff.csv``
+========= ============================ ======================================================================
+
+``make signoff`` rebuilds the tile from a clean checkout to GDS, runs the
+sign-off command and then ``make checks``. It runs outside CI, and its
+failures are the next work. The tile is signed off when one such run gives
+SIGNOFF PASS and all project checks pass.
+
+On each landing, CI runs ``signoff run signoff/dsp_tile.toml --only
+lock,design,bench``, adding mutants from the first landing whose bench passes
+and coverage from RTL freeze on. It then runs the flow through global
+placement, the equivalence check
+of that flow's last netlist against the RTL, ``signoff run --early`` on the
+placed DEF and the floorplan check. The flow fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply. CI aims at 20 minutes.
+
+
+Open items
+----------
+
+A check that has not passed yet stays listed, one row each, with its best
+figure and its cause:
+
+* ``signoff/pending`` holds the sign-off command's misses under keys of the
+  form ``dsp_tile:CHECK`` or ``dsp_tile:CHECK:ITEM``, and the project checks
+  under their keys from the table above, which have no colon.
+* ``tb/pending`` holds bench runs that fail, as ``dsp_tile:bench:run/NAME``.
+
+A row under which nothing fails is removed. A fault of the sign-off command
+itself is listed with a reason that starts with ``tool:``, and the smallest
+project check that covers the point stands in for it. A target that three
+different, well-founded attempts have missed stays listed with its best
+figure, and the README then states that the tile is not signed off.
+``runs/`` keeps the table of runs and a short record of each run that decided
+something.

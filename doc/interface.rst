@@ -224,7 +224,8 @@ address-generator update, LDI    1            the next instruction
 ================================ ============ ======================================
 
 When two results reach one register in one slot, the order of the table above
-(DM load first) decides which is written, and the other is dropped.
+(DM load first, then PM load, multiplier, ALU, and LDI last) decides which is
+written, and the other is dropped.
 
 A store reads its data register in its own slot. A DM or PM access takes
 place in the instruction's slot, so accesses to one bank are performed in
@@ -330,8 +331,8 @@ aop   Name   Result                                           Flags
 other -      none                                             unchanged
 ===== ====== ================================================ ================================
 
-Shift amounts of 32 or more (or -32 or less) give zero for LSH and the sign for
-ASH. ``ones(0)`` is 32 ones. For FP results Z means the result is a zero and N
+Left shifts of 32 or more give zero. Right shifts of 32 or more give zero
+for LSH and the sign for ASH. ``ones(0)`` is 32 ones. For FP results Z means the result is a zero and N
 that its sign is set and it is not a zero or NaN. For integer results N is bit
 31.
 
@@ -339,7 +340,8 @@ FP32 arithmetic follows IEEE 754 binary32 with these exceptions, common on
 DSPs. Subnormal inputs are read as zero of the same sign. A result whose
 exponent after rounding to nearest even lies below the normal range is
 flushed to zero of the same sign. Every NaN result is 0x7FC00000. Overflow
-gives infinity. FIX of a NaN gives 0x7FFFFFFF with V set. FCMP, FMIN and FMAX
+gives infinity. FADD and FSUB set V whenever the result is a NaN. FABS and
+FNEG of a NaN give 0x7FC00000. FIX of a NaN gives 0x7FFFFFFF with V set. FCMP, FMIN and FMAX
 treat -0 and +0 as equal. FMIN and FMAX of a NaN give 0x7FC00000 with V set.
 
 LDI
@@ -401,7 +403,7 @@ The body starts at the instruction after the DO and ends at ``end``, which must
 lie after the DO. The loop stack holds four loops. A loop of three or more
 instructions costs no slot. A body of one or two instructions costs two empty
 slots once, at loop entry. A DO that finds the stack full sets LOOPSTACK and
-is ignored, so the body runs once. Nested loops must end at different
+is ignored, so the body runs once, and it costs no slot. Nested loops must end at different
 addresses, the inner one first.
 
 A taken branch among the last three instructions of a loop body leaves the
@@ -417,9 +419,39 @@ Bits    Field    Meaning
 ======= ======== =================================================================
 
 EVENT drives each ``evt_event`` bit set in ``arg`` high for one cycle. IDLE
-stops issue until an interrupt is taken, which returns to the instruction
-after the IDLE. HALT halts the core as a HALT packet does, and CORE_STATUS
-then shows the address after the HALT.
+stops issue until an enabled interrupt is pending, which is then taken and
+returns to the instruction after the IDLE. HALT halts the core as a HALT
+packet does, except that no instruction after the HALT issues, and
+CORE_STATUS then shows the address after the HALT.
+
+Address generators
+------------------
+
+Each generator holds four sets of 16-bit registers I (index), M (modify),
+L (length) and B (base), and a 4-bit bit-reverse enable register. All clear at
+reset. A COMPUTE instruction with a transfer (load, store or modify only) on
+set i with modify register m generates an address and updates I[i], whether
+or not its condition holds. The M register is chosen independently of the
+set.
+
+============== ========================= ===============================================
+Mode           Address                   New I[i], all sums modulo 2^16
+============== ========================= ===============================================
+linear         I[i]                      t = I[i] + M[m]
+circular       I[i]                      t = I[i] + M[m]; if t >= B[i] + L[i] (17-bit
+                                         compare) then t - L[i]; else if t < B[i] then
+                                         t + L[i]
+bit-reversed   B[i] + bit-reversal of    (I[i] + M[m]) AND (L[i] - 1)
+               the low n bits of I[i]
+============== ========================= ===============================================
+
+A set is linear when L[i] is zero and its bit-reverse enable is clear,
+circular when L[i] is not zero and the enable is clear, and bit-reversed when
+the enable is set. In bit-reversed mode L[i] must be a power of two from 2 to
+2048, and n = log2(L[i]). DM uses address bits 10:0 and PM bits 9:0. A
+circular buffer must not end at 0xFFFF, since the compare does not wrap. LDI
+to a generator register or to the enables takes effect for the next
+instruction.
 
 Interrupts
 ----------

@@ -194,7 +194,8 @@ rises. While the reset acts:
 * An ``evt_irq`` or ``bist_start`` edge that arrives while the reset acts is
   lost.
 * The address-generator registers clear to zero, and the PE flags clear.
-* Memory contents and the PE register files keep their values.
+* Memory contents and the PE register files keep their values. A register
+  write that would land on the edge where the reset acts is dropped.
 
 The fabric may offer a transfer in the first cycle after the reset ends, and
 it is accepted.

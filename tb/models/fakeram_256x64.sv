@@ -1,0 +1,28 @@
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  import sram_fault_pkg::*;
+
+  logic [63:0] mem [256];
+  string       path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= stored_word(path, wd_in, 64);
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

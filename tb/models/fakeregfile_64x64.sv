@@ -1,0 +1,35 @@
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  import sram_fault_pkg::*;
+
+  logic [63:0] mem [64];
+  string       path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  // a read of the word being written returns the old word
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= stored_word(path, (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in), 64);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

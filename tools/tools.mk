@@ -1,0 +1,45 @@
+# tool commands
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+
+# four-state simulation of a testbench top from a file list: $(call SIMULATE,TOP,FILE_LIST)
+SIMULATE = poppy sim -f $(2) --top $(1)
+
+tool-versions:
+	@gatesyn --version
+	@laypnr -version
+	@eqcheck --version
+	@poppy --version
+
+# equivalence of the placed netlist with the RTL, scan held off and the scan outputs taken off both
+# sides (the checker refuses links and inputs in its own folder, so it runs in the real folder with
+# its inputs one folder below)
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
+
+$(BUILD)/equiv/pass: $(BUILD)/equiv.inputs
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in/net
+	gatesyn ref --top dsp_tile $(addprefix --lib ,$(EQUIV_LIBS)) -G REG_ENTRIES=$(REG_ENTRIES) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) \
+	  > $(EQUIV_DIR)/ref.log 2>&1
+	python3 scripts/drop_port.py $(BUILD)/3_place.v scan_out $(EQUIV_DIR)/in/net/dsp_tile.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net/dsp_tile.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'dsp_tile'"; \
+	  echo "verilog_design2_top: 'dsp_tile'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep Verdict $(EQUIV_DIR)/run.log | tee $@

@@ -3,6 +3,9 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 
+# the synthesis estimate line of a synthesis log
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
 # four-state simulation of a testbench top from a file list: $(call SIMULATE,TOP,FILE_LIST)
 SIMULATE = poppy sim -f $(2) --top $(1)
 

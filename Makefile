@@ -1,0 +1,98 @@
+REG_ENTRIES = 16
+BUILD = build/flow
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+RTL = rtl/dsp_pkg.sv $(filter-out rtl/dsp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS = constraints/func.sdc constraints/ports.tcl
+MODE_CONSTRAINTS = constraints/func.sdc constraints/bist.sdc constraints/shift.sdc constraints/ports.tcl
+SLOW_LIBS = $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*))
+SLOW_LIBS := $(filter-out %_FAKE.lib,$(SLOW_LIBS))
+MACRO_LIBS = $(addprefix $(PLATFORM)/lib/NLDM/,fakeram_256x64.lib fakeregfile_64x64.lib fakeram7_64x21.lib)
+
+comma = ,
+space = $(empty) $(empty)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image tool-versions FORCE
+
+all: place
+
+include tools/tools.mk
+-include checks.mk
+
+# each stage keeps the hash of its inputs and of the settings that make passes to it beside its
+# output, rewritten only when it changes, so that a stage reruns on new content and not on dates
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo "REG_ENTRIES=$(REG_ENTRIES)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/synth.inputs: $(RTL) tools/synth.tcl $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_OUT=$(@D) THREADS=4 REG_ENTRIES=$(REG_ENTRIES) SDC=constraints/func.sdc RTL="$(RTL)" \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+synth: $(BUILD)/synth/synth.v
+
+# floorplan: outline, macros, keep-out, taps, pins, scan flops and power grid
+$(BUILD)/floorplan.inputs: $(BUILD)/synth/synth.v flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs
+	BUILD=$(BUILD) NETLIST=$(BUILD)/synth/synth.v \
+	  $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	grep -h "^floorplan:\|^scan:" $(BUILD)/floorplan.log
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# placement: global placement, scan stitch, repair and detailed placement
+$(BUILD)/place.inputs: $(BUILD)/2_floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(BUILD)/3_place.odb: $(BUILD)/place.inputs
+	BUILD=$(BUILD) SDC=constraints/func.sdc \
+	  $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	grep -h "^scan:\|^worst slack\|^tns\|^Design area" $(BUILD)/place.log
+
+place: $(BUILD)/3_place.odb
+
+# the placed design against the floorplan and scan targets, and a bad case that must fail
+check-floorplan: $(BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --global-def $(BUILD)/3_1_global.def --settings flow/settings.tcl \
+	  --limits signoff/dsp_tile.limits.toml --lef $(PLATFORM)/lef
+
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --settings flow/settings.tcl \
+	  --limits signoff/dsp_tile.limits.toml --lef $(PLATFORM)/lef
+
+# equivalence of the placed netlist with the RTL (tools/tools.mk)
+$(BUILD)/equiv.inputs: $(BUILD)/3_place.odb $(RTL) tools/tools.mk scripts/drop_port.py FORCE
+	$(hash_inputs)
+
+equiv: $(BUILD)/equiv/pass
+
+# constraints and taps of the placed design in every mode
+early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
+	signoff run signoff/dsp_tile.toml --early $(BUILD)/3_place.def -j 4
+
+ci-flow: check-floorplan check-floorplan-bad equiv early
+
+ci: ci-flow
+
+# IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
+power-sources: $(BUILD)/3_place.odb
+	python3 scripts/power_sources.py --def $(BUILD)/3_place.def --out signoff/dsp_tile_sources.toml
+
+# picture of the placed design, drawn at a fine scale and then scaled down
+image: $(BUILD)/3_place.odb
+	mkdir -p doc/images
+	DEF=$(BUILD)/3_place.def IMAGE=$(BUILD)/3_place.png BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/3_place.png 3 doc/images/dsp_tile_placed.png

@@ -46,3 +46,7 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv.inputs
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/run.log | tee $@
+
+# the top-level bench in four states, with the kit's clock-gate cell model: $(call BENCH_SIM,TOP,FILE_LIST)
+ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_SIM = poppy sim --threads 4 --timescale 1ns/1ps -f $(2) $(ICG_MODEL) --top $(1)

@@ -20,6 +20,7 @@ all: place
 
 include tools/tools.mk
 -include checks.mk
+include verify.mk
 
 # each stage keeps the hash of its inputs and of the settings that make passes to it beside its
 # output, rewritten only when it changes, so that a stage reruns on new content and not on dates
@@ -84,7 +85,7 @@ early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
 
 ci-flow: check-floorplan check-floorplan-bad equiv early
 
-ci: ci-flow
+ci: model-check bench-ci fir-regs8 checks-selftest ci-flow
 
 # IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
 power-sources: $(BUILD)/3_place.odb

@@ -53,7 +53,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 10,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=fir",

@@ -14,11 +14,12 @@ comma = ,
 space = $(empty) $(empty)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image tool-versions FORCE
+.PHONY: all synth floorplan place cts route finish check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image tool-versions FORCE
 
 all: place
 
 include tools/tools.mk
+include tools/layout.mk
 -include checks.mk
 include verify.mk
 
@@ -64,6 +65,39 @@ $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 
 place: $(BUILD)/3_place.odb
 
+# clock tree: one tree for clk with the SRAMs hung on it, then setup and hold repair at SS and FF
+$(BUILD)/cts.inputs: $(BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl tools/layout.mk $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
+	BUILD=$(BUILD) SDC=constraints/func.sdc CTS_ARGS="$(CTS_ARGS)" \
+	  $(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	grep -h "^cts: [0-9]\|^timing\|^Design area" $(BUILD)/cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+# routing: global route with repair on its wires, then detailed route
+$(BUILD)/route.inputs: $(BUILD)/4_cts.odb flow/settings.tcl flow/route.tcl $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.inputs
+	BUILD=$(BUILD) SDC=constraints/func.sdc \
+	  $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	grep -h "^timing\|^Design area\|^route:" $(BUILD)/route.log
+
+route: $(BUILD)/5_route.odb
+
+# finishing: fill, final database, DEF, netlist, parasitics and the merged GDS
+$(BUILD)/finish.inputs: $(BUILD)/5_route.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.inputs
+	BUILD=$(BUILD) SDC=constraints/func.sdc \
+	  $(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
+	grep -h "^timing\|^merge:" $(BUILD)/finish.log
+
+finish: $(BUILD)/6_final.odb
+
 # the placed design against the floorplan and scan targets, and a bad case that must fail
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --global-def $(BUILD)/3_1_global.def --settings flow/settings.tcl \
@@ -85,7 +119,7 @@ early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
 
 ci-flow: check-floorplan check-floorplan-bad equiv early
 
-ci: model-check bench-ci fir-regs8 checks-selftest ci-flow
+ci: model-check unit-benches bench-ci fir-regs8 checks-selftest ci-flow
 
 # IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
 power-sources: $(BUILD)/3_place.odb

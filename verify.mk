@@ -23,3 +23,23 @@ fir-regs8:
 	grep -q "REG_ENTRIES = 8" $(REGS8)/fir.log
 	grep "FIGURE fir_macs_per_cycle" $(REGS8)/fir.log
 	tail -1 $(REGS8)/fir.log | grep -qx "BENCH PASS"
+
+# unit benches of the PE, the sequencer with cache and address generators, and the memory side
+UNIT = build/unit
+PE_UNIT = rtl/dsp_pkg.sv rtl/clock_gate.sv rtl/pe_regfile.sv rtl/pe_mul.sv rtl/pe_shift.sv rtl/pe_alu.sv rtl/pe.sv tb/pe_unit_tb.sv
+SEQ_UNIT = tb/sram_fault_pkg.sv rtl/dsp_pkg.sv rtl/clock_gate.sv rtl/seq_pc_stack.sv rtl/seq_loop_stack.sv rtl/seq.sv \
+  rtl/icache.sv rtl/dag.sv rtl/sram_64x21.sv rtl/sram_64x64_1r1w.sv tb/models/fakeram7_64x21.sv tb/models/fakeregfile_64x64.sv \
+  tb/seq_unit_tb.sv
+MEM_UNIT = rtl/dsp_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/sram_256x64.sv rtl/sram_64x21.sv rtl/sram_64x64_1r1w.sv \
+  rtl/dm_ctrl.sv rtl/pm_ctrl.sv rtl/fab.sv rtl/mbist_march.sv rtl/mbist.sv tb/sram_fault_pkg.sv tb/models/fakeram_256x64.sv \
+  tb/models/fakeram7_64x21.sv tb/models/fakeregfile_64x64.sv tb/mem_unit_tb.sv
+
+.PHONY: unit-benches unit-pe unit-seq unit-mem
+
+unit-benches: unit-pe unit-seq unit-mem
+
+unit-pe unit-seq unit-mem: unit-%:
+	@mkdir -p $(UNIT)
+	@printf '%s\n' $($(shell echo $* | tr a-z A-Z)_UNIT) > $(UNIT)/$*.f
+	@$(call BENCH_SIM,$*_unit_tb,$(UNIT)/$*.f) > $(UNIT)/$*.log 2>&1 || { tail -20 $(UNIT)/$*.log; exit 1; }
+	@grep -i "pass" $(UNIT)/$*.log | tail -2

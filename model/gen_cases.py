@@ -220,6 +220,11 @@ def main():
             print(f'missing folder {arguments.out}')
             return 1
         found = differences(folder, arguments.out)
+        # case folders of other checks (no meta.hex) share tests/cases
+        found = [path for path in found
+                 if not (os.path.dirname(path) == os.path.normpath(arguments.out)
+                         and os.path.isdir(path)
+                         and not os.path.exists(os.path.join(path, 'meta.hex')))]
         for path in found:
             print(f'differs from the generator: {os.path.relpath(path, REPOSITORY)}')
         if found:

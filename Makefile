@@ -19,7 +19,7 @@ space = $(empty) $(empty)
 all: place
 
 include tools/tools.mk
-include tools/layout.mk
+-include tools/layout.mk
 -include checks.mk
 include verify.mk
 

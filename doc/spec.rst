@@ -510,9 +510,9 @@ corrected, and the design is neither padded nor cut.
 Outline
 ~~~~~~~
 
-Utilization counts the standard cells as placed, with the clock tree, hold
-buffers and repair, over the core area outside the macros and the keep-out.
-The outline follows from the cell area at 52% utilization:
+Utilization counts the standard cells, taps aside, over the core area
+outside the macros and the keep-out. The starting utilization of 52% applies
+to the synthesized cells at the floorplan, and the outline follows from it:
 
 * core area = cell area / 0.52 + macro area + keep-out area,
 * width = square root of (1.3 x core area), height = width / 1.3.

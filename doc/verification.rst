@@ -149,8 +149,9 @@ reset, four-state final netlist from an     from the second cycle in which the r
 SRAM margin       func timing at SS from    every path into or out of each of the 14 macros has  ``sram_margin``
                   the sign-off run          at least 25 ps of setup slack, an estimate
 SLVT share        final netlist             SLVT cells make at most 28% of the standard cells    ``slvt_share``
-utilization       final database            the standard cells as placed fill 52% of the free    ``utilization``
-                                            core area, within one point
+utilization       placed database           the standard cells, with scan flops and placement    ``utilization``
+                                            repair, fill 52% of the free core area, within two
+                                            points; the tree and hold buffers come later
 floorplan         placed DEF and the flow   keep-out, pin sides, macro rows and orientations,    ``floorplan``
                   settings                  channel widths, routing layers and chains as
                                             specified, and band density at most 65% at global

@@ -371,7 +371,8 @@ Bits    Field    Meaning
 ======= ======== =================================================================
 
 CALL pushes its own address plus one onto the PC stack. RETURN and RTI pop
-it, and RTI also sets IE. A taken branch leaves two empty slots. A branch that
+it, and RTI also sets IE. A CALL to a full stack is dropped, and a RETURN or
+RTI on an empty stack goes to address 0x000. Both set PCSTACK. A taken branch leaves two empty slots. A branch that
 is not taken costs nothing.
 
 Conditions (``cond``)

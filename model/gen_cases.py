@@ -63,7 +63,7 @@ The model refuses a program that reads a register, flag, generator register or
 memory word that the program has not set, so no case depends on what an earlier
 case left behind. The generator runs each case with every REG_ENTRIES from 8 to
 16 unless the case names one, and the interrupt case with the line raised in
-every slot from 0 to 150, and fails if any expected word changes.
+every slot from 0 to 160, and fails if any expected word changes.
 
 {table}
 

@@ -1,3 +1,4 @@
+import fp32
 from asm import Program, ALU_OPS
 from spitfire import Tile, ModelError, UndefinedState
 
@@ -94,13 +95,139 @@ def random_value(rng):
         return rng.choice(FP_SPECIALS)
     if pick < 50:
         return rng.choice(INT_SPECIALS)
-    if pick < 75:
+    if pick < 68:
         return random_float(rng, 120, 134)
-    if pick < 85:
+    if pick < 78:
         # near rounding ties
         base = rng.choice([0x3F800000, 0x3F800001, 0x40000000, 0x4B7FFFFF])
         return base + rng.between(-2, 2) if rng.percent(50) else rng.choice([0x33800000, 0x34000000, 0xB3800000])
+    if pick < 86:
+        return short_float(rng)
     return rng.next() & MASK32
+
+
+# products of two such values often land exactly on a rounding tie
+def short_float(rng):
+    zeros = rng.between(10, 12)
+    fraction = (rng.below(1 << (23 - zeros)) | 1) << zeros
+    return rng.below(2) << 31 | rng.between(120, 134) << 23 | fraction
+
+
+# rounding of exact results
+
+def rounding(magnitude):
+    # (place of the dropped part against half an ulp, kept lsb, carry out of the significand)
+    dropped = magnitude.bit_length() - 24
+    if dropped <= 0:
+        return 'exact', 0, False
+    kept = magnitude >> dropped
+    rest = magnitude & ((1 << dropped) - 1)
+    half = 1 << (dropped - 1)
+    if rest == 0:
+        place = 'exact'
+    elif rest < half:
+        place = 'below'
+    elif rest == half:
+        place = 'tie'
+    else:
+        place = 'above'
+    up = place == 'above' or (place == 'tie' and kept & 1 == 1)
+    return place, kept & 1, up and (kept + 1) >> 24 == 1
+
+
+def significand(bits):
+    return fp32.unpack(bits)[2]
+
+
+def exact_product(a, b):
+    return significand(a) * significand(b)
+
+
+def exact_sum(a, b, subtract):
+    _, sign_a, mantissa_a, exponent_a = fp32.unpack(a)
+    _, sign_b, mantissa_b, exponent_b = fp32.unpack(b)
+    exponent = min(exponent_a, exponent_b)
+    term_a = mantissa_a << (exponent_a - exponent)
+    term_b = mantissa_b << (exponent_b - exponent)
+    if sign_a != (sign_b ^ subtract):
+        return abs(term_a - term_b)
+    return term_a + term_b
+
+
+def float_bits(sign, exponent, mantissa):
+    return sign << 31 | exponent << 23 | (mantissa & 0x7FFFFF)
+
+
+# the product has its lowest set bit at `lowest` and `pattern` in the `width` bits
+# from there up, with the leading bit at 46 (lead 0) or 47 (lead 1)
+FMUL_ROUNDING = [
+    (0, 22, 0b01, 2),
+    (0, 22, 0b11, 2),
+    (0, 21, 0b011, 3),
+    (0, 21, 0b111, 3),
+    (0, 21, 0b001, 3),
+    (0, 21, 0b101, 3),
+    (0, 23, 0b1, 1),
+    (1, 23, 0b01, 2),
+    (1, 23, 0b11, 2),
+    (1, 22, 0b011, 3),
+    (1, 22, 0b111, 3),
+    (1, 22, 0b001, 3),
+    (1, 21, 0b0101, 4),
+    (1, 21, 0b1001, 4),
+    (1, 24, 0b1, 1),
+]
+
+
+def fmul_rounding_pairs(rng):
+    pairs = []
+    for lead, lowest, pattern, width in FMUL_ROUNDING:
+        while True:
+            shift_a = rng.between(max(0, lowest - 23), min(23, lowest))
+            shift_b = lowest - shift_a
+            odd_a = (rng.below(1 << (23 - shift_a)) | 1 << (23 - shift_a)) | 1
+            odd_b = (rng.below(1 << (23 - shift_b)) | 1 << (23 - shift_b)) | 1
+            product = odd_a * odd_b << lowest
+            if product >> 47 == lead and (odd_a * odd_b) & ((1 << width) - 1) == pattern:
+                break
+        pairs.append((float_bits(rng.below(2), rng.between(110, 144), odd_a << shift_a),
+                      float_bits(rng.below(2), rng.between(110, 144), odd_b << shift_b)))
+
+    # rounding that carries out of a product below 2: a tie, 2**47 - 2**22, and above half
+    pairs.append((float_bits(0, 127, 18631 << 9), float_bits(1, 128, 1801 << 13)))
+    while True:
+        mantissa_a = rng.between(0xB504F4, 0xFFFFFF)
+        mantissa_b = -(-((1 << 47) - (1 << 22) + 1) // mantissa_a)
+        if mantissa_a * mantissa_b < 1 << 47 and mantissa_b < 1 << 24:
+            break
+    pairs.append((float_bits(0, 126, mantissa_a), float_bits(0, 127, mantissa_b)))
+    return pairs
+
+
+ADD_DISTANCES = (0, 1, 2, 3, 24, 25)
+
+
+def fadd_rounding_pairs(rng, subtract):
+    # for same and opposite signs at each exponent distance: ties on an even and an
+    # odd lsb, and results above and below half an ulp, where they exist
+    pairs = []
+    for opposite in (0, 1):
+        for distance in ADD_DISTANCES:
+            found = {}
+            for _ in range(4000):
+                exponent = rng.between(110, 140)
+                sign = rng.below(2)
+                mantissa_a = rng.below(1 << 23) | 1 << 23
+                zeros = rng.below(24)
+                mantissa_b = (rng.below(1 << 23) | 1 << 23) >> zeros << zeros
+                a = float_bits(sign, exponent, mantissa_a)
+                b = float_bits(sign ^ opposite ^ subtract, exponent - distance, mantissa_b)
+                place, lsb, _ = rounding(exact_sum(a, b, subtract))
+                key = (place, lsb) if place == 'tie' else (place, 0)
+                if place != 'exact' and key not in found:
+                    found[key] = (a, b)
+            pairs += [found[key] for key in sorted(found)]
+    return pairs
 
 
 # common pieces
@@ -492,6 +619,93 @@ def addressing():
     return Case('addressing', 'linear, circular and bit-reversed addressing on both buses', program, dm)
 
 
+# core loads and stores in every bank
+
+def bank_value(bus, address, pe):
+    return (0xDA000000 if bus == 'dm' else 0xEA000000) | pe << 20 | address
+
+
+def banks():
+    program = begin()
+    dm = {}
+
+    # a walking one in the word address for loads and a walking zero for stores.
+    # PM words sit below the code in bank 0 and in the top quarter of the others
+    def pm_word(bank, offset):
+        return bank << 8 | (0 if bank == 0 else 0xC0) | offset
+
+    dm_loads = [bank << 8 | 1 << bank for bank in range(8)]
+    dm_stores = [bank << 8 | 0xFF ^ 1 << bank for bank in range(8)]
+    pm_loads = [pm_word(bank, 1 << bank) for bank in range(4)]
+    pm_stores = [pm_word(bank, 0x3F ^ 1 << bank) for bank in range(4)]
+    for address in dm_loads:
+        dm[address] = pair(bank_value('dm', address, 0), bank_value('dm', address, 1))
+    for address in pm_loads:
+        program.word(address, pair(bank_value('pm', address, 0), bank_value('pm', address, 1)))
+
+    program.ldi_brev('dm', 0)
+    program.ldi_brev('pm', 0)
+    for index in range(2):
+        linear(program, 'dm', index, 0, 0)
+    linear(program, 'dm', 2, 0x4C0, 1)
+    for index in range(2):
+        linear(program, 'pm', index, 0, 0)
+
+    def through(bus, index, addresses, op):
+        for reg, address in enumerate(addresses):
+            program.ldi_dag(bus, 'i', index, address)
+            program.compute(**{bus: (op, reg, index, 0)})
+
+    def dump(registers):
+        program.nop(3)
+        for reg in registers:
+            program.compute(dm=('store', reg, 2, 2))
+
+    # each DM bank's word goes to the bank three above it, and the core reads it back
+    through('dm', 0, dm_loads, 'load')
+    program.nop(3)
+    through('dm', 1, [dm_stores[(bank + 3) % 8] for bank in range(8)], 'store')
+    through('dm', 0, dm_stores, 'load')
+    dump(range(8))
+
+    # the same over the PM bus, with one bank up
+    through('pm', 0, pm_loads, 'load')
+    program.nop(3)
+    through('pm', 1, [pm_stores[(bank + 1) % 4] for bank in range(4)], 'store')
+    through('pm', 0, pm_stores, 'load')
+    dump(range(4))
+
+    # both buses in one slot: DM bank b and PM bank 3 - b
+    for bank in range(4):
+        program.ldi_dag('dm', 'i', 0, dm_stores[bank + 4])
+        program.ldi_dag('pm', 'i', 0, pm_stores[3 - bank])
+        program.compute(dm=('load', bank, 0, 0), pm=('load', 4 + bank, 0, 0))
+    dump(range(8))
+
+    # a routine in each PM bank loads PM and then stores into its own bank. the
+    # fetch three slots after the load misses the cache, and its refill takes the
+    # bank from the waiting store
+    for bank in range(4):
+        program.ldi_dag('pm', 'i', 0, pm_loads[bank])
+        program.ldi_dag('pm', 'i', 1, pm_word(bank, 0x30))
+        program.ldi('both', 7, 0xF0000000 | bank)
+        program.nop(2)
+        program.call(f'refill{bank}')
+
+    program.compute(alu=('cmp', 0, 0))
+    finish(program, 0x5C0)
+
+    for bank in range(4):
+        program.org(pm_word(bank, 0x18))
+        program.label(f'refill{bank}')
+        program.compute(pm=('load', 6, 0, 0))
+        program.compute(pm=('store', 7, 1, 0))
+        program.nop()
+        program.compute(dm=('store', 7, 2, 2))
+        program.ret()
+    return Case('banks', 'core loads and stores in every DM and PM bank', program, dm)
+
+
 # directed arithmetic
 
 ARITH_TABLE_DM = 0x000
@@ -561,6 +775,12 @@ def vectors_from_values(values, b=0):
     return vectors_from_pairs([(value, b) for value in values])
 
 
+# every pair once in each PE
+def vectors_on_both(pairs):
+    count = len(pairs)
+    return [pairs[k] + pairs[(k + 1) % count] for k in range(count)]
+
+
 def underflow_boundary_pair():
     # mantissas whose product lies below 2**-126 but rounds up to it
     for mantissa_a in range(0xB504F3, 0xB60000):
@@ -572,7 +792,7 @@ def underflow_boundary_pair():
     raise ValueError('no boundary pair')
 
 
-def arith_fp():
+def arith_fp_operations():
     rng = Rng(0xA1F9)
     core = [0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00001,
             0x00000001, 0x807FFFFF, 0x00800000, 0x7F7FFFFF, 0x3F800000, 0xBF800000]
@@ -607,20 +827,33 @@ def arith_fp():
     float_values = [0, 1, 0xFFFFFFFF, 0x7FFFFFFF, 0x80000000, 0x80000001, 0x01000001,
                     0x01000003, 0xFEFFFFFF, 0x7FFFFFC0, 0x7FFFFFBF, 0x00BC614E, 3, 0xFFFFFFFD,
                     0x00FFFFFF, 0x02000001]
+    float_ties = [0x01000001, 0x01000003, 0x02000002, 0x02000006, 0x02000003, 0xFEFFFFFF, 0xFEFFFFFD]
+
+    # rounding ties and their neighbours, each in both PEs
+    rounding_rng = Rng(0x71E5)
+    mul_rounding = vectors_on_both(fmul_rounding_pairs(rounding_rng))
+    add_rounding = vectors_on_both(fadd_rounding_pairs(rounding_rng, 0))
+    sub_rounding = vectors_on_both(fadd_rounding_pairs(rounding_rng, 1))
 
     operations = [
-        ('mul', 'fmul', vectors_from_pairs(square + mul_extra + randoms)),
-        ('alu', 'fadd', vectors_from_pairs(square + add_extra + randoms)),
-        ('alu', 'fsub', vectors_from_pairs(small_square + add_extra)),
+        ('mul', 'fmul', vectors_from_pairs(square + mul_extra + randoms) + mul_rounding),
+        ('alu', 'fadd', vectors_from_pairs(square + add_extra + randoms) + add_rounding),
+        ('alu', 'fsub', vectors_from_pairs(small_square + add_extra) + sub_rounding),
         ('alu', 'fcmp', vectors_from_pairs(small_square + compare_extra)),
         ('alu', 'fmin', vectors_from_pairs(small_square + compare_extra)),
         ('alu', 'fmax', vectors_from_pairs(small_square + compare_extra)),
         ('alu', 'fabs', vectors_from_values(unary)),
         ('alu', 'fneg', vectors_from_values(unary)),
         ('alu', 'fix', vectors_from_values(fix_values + unary[:16])),
-        ('alu', 'float', vectors_from_values(float_values)),
+        ('alu', 'float', vectors_from_values(float_values)
+         + vectors_on_both([(value, 0) for value in float_ties])),
     ]
-    return arith_program('arith_fp', 'FP32 operations on special values, with flags', operations)
+    return operations
+
+
+def arith_fp():
+    return arith_program('arith_fp', 'FP32 special values and rounding ties, with flags',
+                         arith_fp_operations())
 
 
 def arith_int():
@@ -736,8 +969,39 @@ def loop_nested():
         program.compute(dm=('store', 6, 0, 0))
         program.label('outer')
         program.compute(alu=('add', 6, 6, 7), dm=('store', 0, 0, 0))
-        return [0x100 + 2 * (3 * (1 + 4 + 1 + 1) + 1)]
-    return loop_case('loop_nested', 'four nested loops with short inner bodies', build)
+
+        # every loop stack entry now holds the outer end. the code comes back to it four
+        # times (after the nest, by a jump with abort from a loop of depth 1, by a plain
+        # jump and by running through it at depth 0), and each time a new loop must
+        # still run twice
+        program.do('stale_check', 2)
+        program.compute(alu=('add', 0, 0, 1), dm=('store', 0, 0, 0))
+        program.nop()
+        program.label('stale_check')
+        program.compute(dm=('store', 2, 0, 0))
+        program.compute(alu=('sub', 3, 3, 1))
+        program.nop()
+        program.jump('stale_done', 'lt')
+        program.jump('stale_through', 'eq')
+        program.compute(alu=('cmp', 3, 1))
+        program.nop()
+        program.jump('stale_jump', 'eq')
+        program.do('stale_end', 3)
+        program.compute(dm=('store', 4, 0, 0))
+        program.nop()
+        program.jump('outer', abort=True)
+        program.nop()
+        program.label('stale_end')
+        program.compute(dm=('store', 6, 0, 0))
+        program.label('stale_jump')
+        program.jump('outer')
+        program.label('stale_through')
+        program.jump('second')
+        program.label('stale_done')
+
+        # stores: 44 in the nest, 4 in each check loop and 5 on the ways back
+        return [0x100 + 2 * (3 * (1 + 4 + 1 + 1) + 1) + 4 * 4 + 5]
+    return loop_case('loop_nested', 'four nested loops, stale loop stack entries', build)
 
 
 # branches
@@ -883,9 +1147,11 @@ def irq():
     program.imask(0)
     finish(program, 0x1E0)
 
+    # the lines rise at cycle 152 so that the tile first sees them while the poll
+    # loop's jump is in F2, where the interrupt must wait a cycle
     dm = {address: 0 for address in IRQ_MARKERS.values()}
-    return Case('irq', 'two interrupts taken in turn, one masked, RTI', program, dm, irq_mask=0b0111, irq_cycle=150,
-                irq_slots=(150,) + tuple(range(0, 150)))
+    return Case('irq', 'two interrupts taken in turn, one masked, RTI', program, dm, irq_mask=0b0111, irq_cycle=152,
+                irq_slots=(150,) + tuple(range(0, 161)))
 
 
 # code overwritten by core stores
@@ -986,10 +1252,17 @@ def regs(entries):
 
 # random instruction streams
 
-RANDOM_DM_DATA = (0x000, 0x100)
-RANDOM_PM_DATA = (0x300, 0x400)
-RANDOM_DUMP = 0x700
 RESERVED_ALU = [10, 31]
+
+
+# each stream keeps its data in one DM bank and one PM bank, so that the streams
+# together load and store in every DM bank and in PM banks 2 and 3
+def random_banks(number):
+    dm_bank = number * 5 % 8
+    dm_data = (dm_bank << 8, (dm_bank + 1) << 8)
+    pm_data = (0x200, 0x300) if number % 2 else (0x300, 0x400)
+    dump = (dm_bank + 4) % 8 << 8
+    return dm_data, pm_data, dump
 
 
 class RandomStream:
@@ -1156,12 +1429,12 @@ class RandomStream:
             self.program.ldi(self.rng.choice(['both', 'x', 'y']), self.register(), random_value(self.rng))
 
 
-def random_attempt(seed, length):
+def random_attempt(seed, length, dm_data, pm_data, dump):
     rng = Rng(seed)
     stream = RandomStream(rng)
     program = stream.program
-    stream.dm_config = stream.configure('dm', RANDOM_DM_DATA)
-    stream.pm_config = stream.configure('pm', RANDOM_PM_DATA)
+    stream.dm_config = stream.configure('dm', dm_data)
+    stream.pm_config = stream.configure('pm', pm_data)
     load_registers(program, [random_value(rng) for _ in range(8)], [random_value(rng) for _ in range(8)])
     program.nop(2)
     program.compute(alu=('cmp', 0, 0))
@@ -1170,7 +1443,7 @@ def random_attempt(seed, length):
     prologue = len(program.entries)
     while len(program.entries) - prologue < length:
         stream.item(subroutines)
-    finish(program, RANDOM_DUMP)
+    finish(program, dump)
 
     program.label('sub0')
     for _ in range(rng.between(2, 5)):
@@ -1183,21 +1456,22 @@ def random_attempt(seed, length):
         stream.compute()
     program.ret()
 
-    dm = {address: pair(random_value(rng), random_value(rng)) for address in range(*RANDOM_DM_DATA)}
-    for address in range(*RANDOM_PM_DATA):
+    dm = {address: pair(random_value(rng), random_value(rng)) for address in range(*dm_data)}
+    for address in range(*pm_data):
         program.word(address, pair(random_value(rng), random_value(rng)))
     return Case('', 'random instruction stream', program, dm)
 
 
 def random_case(number):
     length = 150 + (number * 37) % 150
+    dm_data, pm_data, dump = random_banks(number)
     for attempt in range(200):
-        case = random_attempt(0x5EED0000 + number * 1000 + attempt, length)
+        case = random_attempt(0x5EED0000 + number * 1000 + attempt, length, dm_data, pm_data, dump)
         try:
             _, run = case.model()
         except (UndefinedState, ModelError):
             continue
-        if any(address < RANDOM_PM_DATA[0] for address in run.pm_writes) or run.collisions == 0:
+        if any(address < pm_data[0] for address in run.pm_writes) or run.collisions == 0:
             continue
         case.name = f'random_{number:02d}'
         return case
@@ -1208,7 +1482,7 @@ RANDOM_CASES = 16
 
 
 def all_cases():
-    cases = [fir(), hazard(), addressing(), arith_fp(), arith_int(),
+    cases = [fir(), hazard(), addressing(), banks(), arith_fp(), arith_int(),
              loop_body1(), loop_body2(), loop_body3(), loop_nested(),
              branches(), irq(), overlay()]
     cases += [regs(entries) for entries in range(8, 17)]

@@ -227,7 +227,9 @@ class Run:
     def __init__(self):
         self.slots = []
         self.events = []
+        self.dm_reads = set()
         self.dm_writes = set()
+        self.pm_reads = set()
         self.pm_writes = set()
         self.pm_store_slots = {}
         self.collisions = 0
@@ -392,6 +394,7 @@ class Tile:
                 if data is None:
                     raise UndefinedState(f'load from DM 0x{address:03x}, which was never written')
                 self.schedule_load(slot, PRIORITY_DM_LOAD, fields['dreg'], data)
+                self.run_record.dm_reads.add(address)
             elif fields['dop'] == 2:
                 self.dm[address] = self.read(0, fields['dreg']) | self.read(1, fields['dreg']) << 32
                 self.run_record.dm_writes.add(address)
@@ -403,6 +406,7 @@ class Tile:
                 if data is None:
                     raise UndefinedState(f'load from PM 0x{address:03x}, which was never written')
                 self.schedule_load(slot, PRIORITY_PM_LOAD, fields['preg'], data)
+                self.run_record.pm_reads.add(address)
             elif fields['pop'] == 2:
                 self.recent_pm_stores.append((slot, address, self.pm[address]))
                 self.pm[address] = self.read(0, fields['preg']) | self.read(1, fields['preg']) << 32

@@ -11,7 +11,7 @@ import gen_cases
 import programs
 from asm import Program, disassemble
 from spitfire import (Tile, UndefinedState, ModelError, AddressGenerator, alu, multiply,
-                      cache_misses, estimate_cycles, ERROR_LOOPSTACK)
+                      cache_misses, estimate_cycles, signed, ERROR_LOOPSTACK)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(HERE)
@@ -693,6 +693,76 @@ def test_fir_runs_with_eight_registers():
     tile_small, _ = case.model(reg_entries=8)
     tile_large, _ = case.model(reg_entries=16)
     assert programs.fir_outputs(tile_small) == programs.fir_outputs(tile_large)
+
+
+# rounding ties and banks in the cases
+
+def normal_operands(*values):
+    return all(fp32.unpack(value)[0] == fp32.NORMAL for value in values)
+
+
+def rounding_classes(operations):
+    found = set()
+    for _, op, vectors in operations:
+        for vector in vectors:
+            for pe, (a, b) in enumerate((vector[0:2], vector[2:4])):
+                if op == 'float':
+                    place, lsb, _ = programs.rounding(abs(signed(a)))
+                    found.add((op, pe, place, lsb))
+                elif op == 'fmul' and normal_operands(a, b):
+                    product = programs.exact_product(a, b)
+                    place, lsb, carry = programs.rounding(product)
+                    found.add((op, pe, product >> 47, place, lsb))
+                    if carry:
+                        found.add((op, pe, 'carry'))
+                elif op in ('fadd', 'fsub') and normal_operands(a, b):
+                    subtract = op == 'fsub'
+                    opposite = (a ^ b) >> 31 != subtract
+                    place, lsb, _ = programs.rounding(programs.exact_sum(a, b, subtract))
+                    found.add((op, pe, opposite, place, lsb))
+    return found
+
+
+PES = (0, 1)
+LSBS = (0, 1)
+REQUIRED_ROUNDING = (
+    {('float', pe, 'tie', lsb) for pe in PES for lsb in LSBS}
+    | {('fmul', pe, lead, 'tie', lsb) for pe in PES for lead in (0, 1) for lsb in LSBS}
+    | {('fmul', pe, 'carry') for pe in PES}
+    | {(op, pe, opposite, 'tie', lsb)
+       for op in ('fadd', 'fsub') for pe in PES for opposite in (False, True) for lsb in LSBS}
+)
+
+
+def test_arith_fp_rounds_ties_in_both_pes():
+    operations = programs.arith_fp_operations()
+    assert REQUIRED_ROUNDING - rounding_classes(operations) == set()
+    # without the rounding vectors the ties are missed
+    shortened = [(kind, op, vectors[:20]) for kind, op, vectors in operations]
+    assert REQUIRED_ROUNDING - rounding_classes(shortened) != set()
+
+
+def core_banks(run):
+    return ({address >> 8 for address in run.dm_reads}, {address >> 8 for address in run.dm_writes},
+            {address >> 8 for address in run.pm_reads}, {address >> 8 for address in run.pm_writes})
+
+
+def test_banks_case_loads_and_stores_every_bank():
+    _, run = programs.banks().model()
+    dm_reads, dm_writes, pm_reads, pm_writes = core_banks(run)
+    assert dm_reads == dm_writes == set(range(8))
+    assert pm_reads == pm_writes == set(range(4))
+
+
+def test_random_cases_load_and_store_every_dm_bank():
+    reads = set()
+    writes = set()
+    for number in range(programs.RANDOM_CASES):
+        _, run = programs.random_case(number).model()
+        dm_reads, dm_writes, _, _ = core_banks(run)
+        reads |= dm_reads
+        writes |= dm_writes
+    assert reads == writes == set(range(8))
 
 
 def test_disassembly_round_trip():

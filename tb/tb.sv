@@ -483,7 +483,7 @@ module tb;
   // runs
 
   task automatic test_directed();
-    string names [5] = '{"hazard", "addressing", "arith_fp", "arith_int", "branches"};
+    string names [6] = '{"hazard", "addressing", "banks", "arith_fp", "arith_int", "branches"};
     string loop_names [4] = '{"loop_body1", "loop_body2", "loop_body3", "loop_nested"};
     foreach (names[i])
       run_case(names[i]);

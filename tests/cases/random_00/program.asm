@@ -40,17 +40,17 @@ start:
   065  20440000ee806dc8  ldi x r1 = 0xee806dc8
   066  208400004b7fffff  ldi y r1 = 0x4b7fffff
   067  204800000000ffff  ldi x r2 = 0x0000ffff
-  068  208800003f800002  ldi y r2 = 0x3f800002
+  068  208800003ea46800  ldi y r2 = 0x3ea46800
   069  204c0000db88b240  ldi x r3 = 0xdb88b240
-  06a  208c0000bd6a2967  ldi y r3 = 0xbd6a2967
+  06a  208c0000c3158ad9  ldi y r3 = 0xc3158ad9
   06b  2050000041d1536a  ldi x r4 = 0x41d1536a
-  06c  20900000c30031fd  ldi y r4 = 0xc30031fd
+  06c  2090000000000000  ldi y r4 = 0x00000000
   06d  20540000c2e000d8  ldi x r5 = 0xc2e000d8
-  06e  2094000041bdaed4  ldi y r5 = 0x41bdaed4
+  06e  2094000040000000  ldi y r5 = 0x40000000
   06f  2058000000000000  ldi x r6 = 0x00000000
-  070  20980000c026ca42  ldi y r6 = 0xc026ca42
+  070  20980000fcbb2597  ldi y r6 = 0xfcbb2597
   071  205c000000001f03  ldi x r7 = 0x00001f03
-  072  209c0000bd9fef85  ldi y r7 = 0xbd9fef85
+  072  209c00003e28d800  ldi y r7 = 0x3e28d800
   073  0000000000000000  nop
   074  0000000000000000  nop
   075  0000024000000000  cmp r0, r0
@@ -114,113 +114,113 @@ label5:
   0aa  000002ae6c000000  r7 = xor r3, r6
   0ab  201c0000424104ac  ldi both r7 = 0x424104ac
   0ac  20d400000000fffd  ldi dm m1 = 0xfffd
-  0ad  209000003f7ffffe  ldi y r4 = 0x3f7ffffe
-  0ae  4a000000000000b2  if le: jump 0x0b2
-  0af  010c500000868000  r3 = mulhu r1, r4; r0 = dm[i3 += m1]
-  0b0  01111c6ac4000000  r4 = mulhu r4, r7; fcmp r6, r2
-  0b1  0185c0000184c9a0  modify dm[i2 += m1]; pm[i3 += m1] = r4
+  0ad  2090000041c78c00  ldi y r4 = 0x41c78c00
+  0ae  50000000000000b1  if vc: jump 0x0b1
+  0af  00c50c2a00000000  r1 = mulhs r4, r3; r5 = fadd r0, r0
+  0b0  1200012c4312cc60  if never: r6 = fmax r2, r1; dm[i1 += m1] = r2; pm[i0 += m3] = r6
 label6:
-  0b2  01c41f80e80028c0  r0 = rot r7, r4; r4 = pm[i1 += m2]
-  0b3  20100000561bdd34  ldi both r4 = 0x561bdd34
-  0b4  20140000ee29d956  ldi both r5 = 0xee29d956
-  0b5  12000000010f4460  if never: dm[i3 += m2] = r1; pm[i0 += m3] = r2
-  0b6  0000000001318000  dm[i0 += m3] = r6
-  0b7  0b85840000a26160  if le: r4 = dm[i1 += m0]; modify pm[i2 += m3]
-  0b8  005c4800009ce1e0  r7 = fmul r1, r2; r3 = dm[i2 += m1]; modify pm[i3 += m3]
-  0b9  00000068ea004fe0  fcmp r7, r5; pm[i3 += m3] = r7
-  0ba  0054c0a0c928a000  r5 = fmul r3, r0; r0 = fneg r6; dm[i0 += m1] = r5; r0 = pm[i0 += m0]
-  0bb  0380dfc286b32100  if eq: r1 = fdep r4, r3; r6 = dm[i1 += m2]; r0 = pm[i2 += m0]
-  0bc  02545800013aaf60  if eq: r5 = fmul r1, r6; dm[i1 += m1] = r7; r7 = pm[i2 += m3]
-  0bd  0000010a8aad0000  r5 = fmin r4, r5; r5 = dm[i2 += m2]
-  0be  000003c68e002360  r3 = fdep r4, r7; r1 = pm[i2 += m3]
-  0bf  0041422447068000  r0 = fmul r5, r0; r2 = sub r2, r3; dm[i3 += m1] = r0
-  0c0  0000000001260000  dm[i3 += m0] = r4
-  0c1  0a00020c22840000  if le: r6 = add r1, r1; r0 = dm[i2 += m0]
-  0c2  50000000000000c6  if vc: jump 0x0c6
-  0c3  01509a6cacae8000  r4 = mulfr r2, r6; r6 = and r5, r6; r5 = dm[i3 += m1]
-  0c4  01d8d30063130000  r0 = abs r3; dm[i1 += m2] = r2
-  0c5  01dc426227018000  r1 = and r1, r3; dm[i0 += m3] = r0
+  0b1  8000000000000000  nop
+  0b2  60000000000000b3  do 0x0b3 count 0
 label7:
-  0c6  01044bc02d2b6080  r1 = mulhu r1, r2; r0 = fdep r1, r6; dm[i1 += m2] = r5; modify pm[i1 += m0]
-  0c7  0244480000000000  if eq: r1 = fmul r1, r2
-  0c8  60000004000000cd  do 0x0cd count 4
-  0c9  01009400000026c0  r0 = mulhu r2, r5; r3 = pm[i1 += m2]
-  0ca  60000003000000cc  do 0x0cc count 3
-  0cb  200c000080000000  ldi both r3 = 0x80000000
-label9:
-  0cc  01d4dce22c0060e0  r1 = float r1; modify pm[i1 += m3]
+  0b3  00000000009fa1a0  r3 = dm[i3 += m3]; r0 = pm[i3 += m1]
+  0b4  000000aee0a360e0  r7 = fneg r7; r4 = dm[i1 += m2]; modify pm[i1 += m3]
+  0b5  0000000000a0a880  r4 = dm[i0 += m1]; r4 = pm[i1 += m0]
+  0b6  50000000000000ba  if vc: jump 0x0ba
+  0b7  12000000010f4460  if never: dm[i3 += m2] = r1; pm[i0 += m3] = r2
+  0b8  004408cc82000000  r1 = fmul r0, r2; r6 = fix r4
+  0b9  00000226aa910000  r3 = sub r5, r5; r2 = dm[i0 += m2]
 label8:
-  0cd  20180000807fffff  ldi both r6 = 0x807fffff
-  0ce  0090140000000000  r4 = mul r0, r5
-  0cf  20040000c20477c5  ldi both r1 = 0xc20477c5
-  0d0  21c000001248567e  ldi none
-  0d1  52000000000000d5  if never: jump 0x0d5
-  0d2  000000e60cac8000  r3 = float r0; r5 = dm[i2 += m1]
-  0d3  0101180000980000  r0 = mulhu r4, r6; r3 = dm[i0 += m0]
-  0d4  00955ba80a002720  r5 = mul r5, r6; r4 = fext r0, r5; r3 = pm[i2 += m1]
-label10:
-  0d5  015050c40c000000  r4 = mulfr r1, r4; r2 = fix r0
-  0d6  00cc1700c2000000  r3 = mulhs r0, r5; r0 = abs r6
-  0d7  0000000000002700  r3 = pm[i2 += m0]
-  0d8  000002a6ea000000  r3 = xor r7, r5
-  0d9  200c000052c805b5  ldi both r3 = 0x52c805b5
-  0da  00411c0000b52da0  r0 = fmul r4, r7; r6 = dm[i2 += m2]; r6 = pm[i3 += m1]
-  0db  000000accb81a8a0  r6 = fneg r6; modify dm[i0 += m3]; r4 = pm[i1 += m1]
-  0dc  005d940000000000  r7 = fmul r6, r5
-  0dd  1181c8ee229d2560  if vc: r7 = float r1; r3 = dm[i2 += m2]; r2 = pm[i2 += m3]
-  0de  52000000000000e1  if never: jump 0x0e1
-  0df  0000002aa2000000  r5 = fadd r5, r1
-  0e0  004c802860000000  r3 = fmul r2, r0; r4 = fadd r3, r0
+  0ba  00498f266e8b0000  r2 = fmul r6, r3; r3 = pass r3; r1 = dm[i1 += m2]
+  0bb  000002826e002b00  r1 = or r3, r7; r5 = pm[i2 += m0]
+  0bc  205c00003f4a1775  ldi x r7 = 0x3f4a1775
+  0bd  408000000000012c  call 0x12c
+  0be  0000030420004220  r2 = abs r1; pm[i0 += m1] = r1
+  0bf  0000008e48000000  r7 = fabs r2
+  0c0  060003c2e4002000  if lt: r1 = fdep r7, r2; r0 = pm[i0 += m0]
+  0c1  015888ac488caf80  r6 = mulfr r2, r2; r6 = fneg r2; r1 = dm[i2 += m1]; r7 = pm[i3 += m0]
+  0c2  0fc457020a004760  if vs: r1 = abs r0; pm[i2 += m3] = r3
+  0c3  0600038a28002620  if lt: r5 = rot r1, r4; r3 = pm[i0 += m1]
+  0c4  0000000000000000  nop
+  0c5  00d5c00001802c40  r5 = mulhs r7, r0; modify dm[i0 += m0]; r6 = pm[i0 += m2]
+  0c6  0200012aa489a960  if eq: r5 = fmax r5, r2; r1 = dm[i0 += m3]; r4 = pm[i2 += m3]
+  0c7  13058800000023e0  if never: r1 = mulhu r6, r2; r1 = pm[i3 += m3]
+  0c8  12c40ec8eaa4a0c0  if never: r1 = mulhs r0, r3; r4 = min r7, r5; r4 = dm[i2 += m1]; r0 = pm[i1 += m2]
+  0c9  00849520a40024a0  r1 = mul r2, r5; r0 = fmax r5, r2; r2 = pm[i1 += m1]
+  0ca  50000000000000cf  if vc: jump 0x0cf
+  0cb  0000000000006060  modify pm[i0 += m3]
+  0cc  01009400000026c0  r0 = mulhu r2, r5; r3 = pm[i1 += m2]
+  0cd  00000000012b8000  dm[i1 += m3] = r5
+  0ce  13804400000060e0  if never: modify pm[i1 += m3]
+label9:
+  0cf  60000000000000d4  do 0x0d4 count 0
+  0d0  00d490c8ef83a160  r5 = mulhs r2, r4; r4 = fix r7; modify dm[i1 += m3]; r0 = pm[i2 += m3]
+  0d1  60000001000000d3  do 0x0d3 count 1
+  0d2  2080000012ae8437  ldi y r0 = 0x12ae8437
 label11:
-  0e1  0140172045852dc0  r0 = mulfr r0, r5; r0 = pass r2; modify dm[i2 += m2]; r6 = pm[i3 += m2]
-  0e2  000002aeeb854040  r7 = xor r7, r5; modify dm[i2 += m2]; pm[i0 += m2] = r0
-  0e3  60000001000000e8  do 0x0e8 count 1
-  0e4  09d9480000a50000  if ge: r4 = dm[i2 += m2]
-  0e5  0b1054c6a48e8000  if le: r4 = mulhu r1, r5; r3 = fix r5; r1 = dm[i3 += m1]
-  0e6  0498d40001014300  if ne: r6 = mul r3, r5; dm[i0 += m2] = r0; pm[i2 += m0] = r1
-  0e7  080000000080a880  if ge: r0 = dm[i0 += m1]; r4 = pm[i1 += m0]
+  0d3  0a000124660020a0  if le: r2 = fmax r3, r3; r0 = pm[i1 += m1]
+label10:
+  0d4  0b01180000980000  if le: r0 = mulhu r4, r6; r3 = dm[i0 += m0]
+  0d5  0000020648006160  r3 = add r2, r4; modify pm[i2 += m3]
+  0d6  02d553c004000000  if eq: r5 = mulhs r5, r4; r0 = fdep r0, r2
+  0d7  60000003000000db  do 0x0db count 3
+  0d8  00c15e2c2f858000  r0 = mulhs r5, r7; r6 = sub r1, r7; modify dm[i2 += m3]
+  0d9  200c000033800001  ldi both r3 = 0x33800001
+  0da  00000028e0b80000  r4 = fadd r7, r0; r7 = dm[i0 += m0]
 label12:
-  0e8  01c508ca40000000  r5 = fix r2
-  0e9  20d800000000fffd  ldi dm m2 = 0xfffd
-  0ea  005990e02e000000  r6 = fmul r6, r4; r0 = float r1
-  0eb  09d4960846902c00  if ge: r4 = add r2, r3; r2 = dm[i0 += m0]; r6 = pm[i0 += m0]
-  0ec  138cd80000880000  if never: r1 = dm[i0 += m0]
-  0ed  211000000000fffe  ldi pm m0 = 0xfffe
-  0ee  00408ccae6000000  r0 = fmul r2, r3; r5 = fix r7
-  0ef  0c5d840001820000  if gt: r7 = fmul r6, r1; modify dm[i1 += m0]
-  0f0  e1c073dad43fa386  nop (type 7)
-  0f1  2050000000800001  ldi x r4 = 0x00800001
-  0f2  60000005000000f7  do 0x0f7 count 5
-  0f3  100001066aae0000  if vc: r3 = fmin r3, r5; r5 = dm[i3 += m0]
-  0f4  60000003000000f6  do 0x0f6 count 3
-  0f5  2008000000000000  ldi both r2 = 0x00000000
+  0db  00c59882811c8000  r1 = mulhs r6, r6; r1 = fabs r4; dm[i2 += m1] = r3
+  0dc  0195800000a30000  r4 = dm[i1 += m2]
+  0dd  4080000000000127  call 0x127
+  0de  2114000000000003  ldi pm m1 = 0x0003
+  0df  01c45000000023c0  r1 = pm[i3 += m2]
+  0e0  0000002aa2000000  r5 = fadd r5, r1
+  0e1  0000000001238000  dm[i1 += m3] = r4
+  0e2  4080000000000127  call 0x127
+  0e3  0041400000002b40  r0 = fmul r5, r0; r5 = pm[i2 += m2]
+  0e4  0000034c8c000000  r6 = lsh r4, r6
+  0e5  00581608aab58000  r6 = fmul r0, r5; r4 = add r5, r5; r6 = dm[i2 += m3]
+  0e6  009c500000000000  r7 = mul r1, r4
+  0e7  00000000008e8000  r1 = dm[i3 += m1]
+  0e8  205c000033800001  ldi x r7 = 0x33800001
+  0e9  098148a2cc000000  if ge: r1 = fneg r6
+  0ea  8000000000000000  nop
+  0eb  01c508ca40000000  r5 = fix r2
+  0ec  20d800000000fffd  ldi dm m2 = 0xfffd
+  0ed  005990e02e000000  r6 = fmul r6, r4; r0 = float r1
+  0ee  09d4960846902c00  if ge: r4 = add r2, r3; r2 = dm[i0 += m0]; r6 = pm[i0 += m0]
+  0ef  138cd80000880000  if never: r1 = dm[i0 += m0]
+  0f0  211000000000fffe  ldi pm m0 = 0xfffe
+  0f1  00408ccae6000000  r0 = fmul r2, r3; r5 = fix r7
+  0f2  0c5d840001820000  if gt: r7 = fmul r6, r1; modify dm[i1 += m0]
+  0f3  e1c073dad43fa386  nop (type 7)
+  0f4  2050000000800001  ldi x r4 = 0x00800001
+  0f5  60000005000000fa  do 0x0fa count 5
+  0f6  100001066aae0000  if vc: r3 = fmin r3, r5; r5 = dm[i3 += m0]
+  0f7  60000003000000f9  do 0x0f9 count 3
+  0f8  2008000000000000  ldi both r2 = 0x00000000
 label14:
-  0f6  0000034ec3320000  r7 = lsh r6, r1; dm[i1 += m0] = r6
+  0f9  0000034ec3320000  r7 = lsh r6, r1; dm[i1 += m0] = r6
 label13:
-  0f7  000000cea5282980  r7 = fix r5; dm[i0 += m0] = r5; r4 = pm[i3 += m0]
-  0f8  01cc98ac612f0000  r6 = fneg r3; dm[i3 += m2] = r5
-  0f9  0000000000002720  r3 = pm[i2 += m1]
-  0fa  000002a662000000  r3 = xor r3, r1
-  0fb  200c000018303239  ldi both r3 = 0x18303239
-  0fc  0bc05b486cb90000  if le: r4 = lsh r3, r6; r7 = dm[i0 += m2]
-  0fd  0e00002a88000000  if vs: r5 = fadd r4, r4
-  0fe  0090cd266a002560  r4 = mul r3, r3; r3 = fmax r3, r5; r2 = pm[i2 += m3]
-  0ff  015d080000b68000  r7 = mulfr r4, r2; r6 = dm[i3 += m1]
-  100  044558a404000000  if ne: r1 = fmul r5, r6; r2 = fneg r0
-  101  4200000000000104  if eq: jump 0x104
-  102  015dc4464e8c8000  r7 = mulfr r7, r1; r3 = fsub r2, r7; r1 = dm[i2 += m1]
-  103  00505c000094e180  r4 = fmul r1, r7; r2 = dm[i2 += m1]; modify pm[i3 += m0]
+  0fa  000000cea5282980  r7 = fix r5; dm[i0 += m0] = r5; r4 = pm[i3 += m0]
+  0fb  01cc98ac612f0000  r6 = fneg r3; dm[i3 += m2] = r5
+  0fc  0000000000002720  r3 = pm[i2 += m1]
+  0fd  000002a662000000  r3 = xor r3, r1
+  0fe  200c000018303239  ldi both r3 = 0x18303239
+  0ff  0bc05b486cb90000  if le: r4 = lsh r3, r6; r7 = dm[i0 += m2]
+  100  0e00002a88000000  if vs: r5 = fadd r4, r4
+  101  0090cd266a002560  r4 = mul r3, r3; r3 = fmax r3, r5; r2 = pm[i2 += m3]
+  102  015d080000b68000  r7 = mulfr r4, r2; r6 = dm[i3 += m1]
+  103  044558a404000000  if ne: r1 = fmul r5, r6; r2 = fneg r0
+  104  4200000000000107  if eq: jump 0x107
+  105  015dc4464e8c8000  r7 = mulfr r7, r1; r3 = fsub r2, r7; r1 = dm[i2 += m1]
+  106  00505c000094e180  r4 = fmul r1, r7; r2 = dm[i2 += m1]; modify pm[i3 += m0]
 label15:
-  104  8000000000000000  nop
-  105  0040080000002960  r0 = fmul r0, r2; r4 = pm[i2 += m3]
-  106  4080000000000127  call 0x127
-  107  0190040001290000  dm[i0 += m2] = r5
-  108  0ed9c40001854ec0  if vs: r6 = mulhs r7, r1; modify dm[i2 += m2]; pm[i1 += m2] = r7
-  109  0400000001302e60  if ne: dm[i0 += m0] = r6; r7 = pm[i0 += m3]
-  10a  01d9d800013e0000  dm[i3 += m0] = r7
-  10b  13849060800041a0  if never: fcmp r4, r0; pm[i3 += m1] = r0
+  107  8000000000000000  nop
+  108  0040080000002960  r0 = fmul r0, r2; r4 = pm[i2 += m3]
+  109  4080000000000127  call 0x127
+  10a  0190040001290000  dm[i0 += m2] = r5
+  10b  0ed9c40001854ec0  if vs: r6 = mulhs r7, r1; modify dm[i2 += m2]; pm[i1 += m2] = r7
   10c  2140000000000000  ldi dm brev = 0x0
-  10d  20c0000000000700  ldi dm i0 = 0x0700
+  10d  20c0000000000400  ldi dm i0 = 0x0400
   10e  20d0000000000001  ldi dm m0 = 0x0001
   10f  20e0000000000000  ldi dm l0 = 0x0000
   110  20f0000000000000  ldi dm b0 = 0x0000
@@ -247,269 +247,271 @@ label15:
   125  0000000001280000  dm[i0 += m0] = r5
   126  8040000000000000  halt
 sub0:
-  127  00cc1a02aa000000  r3 = mulhs r0, r6; r1 = add r5, r5
-  128  0184100000002220  r1 = pm[i0 += m1]
+  127  0000000000004640  pm[i0 += m2] = r3
+  128  01d8546cec0021e0  fcmp r7, r6; r0 = pm[i3 += m3]
   129  408000000000012c  call 0x12c
-  12a  000000ce2e002ac0  r7 = fix r1; r5 = pm[i1 += m2]
+  12a  0084d80000006100  r1 = mul r3, r6; modify pm[i2 += m0]
   12b  4100000000000000  return
 sub1:
-  12c  0e000000008b2280  if vs: r1 = dm[i1 += m2]; r1 = pm[i1 += m0]
-  12d  018c528c6a92aca0  r6 = or r3, r5; r2 = dm[i1 += m1]; r6 = pm[i1 += m1]
-  12e  0000038628000000  r3 = rot r1, r4
-  12f  4100000000000000  return
-  300  fa2204ce3d8e8dab  data
-  301  0000080500000080  data
-  302  ff8000007fffffff  data
-  303  3fffffff3f800000  data
-  304  f0d738ff3dc9f953  data
-  305  be67190e2feb31fe  data
-  306  273b1200bd0218d9  data
-  307  0080000080000000  data
-  308  bcc9fe953df3d190  data
-  309  7f8000017fc00000  data
-  30a  00000001bc4eee5a  data
-  30b  34000000c2e7dcb9  data
-  30c  ffc0000100000805  data
-  30d  7fffffffe789c171  data
-  30e  673d261000000000  data
-  30f  00001f039fdd1e7f  data
-  310  3380000000001f03  data
-  311  3f8000014176dffd  data
-  312  000000213f6c7f68  data
-  313  bf1104b5807fffff  data
-  314  08f7d9f2a97b94a3  data
-  315  b3800000166cafee  data
-  316  340000001f800000  data
-  317  ff7fffff4b7fffff  data
-  318  bd42d1dd3ffffffe  data
-  319  730000008134fbd6  data
-  31a  be75f85301000001  data
-  31b  cf000000c25b14f6  data
-  31c  0000002141ad876f  data
-  31d  bcb4d8f234000000  data
-  31e  86f0390d8d61d69b  data
-  31f  7f800001bd745497  data
-  320  0080000010eb8e9c  data
-  321  000000df9ed55eb0  data
-  322  a678807234000000  data
-  323  0000007fcdbdf614  data
-  324  ff7fffff3ea8dd7f  data
-  325  c2103f0b4b800000  data
-  326  33800000ff800000  data
-  327  6adad3453faa8990  data
-  328  bfc1abc440000000  data
-  329  000000203e794dd8  data
-  32a  80000000bc52ba27  data
-  32b  008000012808eabc  data
-  32c  c0acdc51be37f2e7  data
-  32d  3f800001e3f130be  data
-  32e  00800000b3800000  data
-  32f  00000020c1741d4f  data
-  330  40d28f4600000020  data
-  331  3fffffff00000020  data
-  332  008000000000007f  data
-  333  3380000080800000  data
-  334  b38000003f800003  data
-  335  3c6ec4a24b800001  data
-  336  7f7fffffb3800000  data
-  337  4b7fffff00000020  data
-  338  1851228980800000  data
-  339  40000002c31bdffc  data
-  33a  bfc5cc777f7fffff  data
-  33b  40000000ffffffff  data
-  33c  340000007f7fffff  data
-  33d  be7494847fc00000  data
-  33e  3f7fffff2d004b7f  data
-  33f  0000000000000001  data
-  340  bf800000bf00a9e2  data
-  341  44debbaebe779f25  data
-  342  0000000041a19dca  data
-  343  430e9f725260aa2c  data
-  344  4f000000c06074a5  data
-  345  a48ac71c3f800000  data
-  346  00001f0341480db1  data
-  347  ffffffff42b8a83f  data
-  348  00000020422b25a3  data
-  349  aaaaaaaa00800000  data
-  34a  807fffffffc00001  data
-  34b  000008053fc00000  data
-  34c  1f80000000800000  data
-  34d  7e8ffd2d00000000  data
-  34e  0000001f3f800003  data
-  34f  be82a4d780000001  data
-  350  33800000007fffff  data
-  351  64f4fd553e448502  data
-  352  007fffff3f800002  data
-  353  bd35647b80800000  data
-  354  4171b5377fc00000  data
-  355  00001f03eb6a6ac7  data
-  356  000000003ffffffe  data
-  357  80000001b869ad1f  data
-  358  3f8000037fffffff  data
-  359  00000001bcb2c48a  data
-  35a  80000001531923d5  data
-  35b  00000001000000e0  data
-  35c  000000205120cac1  data
-  35d  00001f03ed74e36c  data
-  35e  b380000000000020  data
-  35f  be1dd5c91f800000  data
-  360  808000003f800001  data
-  361  3f800000cc5818d3  data
-  362  c234aea97f7fffff  data
-  363  34000000be9ea12e  data
-  364  00800001bcc58dce  data
-  365  ff7fffff00800000  data
-  366  007fffffc364d049  data
-  367  0000002100000000  data
-  368  000000800000ffff  data
-  369  bf80000073000000  data
-  36a  1f800000c31baf17  data
-  36b  65feb63500000080  data
-  36c  c357786b36801842  data
-  36d  4b7ffffe011726fc  data
-  36e  34000000cf000000  data
-  36f  3f79d85142987131  data
-  370  7fc00000ff800000  data
-  371  3d98b6c71f800000  data
-  372  3f8000010000001f  data
-  373  a3cec70101000001  data
-  374  00800001ea10a331  data
-  375  cfa9ba4eff7fffff  data
-  376  82b1407c06924bc7  data
-  377  414ba28e41ee125e  data
-  378  bf1a0cda80000000  data
-  379  bf80000000800000  data
-  37a  7fffffffbd7c4a4b  data
-  37b  ff8000004b7fffff  data
-  37c  71d9b786b5c67dd8  data
-  37d  007fffff3fc00000  data
-  37e  32ad02e63f800000  data
-  37f  008000014298db12  data
-  380  ffc0000140000000  data
-  381  1a264e1affffffff  data
-  382  c04bc06bc1158be7  data
-  383  c0d1e80280000001  data
-  384  906636f08b26739e  data
-  385  00001f033f7ffffe  data
-  386  1f8000000000007f  data
-  387  7f800000b4476fe0  data
-  388  b380000073000000  data
-  389  4016c8ae0004b574  data
-  38a  aaaaaaaa3f83f387  data
-  38b  3d33b18d3e3eaa68  data
-  38c  bddd18fc3f800000  data
-  38d  00800000b3800000  data
-  38e  00000000c0d74aee  data
-  38f  000000803f800002  data
-  390  427c87a8ffffffff  data
-  391  bd6aabc200000020  data
-  392  000000014b7fffff  data
-  393  bda487dc0000ffff  data
-  394  00800001cf000000  data
-  395  000000014b7fffff  data
-  396  34000000007fffff  data
-  397  807ffffff05a1727  data
-  398  8000000001000001  data
-  399  c10952ba33800000  data
-  39a  000000e04b800000  data
-  39b  ba246ad2bedc360f  data
-  39c  3f7fffff00000080  data
-  39d  7f80000080000000  data
-  39e  3f80000100000000  data
-  39f  0000000180800000  data
-  3a0  0000ffff00000080  data
-  3a1  c025c24e80000001  data
-  3a2  bd75715c33800000  data
-  3a3  000000e0d65a8a51  data
-  3a4  000000213ccb0305  data
-  3a5  3fa03cd10000001f  data
-  3a6  000000013f7fffff  data
-  3a7  3c17765520000000  data
-  3a8  ffc000010000007f  data
-  3a9  555555553fc00000  data
-  3aa  4b7fffffbc1e0d6e  data
-  3ab  c1e86c4f73000000  data
-  3ac  bf36edccc0b5048e  data
-  3ad  3e0d65bc1f800000  data
-  3ae  3c06915aff800000  data
-  3af  ffff00007fffffff  data
-  3b0  3f800001ffffffff  data
-  3b1  000000014088e939  data
-  3b2  730000008c0bcaf2  data
-  3b3  0000000000001f03  data
-  3b4  4b7fffffc1c2c512  data
-  3b5  3fc0000000000001  data
-  3b6  00000080b3800000  data
-  3b7  405053f280000000  data
-  3b8  3f800003402be04a  data
-  3b9  3380000034000000  data
-  3ba  200000004562ea7b  data
-  3bb  0000001f00000805  data
-  3bc  414671bc01000001  data
-  3bd  c0de37ed4c7a3c88  data
-  3be  00000001ff7fffff  data
-  3bf  2000000000000020  data
-  3c0  ffc0000161c13156  data
-  3c1  400000022c5577f1  data
-  3c2  3c5ab17fc162c57c  data
-  3c3  bea7cea800000000  data
-  3c4  b380000073000000  data
-  3c5  7f7fffff00000020  data
-  3c6  3f7ffffec2f90f90  data
-  3c7  4000000100800001  data
-  3c8  0000001fffff0000  data
-  3c9  3380000073000000  data
-  3ca  4b80000040d34a3c  data
-  3cb  3d3c72c8a85a8cb8  data
-  3cc  aaaaaaaa4b7ffffe  data
-  3cd  000000e000001f03  data
-  3ce  338000003f800002  data
-  3cf  0000ffff4b7ffffe  data
-  3d0  96e6120380000000  data
-  3d1  00000805beffd56c  data
-  3d2  7f8000003e1a55a4  data
-  3d3  4265517dd94ae855  data
-  3d4  bd7f1bbbcf000000  data
-  3d5  e909932dffc00001  data
-  3d6  4b80000033800000  data
-  3d7  c1842ac31da6a9b4  data
-  3d8  3f7fffff4b7fffff  data
-  3d9  b3c6a12f1f800000  data
-  3da  00000020e39a0176  data
-  3db  bf80000077480bb5  data
-  3dc  422b3369000000e0  data
-  3dd  ffff000040000000  data
-  3de  0000002173000000  data
-  3df  3380000080000000  data
-  3e0  3fc000000000ffff  data
-  3e1  b38000003e6c3658  data
-  3e2  0000007f33800000  data
-  3e3  bc7808993fbbd7ed  data
-  3e4  4abd63e140db2927  data
-  3e5  3d001efe66b6060c  data
-  3e6  bfaeb1514b800000  data
-  3e7  007fffffc175d50d  data
-  3e8  1f800000eabe841b  data
-  3e9  000000e0433c3a73  data
-  3ea  41ea56fa7fc00000  data
-  3eb  35cd317300800001  data
-  3ec  34000000c2d8cc7e  data
-  3ed  cf0000000000007f  data
-  3ee  bc8ca62bc11e044a  data
-  3ef  a15ad7a700800000  data
-  3f0  8c3e4d5f31204df6  data
-  3f1  3380000000001f03  data
-  3f2  000000203e8de83f  data
-  3f3  3bb9667e7f800001  data
-  3f4  d4ac2940ff7fffff  data
-  3f5  3c54014fbf80d2f3  data
-  3f6  be0ac160bf800000  data
-  3f7  a12b31ac4b800000  data
-  3f8  3e628abf42262400  data
-  3f9  1a602971c14472ea  data
-  3fa  0000007fff7fffff  data
-  3fb  3ced321e7f7fffff  data
-  3fc  c2d19c2d00000001  data
-  3fd  b38000004b800000  data
-  3fe  00000021c0970962  data
-  3ff  00000021678c60b5  data
+  12c  0345d400011e8000  if eq: r1 = mulfr r7, r5; dm[i3 += m1] = r3
+  12d  0055500000000000  r5 = fmul r5, r4
+  12e  000003c80e8845c0  r4 = fdep r0, r7; r1 = dm[i0 += m0]; pm[i3 += m2] = r2
+  12f  005d9f224a000000  r7 = fmul r6, r7; r1 = pass r2
+  130  00454148c6002b60  r1 = fmul r5, r0; r5 = pm[i2 += m3]
+  131  4100000000000000  return
+  300  c90f5611bfd2fc00  data
+  301  c1e289e8aaaaaaaa  data
+  302  3c12611cbd2a6c21  data
+  303  4020236dffff0000  data
+  304  80000001330b90e2  data
+  305  340000007fc00000  data
+  306  7f800001c12983bb  data
+  307  3400000034000000  data
+  308  8000000093cf83b0  data
+  309  4217100033800000  data
+  30a  673d261000000000  data
+  30b  00001f039fdd1e7f  data
+  30c  3380000000001f03  data
+  30d  415368004176dffd  data
+  30e  00000080000000df  data
+  30f  42aa7b07418f475c  data
+  310  3ddfe6d8ff800000  data
+  311  3f80000134000000  data
+  312  0672c65201000001  data
+  313  bc4ee6a133800001  data
+  314  3d43df0bff800000  data
+  315  be3bd57f7fc00000  data
+  316  3f800001e21492aa  data
+  317  0080000143752849  data
+  318  a891ee473f800000  data
+  319  ffc00001ffc00001  data
+  31a  3a5c8aed3c04d6de  data
+  31b  4136762833800001  data
+  31c  9e04061ebec9043a  data
+  31d  00000805bdb56ed1  data
+  31e  42d7f00043395d8b  data
+  31f  c2103f0b4b800000  data
+  320  33800000ff800000  data
+  321  6adad3453faa8990  data
+  322  bfc1abc440000000  data
+  323  000000203e794dd8  data
+  324  80000000bc52ba27  data
+  325  008000012808eabc  data
+  326  3400000034000000  data
+  327  bd71ac00e3f130be  data
+  328  ffc00001c0451443  data
+  329  3f8000013ffffffe  data
+  32a  7f800000c25b1bbc  data
+  32b  000000013f7fffff  data
+  32c  b3800000b3800000  data
+  32d  4b7fffff3e0e7958  data
+  32e  40000000007fffff  data
+  32f  3380000040fc4c42  data
+  330  ffffffffe4f1e83c  data
+  331  431ee39e00000001  data
+  332  cc70e091b3800000  data
+  333  c1ea45b47fffffff  data
+  334  00001f0340000001  data
+  335  aab767a27fc00000  data
+  336  00001f030000007f  data
+  337  000000013cb7f000  data
+  338  b380000000000000  data
+  339  be779f25bf800000  data
+  33a  41a19dca44debbae  data
+  33b  5260aa2c00000000  data
+  33c  c06074a534000000  data
+  33d  c35f50004f000000  data
+  33e  33800000ffc00001  data
+  33f  316ce08234000000  data
+  340  33800000807fffff  data
+  341  aaaaaaaabce98c00  data
+  342  807fffffffc00001  data
+  343  000008053fc00000  data
+  344  1f80000000800000  data
+  345  7e8ffd2d00000000  data
+  346  0000001f3f800003  data
+  347  be82a4d780000001  data
+  348  33800000007fffff  data
+  349  4062040033800000  data
+  34a  a43c4ddc8bb1e924  data
+  34b  40a7894bb3800000  data
+  34c  eb6a6ac7bfe2b400  data
+  34d  429c680000001f03  data
+  34e  3fc0000040000000  data
+  34f  aaaaaaaa3f2197ce  data
+  350  3fc000007f800001  data
+  351  0000002034000000  data
+  352  5120cac14122d400  data
+  353  ed74e36c00000020  data
+  354  0000002000001f03  data
+  355  40000002bfbc8400  data
+  356  3faf1225000000e0  data
+  357  3d41ad9cbf800000  data
+  358  42ec4b7d1f800000  data
+  359  00000000ffc00001  data
+  35a  428ba7637f800001  data
+  35b  0100000100000021  data
+  35c  ffff0000ffff0000  data
+  35d  3f9ada173f800000  data
+  35e  200000003f7fffff  data
+  35f  6c7e7baf00000000  data
+  360  00000000bde542da  data
+  361  7fc000007fc00000  data
+  362  5555555500800000  data
+  363  cf000000c1d67000  data
+  364  4298713134000000  data
+  365  ff8000003f800000  data
+  366  1f8000007fc00000  data
+  367  0000001f33800000  data
+  368  010000013f800001  data
+  369  ea10a331a3cec701  data
+  36a  ff7fffff00800001  data
+  36b  06924bc7cfa9ba4e  data
+  36c  3f7fffff41de5c00  data
+  36d  55555555bff53cf1  data
+  36e  338000001f800000  data
+  36f  3d2ef0007f800001  data
+  370  3c90b800ff800000  data
+  371  5b05ee7b33800000  data
+  372  7f7fffff4b7fffff  data
+  373  000000807f080827  data
+  374  43386c003f800000  data
+  375  c04bc06bbf800000  data
+  376  3400000080000001  data
+  377  906636f08b26739e  data
+  378  00001f033f7ffffe  data
+  379  1f8000000000007f  data
+  37a  7f800000b4476fe0  data
+  37b  b380000073000000  data
+  37c  4016c8ae0004b574  data
+  37d  aaaaaaaa3f83f387  data
+  37e  3f8000003e3eaa68  data
+  37f  b38000003f800000  data
+  380  00800000b3800000  data
+  381  00000000c0d74aee  data
+  382  000000803f800002  data
+  383  427c87a8ffffffff  data
+  384  bd6aabc200000020  data
+  385  000000014b7fffff  data
+  386  bda487dc0000ffff  data
+  387  00800001cf000000  data
+  388  000000014b7fffff  data
+  389  34000000007fffff  data
+  38a  807ffffff05a1727  data
+  38b  8000000001000001  data
+  38c  c10952ba33800000  data
+  38d  000000e04b800000  data
+  38e  ba246ad2bedc360f  data
+  38f  3f7fffff00000080  data
+  390  7f80000080000000  data
+  391  3f80000100000000  data
+  392  0000000180800000  data
+  393  0000ffff00000080  data
+  394  c025c24e80000001  data
+  395  bd75715c33800000  data
+  396  000000e0d65a8a51  data
+  397  000000213ccb0305  data
+  398  400000000000001f  data
+  399  3f8000013fef2c00  data
+  39a  3f800000bc3ec0e7  data
+  39b  00000000ffffffff  data
+  39c  4b7fffffc2b47000  data
+  39d  c1e86c4f73000000  data
+  39e  bf36edccc0b5048e  data
+  39f  3e0d65bc1f800000  data
+  3a0  3c06915aff800000  data
+  3a1  ffff00007fffffff  data
+  3a2  3f800001ffffffff  data
+  3a3  0000000133800000  data
+  3a4  730000008c0bcaf2  data
+  3a5  0000000000001f03  data
+  3a6  4b7fffff3f7fffff  data
+  3a7  3fc0000000000001  data
+  3a8  80000000bfafc800  data
+  3a9  ecf3bfc700000001  data
+  3aa  73000000a068d9ea  data
+  3ab  4f00000000000021  data
+  3ac  3d392144424d9ff1  data
+  3ad  40000000ff7fffff  data
+  3ae  400de800807fffff  data
+  3af  ff7fffff34000000  data
+  3b0  0000002000000001  data
+  3b1  61c1315620000000  data
+  3b2  2c5577f1ffc00001  data
+  3b3  807fffff3fc23000  data
+  3b4  0000080500800001  data
+  3b5  7f800001b3800000  data
+  3b6  3d9a2400bdc9deff  data
+  3b7  b38000007f7fffff  data
+  3b8  000000dfc1765000  data
+  3b9  bee24ba040000002  data
+  3ba  0000000180000001  data
+  3bb  c1b5d40033800000  data
+  3bc  4b7ffffeb3800000  data
+  3bd  00001f03aaaaaaaa  data
+  3be  c13b6c00000000e0  data
+  3bf  b50aa53400000000  data
+  3c0  00000020e431798f  data
+  3c1  0000008057e11fe8  data
+  3c2  c0d6d000000000df  data
+  3c3  7f8000003e1a55a4  data
+  3c4  b3800000d94ae855  data
+  3c5  bd7f1bbbcf000000  data
+  3c6  e909932dffc00001  data
+  3c7  b3800000c1b33000  data
+  3c8  bef228a280000000  data
+  3c9  41676e2d80000000  data
+  3ca  000000213f7fffff  data
+  3cb  0080000100800001  data
+  3cc  ffffffff33800000  data
+  3cd  7f8000009caebe4d  data
+  3ce  3dbb9000bcce0c00  data
+  3cf  bec9ec0000000805  data
+  3d0  33800000b3800000  data
+  3d1  3fbbd7ed0000007f  data
+  3d2  40db2927bc780899  data
+  3d3  66b6060c4abd63e1  data
+  3d4  4b800000b3800000  data
+  3d5  c175d50dbfaeb151  data
+  3d6  eabe841b007fffff  data
+  3d7  433c3a731f800000  data
+  3d8  7fc00000000000e0  data
+  3d9  008000013f7ffffe  data
+  3da  c2d8cc7e35cd3173  data
+  3db  0000002141d98800  data
+  3dc  b380000080800000  data
+  3dd  ff800000bcadb935  data
+  3de  bc2aa09d00800001  data
+  3df  4269977900000001  data
+  3e0  3fffffff7f7fffff  data
+  3e1  ad254150deb8d18e  data
+  3e2  4000000000000021  data
+  3e3  aaaaaaaaffffffff  data
+  3e4  808000001f800000  data
+  3e5  bc44ef40ce185d2c  data
+  3e6  730000003f800000  data
+  3e7  4000000233800000  data
+  3e8  800000003f800000  data
+  3e9  4f000000ff7fffff  data
+  3ea  c050f34b2cdd4e75  data
+  3eb  c105c1e625456ba3  data
+  3ec  b380000043616800  data
+  3ed  000000214b800000  data
+  3ee  00000021678c60b5  data
+  3ef  049e4768c00844e0  data
+  3f0  ff7fffffaaaaaaaa  data
+  3f1  ff800000007fffff  data
+  3f2  3380000179cbdcfc  data
+  3f3  3f80000100800000  data
+  3f4  338000007fc00000  data
+  3f5  007fffff3f800001  data
+  3f6  0000001f34000000  data
+  3f7  007fffff3d6a405e  data
+  3f8  bc207fe742c00cab  data
+  3f9  bf54561840afe016  data
+  3fa  bd9088003ce5b000  data
+  3fb  ed3a572900000000  data
+  3fc  9fa653773ca5aeb4  data
+  3fd  008000003cd15c00  data
+  3fe  6a255c1334000000  data
+  3ff  0000002180000001  data

@@ -1,16 +1,16 @@
 // written by model/gen_cases.py from the reference model, do not edit
 start:
   040  80a0000000000000  di
-  041  20c0000000000056  ldi dm i0 = 0x0056
+  041  20c0000000000556  ldi dm i0 = 0x0556
   042  20e0000000000000  ldi dm l0 = 0x0000
   043  20f0000000000000  ldi dm b0 = 0x0000
-  044  20c4000000000094  ldi dm i1 = 0x0094
+  044  20c4000000000594  ldi dm i1 = 0x0594
   045  20e4000000000015  ldi dm l1 = 0x0015
-  046  20f4000000000080  ldi dm b1 = 0x0080
+  046  20f4000000000580  ldi dm b1 = 0x0580
   047  20c8000000000969  ldi dm i2 = 0x0969
   048  20e8000000000010  ldi dm l2 = 0x0010
-  049  20f80000000000c0  ldi dm b2 = 0x00c0
-  04a  20cc0000000000ed  ldi dm i3 = 0x00ed
+  049  20f80000000005c0  ldi dm b2 = 0x05c0
+  04a  20cc0000000005ed  ldi dm i3 = 0x05ed
   04b  20ec000000000000  ldi dm l3 = 0x0000
   04c  20fc000000000000  ldi dm b3 = 0x0000
   04d  20d0000000000001  ldi dm m0 = 0x0001
@@ -18,16 +18,16 @@ start:
   04f  20d800000000ffff  ldi dm m2 = 0xffff
   050  20dc00000000fffd  ldi dm m3 = 0xfffd
   051  2140000000000004  ldi dm brev = 0x4
-  052  2100000000000355  ldi pm i0 = 0x0355
+  052  2100000000000255  ldi pm i0 = 0x0255
   053  2120000000000000  ldi pm l0 = 0x0000
   054  2130000000000000  ldi pm b0 = 0x0000
-  055  2104000000000386  ldi pm i1 = 0x0386
+  055  2104000000000286  ldi pm i1 = 0x0286
   056  2124000000000010  ldi pm l1 = 0x0010
-  057  2134000000000380  ldi pm b1 = 0x0380
+  057  2134000000000280  ldi pm b1 = 0x0280
   058  210800000000c82f  ldi pm i2 = 0xc82f
   059  2128000000000020  ldi pm l2 = 0x0020
-  05a  21380000000003c0  ldi pm b2 = 0x03c0
-  05b  210c0000000003ea  ldi pm i3 = 0x03ea
+  05a  21380000000002c0  ldi pm b2 = 0x02c0
+  05b  210c0000000002ea  ldi pm i3 = 0x02ea
   05c  212c000000000000  ldi pm l3 = 0x0000
   05d  213c000000000000  ldi pm b3 = 0x0000
   05e  2110000000000001  ldi pm m0 = 0x0001
@@ -62,7 +62,7 @@ start:
   07b  000000000094a080  r2 = dm[i2 += m1]; r0 = pm[i1 += m0]
   07c  20d000000000fffe  ldi dm m0 = 0xfffe
   07d  00c5880000000000  r1 = mulhs r6, r2
-  07e  205400003d1f50a3  ldi x r5 = 0x3d1f50a3
+  07e  2054000033800000  ldi x r5 = 0x33800000
   07f  009198000089ad80  r4 = mul r6, r6; r1 = dm[i0 += m3]; r6 = pm[i3 += m0]
   080  07d5c44a66b08000  if lt: r5 = fsub r3, r3; r6 = dm[i0 += m1]
   081  00000108a4938000  r4 = fmin r5, r2; r2 = dm[i1 += m3]
@@ -137,7 +137,7 @@ label6:
   0c0  08c59fe6068cab60  if ge: r1 = mulhs r6, r7; r1 = dm[i2 += m1]; r5 = pm[i2 += m3]
   0c1  60000004000000c5  do 0x0c5 count 4
   0c2  0a0000c2cca820c0  if le: r1 = fix r6; r5 = dm[i0 += m0]; r0 = pm[i1 += m2]
-  0c3  20400000bf7ee24d  ldi x r0 = 0xbf7ee24d
+  0c3  2040000033800000  ldi x r0 = 0x33800000
   0c4  06000082e0002200  if lt: r1 = fabs r7; r1 = pm[i0 += m0]
 label7:
   0c5  00000106a2a5a920  r3 = fmin r5, r1; r4 = dm[i2 += m3]; r4 = pm[i2 += m1]
@@ -169,10 +169,10 @@ label11:
   0dc  018dc800010f4600  dm[i3 += m2] = r1; pm[i0 += m0] = r3
 label10:
   0dd  0081d00000000000  r0 = mul r7, r4
-  0de  2100000000000350  ldi pm i0 = 0x0350
+  0de  2100000000000250  ldi pm i0 = 0x0250
   0df  0200006a42a80000  if eq: fcmp r2, r1; r5 = dm[i0 += m0]
   0e0  0059840000000000  r6 = fmul r6, r1
-  0e1  210400000000038e  ldi pm i1 = 0x038e
+  0e1  210400000000028e  ldi pm i1 = 0x028e
   0e2  0c00038c4c000000  if gt: r6 = rot r2, r6
   0e3  60000002000000e6  do 0x0e6 count 2
   0e4  000000e460960000  r2 = float r3; r2 = dm[i3 += m0]
@@ -243,7 +243,7 @@ label18:
   11e  01558000018227a0  r5 = mulfr r6, r0; modify dm[i1 += m0]; r3 = pm[i3 += m1]
   11f  0000008a4e000000  r5 = fabs r2
   120  018181242c000000  r2 = fmax r1, r6
-  121  20940000c299fb98  ldi y r5 = 0xc299fb98
+  121  20940000b3800000  ldi y r5 = 0xb3800000
   122  20040000bfc3112c  ldi both r1 = 0xbfc3112c
   123  4a00000000000127  if le: jump 0x127
   124  004c540000000000  r3 = fmul r1, r5
@@ -263,7 +263,7 @@ label19:
 label20:
   131  01c1124844898000  cmp r2, r2; r1 = dm[i0 += m3]
   132  2140000000000000  ldi dm brev = 0x0
-  133  20c0000000000700  ldi dm i0 = 0x0700
+  133  20c0000000000100  ldi dm i0 = 0x0100
   134  20d0000000000001  ldi dm m0 = 0x0001
   135  20e0000000000000  ldi dm l0 = 0x0000
   136  20f0000000000000  ldi dm b0 = 0x0000
@@ -302,259 +302,259 @@ sub1:
   155  0ad1d3a0ee002940  if le: r4 = mulhs r7, r4; r0 = fext r7, r7; r4 = pm[i2 += m2]
   156  0198946c2f380000  fcmp r1, r7; dm[i0 += m0] = r7
   157  4100000000000000  return
-  300  7fc00000bc36fa5b  data
-  301  05bc5a0a7f800000  data
-  302  0000001f00800000  data
-  303  0080000140000000  data
-  304  000000214064e268  data
-  305  34000000fc34db31  data
-  306  55555555000000df  data
-  307  bf80000000000020  data
-  308  000000dfbfa4cc2e  data
-  309  4b7fffffc221fe81  data
-  30a  0000080580000001  data
-  30b  000000207ab08dd7  data
-  30c  3ecbfdc04b800000  data
-  30d  84fe6cd800000001  data
-  30e  000000df406391fd  data
-  30f  6f539ddabce8907a  data
-  310  bee7c56c4f67c4c5  data
-  311  7f8000017f7fffff  data
-  312  5307162eb3800000  data
-  313  3f7fffffb3800000  data
-  314  e5d99f588c7c2e6b  data
-  315  3eba879abf29b1f6  data
-  316  c0af325dbcf93260  data
-  317  4b7fffff7fc00000  data
-  318  42bf1f3bbf9c3f0a  data
-  319  3f8000017f800000  data
-  31a  34000000419fc285  data
-  31b  3d270c7a11338e4f  data
-  31c  9205d69ac2827d59  data
-  31d  0080000133800000  data
-  31e  3fffffffbb0e8798  data
-  31f  7f800000bde6ff7f  data
-  320  c09391b71f800000  data
-  321  3e2db10134000000  data
-  322  aaaaaaaabea471b6  data
-  323  340000004b800000  data
-  324  3448530780800000  data
-  325  4b7fffff007fffff  data
-  326  d1b29d63ffc00001  data
-  327  2b9c8faae0e01fc3  data
-  328  bd1672114f000000  data
-  329  3f80000100000000  data
-  32a  000000217fc00000  data
-  32b  4363f19f33800000  data
-  32c  bef54d8c000000df  data
-  32d  f4fdccd87f7fffff  data
-  32e  c08991f0c28ae436  data
-  32f  41f015a800800000  data
-  330  00001f033ebd70e1  data
-  331  0000001f00000000  data
-  332  092d479e3e26326d  data
-  333  d0e2ff799829277a  data
-  334  7f7fffff00000080  data
-  335  40000000000000df  data
-  336  ffc000013fae2383  data
-  337  413e7dcb7fc00000  data
-  338  43261da380000001  data
-  339  467606a2beaa1e4d  data
-  33a  7f7fffffff7fffff  data
-  33b  007fffffbc17c328  data
-  33c  3f2d326e4f000000  data
-  33d  4f000000be235be1  data
-  33e  80000000ff7fffff  data
-  33f  b3800000bdf749ef  data
-  340  04ca1f923fe3e98f  data
-  341  be0094dc3f522ace  data
-  342  4000000009bf3546  data
-  343  340000003e4c01f1  data
-  344  7f8000010000001f  data
-  345  47e78320f7dadfd1  data
-  346  4b80000080800000  data
-  347  200000003d4070db  data
-  348  c2b528f901000001  data
-  349  0000ffff00000000  data
-  34a  7fffffff3ff8ba53  data
-  34b  3f7fffff007fffff  data
-  34c  007fffffc1c90aa2  data
-  34d  40000000dfaac65d  data
-  34e  00000021aaaaaaaa  data
-  34f  4b7fffff00000000  data
-  350  80000000ff7fffff  data
-  351  1dcaba10ff800000  data
-  352  bc5676acfd38ccd5  data
-  353  196859e3aae69ad8  data
-  354  c1a2a3ebbe2c1675  data
-  355  000000df40000002  data
-  356  3f800001823f7330  data
-  357  3c8fee4000000805  data
-  358  c16f6c9fffc00001  data
-  359  bf4cc24fbeb985c5  data
-  35a  a83c232633800000  data
-  35b  3f7fffffbee3f150  data
-  35c  0000ffff20000000  data
-  35d  bc6fd94c80000000  data
-  35e  41e96096000000df  data
-  35f  be0f6736c1145244  data
-  360  22412e3dbf800000  data
-  361  f1c4ab1d30ff9e00  data
-  362  42feaeae998f19d5  data
-  363  bf8000002dccc3b6  data
-  364  8d2b3a4b01000001  data
-  365  0000ffff3f7fffff  data
-  366  3f7fffffc2077a16  data
-  367  000000df33800000  data
-  368  000000e03f800001  data
-  369  ffffffff16aaac8c  data
-  36a  3400000000000001  data
-  36b  ff7fffffbe42046d  data
-  36c  ff7fffff8d42956d  data
-  36d  3fc0000000000805  data
-  36e  3f800000b3800000  data
-  36f  33800000ff800000  data
-  370  411c9511bdd03401  data
-  371  ff7fffff00001f03  data
-  372  00001f0300000001  data
-  373  3fc00000deb8ccbb  data
-  374  bf8000005f07d43f  data
-  375  2a25ffd5c2bec47a  data
-  376  338000003e5a4f00  data
-  377  4f00000010e7af28  data
-  378  80000000684c0014  data
-  379  b380000080000000  data
-  37a  8d8c0ee733800001  data
-  37b  2c1687473e7146e7  data
-  37c  b8eb415580800000  data
-  37d  000000804b800001  data
-  37e  3f800002befe1cdb  data
-  37f  3f8000033e92a41f  data
-  380  4b8000003f800000  data
-  381  c259dd18be463b54  data
-  382  0000001f00000805  data
-  383  4b7fffff40000000  data
-  384  0000000051a5756f  data
-  385  000000217f800000  data
-  386  c32686cf80000000  data
-  387  b38000004c7a979f  data
-  388  010000013f800000  data
-  389  fb71ccc83f800001  data
-  38a  4246c11bbd4254b0  data
-  38b  338000004077c878  data
-  38c  c03748cd414e443d  data
-  38d  3c9d893a7f7fffff  data
-  38e  4b7fffffb3800000  data
-  38f  bf8000003f800000  data
-  390  3e3d1f0eff800000  data
-  391  000000217fc00000  data
-  392  007fffffb3800000  data
-  393  c1648944ffffffff  data
-  394  3c9b60dcf814662b  data
-  395  7f7fffff80800000  data
-  396  3df8285c406cbcc3  data
-  397  434756137d8bd919  data
-  398  007fffff3e4e6989  data
-  399  bd8f50a500000080  data
-  39a  0000ffff4365b2bb  data
-  39b  ff7fffff7f7fffff  data
-  39c  2180e03e7f7fffff  data
-  39d  1f8000007fffffff  data
-  39e  7fffffffbc5dd422  data
-  39f  ff25bc3334000000  data
-  3a0  c01a5caabf800000  data
-  3a1  b3800000bec36c25  data
-  3a2  ffff00003f7fffff  data
-  3a3  3cf1233040012765  data
-  3a4  7f7fffff6b264bda  data
-  3a5  60155c801bc2b073  data
-  3a6  0000000133800000  data
-  3a7  33800001bebfa8bc  data
-  3a8  000000e0c01bba7f  data
-  3a9  6e82cdc6d63e815a  data
-  3aa  c8503a7334000000  data
-  3ab  b380000033800001  data
-  3ac  1f800000bd5c536c  data
-  3ad  fc66706d20000000  data
-  3ae  00000021bec03a56  data
-  3af  338000003fc00000  data
-  3b0  807fffff3f800001  data
-  3b1  fafb9537bf800000  data
-  3b2  c1862715ff2708b7  data
-  3b3  338000003f800000  data
-  3b4  7fffffff3fc00000  data
-  3b5  7f7fffff000000df  data
-  3b6  0000ffff77fb9bb0  data
-  3b7  40000002aaaaaaaa  data
-  3b8  bc31127198a6e4ea  data
-  3b9  0000ffff80000000  data
-  3ba  3f7fffff80000001  data
-  3bb  00001f0333800001  data
-  3bc  c21194e6ffc00001  data
-  3bd  c0da86bc00800000  data
-  3be  000000217fc00000  data
-  3bf  0000001f0000ffff  data
-  3c0  800000007d005d82  data
-  3c1  0000007fb3800000  data
-  3c2  424bcd4d80000001  data
-  3c3  3c5c06833e3429ed  data
-  3c4  0000007f2ac14137  data
-  3c5  cf000000e0de1b49  data
-  3c6  800000004111a4f5  data
-  3c7  bfdd152700000021  data
-  3c8  bebf92004b800000  data
-  3c9  00000001b3800000  data
-  3ca  340000003f709b56  data
-  3cb  4000000234000000  data
-  3cc  3e9c2fd4807fffff  data
-  3cd  800000017f800000  data
-  3ce  55555555c07c9f3d  data
-  3cf  8000000000000080  data
-  3d0  35e2e2ea0000ffff  data
-  3d1  3380000000000000  data
-  3d2  4236906a0000001f  data
-  3d3  a0f5abc5ffff0000  data
-  3d4  bedeafbd33800000  data
-  3d5  5990752c0000001f  data
-  3d6  cf00000034000000  data
-  3d7  4f0000003e49d2b3  data
-  3d8  c3715a254b800000  data
-  3d9  800000013df2253f  data
-  3da  0000002112f21625  data
-  3db  74a11432bd8f8fdb  data
-  3dc  0000ffff00800000  data
-  3dd  c26aa92bbed77787  data
-  3de  0000ffff1f800000  data
-  3df  3fc0000000800001  data
-  3e0  00000000807fffff  data
-  3e1  3cd221eecf000000  data
-  3e2  412b32b7bfc4a030  data
-  3e3  00000021000000e0  data
-  3e4  0000000100000020  data
-  3e5  5dd3bb2d0000001f  data
-  3e6  3f80000340000000  data
-  3e7  4f0000004085869f  data
-  3e8  0080000180000000  data
-  3e9  3fffffff40000001  data
-  3ea  800000013cb5b5da  data
-  3eb  bdb04492880f043b  data
-  3ec  aaaaaaaa7f800001  data
-  3ed  4318f251bc804365  data
-  3ee  c2c1048abf800000  data
-  3ef  000000df3f7fffff  data
-  3f0  aaaaaaaa80000000  data
-  3f1  3ec720aec96124f0  data
-  3f2  0000008040000000  data
-  3f3  bc340fb53a8b685b  data
-  3f4  3d7ea32e3f800000  data
-  3f5  3f0340853fc00000  data
-  3f6  ffff000000800000  data
-  3f7  008000003f7fffff  data
-  3f8  ffc0000133800000  data
-  3f9  b3800000be65c1b5  data
-  3fa  34000000c721a230  data
-  3fb  4298bdef84896271  data
-  3fc  c249429740000000  data
-  3fd  0000001f34000000  data
-  3fe  41785430b3800000  data
-  3ff  338000009af87dad  data
+  200  7ab08dd700000805  data
+  201  4b80000000000020  data
+  202  0000000133800000  data
+  203  406391fd84fe6cd8  data
+  204  bce8907a000000df  data
+  205  4f67c4c56f539dda  data
+  206  7f7fffffbee7c56c  data
+  207  b38000007f800001  data
+  208  41b7b4005307162e  data
+  209  beb170f10000ffff  data
+  20a  4000000242a84059  data
+  20b  55555555c1f3d74e  data
+  20c  400000020a9419a1  data
+  20d  bce3b00080800000  data
+  20e  bf86b0007f800000  data
+  20f  000000800000007f  data
+  210  800000003cc6191f  data
+  211  00001f03ffff0000  data
+  212  3400000040000000  data
+  213  3da7a5823db4ec68  data
+  214  33800000000000df  data
+  215  800000003cb9c966  data
+  216  340000003553af33  data
+  217  00000001ffff0000  data
+  218  aaaaaaaa3d1fc800  data
+  219  340000004b800000  data
+  21a  3448530780800000  data
+  21b  4b7fffff007fffff  data
+  21c  d1b29d63ffc00001  data
+  21d  2b9c8faae0e01fc3  data
+  21e  4b7ffffe4f000000  data
+  21f  3f80000100000000  data
+  220  000000217fc00000  data
+  221  a818463441702c00  data
+  222  3d6aafd13f7fffff  data
+  223  1f80000034000000  data
+  224  3f80000241a1b800  data
+  225  b380000041f015a8  data
+  226  0000000000001f03  data
+  227  3e26326d0000001f  data
+  228  9829277a092d479e  data
+  229  00000080d0e2ff79  data
+  22a  000000df7f7fffff  data
+  22b  4f4632e242314800  data
+  22c  bf079a27807fffff  data
+  22d  b3bf3296c02124d5  data
+  22e  0000001f33800000  data
+  22f  7f7fffff431a8c00  data
+  230  007fffffbc17c328  data
+  231  3f2d326e4f000000  data
+  232  4f000000be235be1  data
+  233  80000000ff7fffff  data
+  234  b3800000bdf749ef  data
+  235  04ca1f923fe3e98f  data
+  236  3f8000013f522ace  data
+  237  4000000009bf3546  data
+  238  3ef044003e4c01f1  data
+  239  47e78320bcaa7c00  data
+  23a  3e20840080800000  data
+  23b  000000e00000007f  data
+  23c  4b800000ffc00001  data
+  23d  7f800000635888db  data
+  23e  c77e9a27b3800000  data
+  23f  bddd1df24b800000  data
+  240  3fadb8b420000000  data
+  241  200000003f7fffff  data
+  242  0000002033800001  data
+  243  ff7fffff80800000  data
+  244  0000ffff3fa6d98c  data
+  245  cf0000003f800000  data
+  246  00000805bd1d87be  data
+  247  b38000000000007f  data
+  248  3f3fd4e1ffffffff  data
+  249  0000080534000000  data
+  24a  7fc000003fffffff  data
+  24b  008000019362cba6  data
+  24c  f95ead9eb3800000  data
+  24d  80000001c27bde27  data
+  24e  33800000432cb000  data
+  24f  bee3f150a83c2326  data
+  250  200000003f7fffff  data
+  251  800000000000ffff  data
+  252  000000df33800000  data
+  253  c114524441e96096  data
+  254  bf800000be0f6736  data
+  255  30ff9e0022412e3d  data
+  256  998f19d5f1c4ab1d  data
+  257  2dccc3b642feaeae  data
+  258  01000001bf800000  data
+  259  3f7fffff8d2b3a4b  data
+  25a  c2077a160000ffff  data
+  25b  338000003f7fffff  data
+  25c  3f800001000000df  data
+  25d  16aaac8c000000e0  data
+  25e  00000001ffffffff  data
+  25f  be42046d34000000  data
+  260  8d42956dff7fffff  data
+  261  00000805ff7fffff  data
+  262  b38000003fc00000  data
+  263  ff8000003f800000  data
+  264  bdd0340133800000  data
+  265  00001f03411c9511  data
+  266  00000001ff7fffff  data
+  267  deb8ccbb00001f03  data
+  268  5f07d43f3fc00000  data
+  269  34000000bf800000  data
+  26a  b38000002a25ffd5  data
+  26b  10e7af2833800000  data
+  26c  684c00144f000000  data
+  26d  8000000080000000  data
+  26e  b3800000c1810c00  data
+  26f  0000007faaaaaaaa  data
+  270  3f8000014b7fffff  data
+  271  3f3fc400d5bcf6f9  data
+  272  3f80000033800000  data
+  273  3f8000033e92a41f  data
+  274  400000024120a800  data
+  275  ef09c70080800000  data
+  276  4000000040513400  data
+  277  51a5756f4b7fffff  data
+  278  7f80000000000000  data
+  279  8000000000000021  data
+  27a  4c7a979f4b800000  data
+  27b  3f800000b3800000  data
+  27c  3f80000101000001  data
+  27d  33800000fb71ccc8  data
+  27e  4077c8784246c11b  data
+  27f  414e443d33800000  data
+  280  7f7fffffc03748cd  data
+  281  4280d4003c9d893a  data
+  282  3f7fffff01000001  data
+  283  ff80000000000000  data
+  284  00000021b3800000  data
+  285  3400000080800000  data
+  286  000008054b800000  data
+  287  3d5d62b24b7fffff  data
+  288  c1f9af4c96142115  data
+  289  34000000b3800000  data
+  28a  3f7fffff4b800000  data
+  28b  bf8000000000007f  data
+  28c  00000000c0a2a894  data
+  28d  cf0000007f7fffff  data
+  28e  0000ffff3c649000  data
+  28f  ff7fffff7f7fffff  data
+  290  2180e03e7f7fffff  data
+  291  1f8000007fffffff  data
+  292  7fffffffbc5dd422  data
+  293  0000000143491400  data
+  294  4b7fffff3f800001  data
+  295  6879e3d342c25000  data
+  296  ffff00003f7fffff  data
+  297  3cf1233040012765  data
+  298  7f7fffff6b264bda  data
+  299  60155c801bc2b073  data
+  29a  0000000133800000  data
+  29b  33800001bebfa8bc  data
+  29c  000000e0c01bba7f  data
+  29d  40417000d63e815a  data
+  29e  3f80000100800000  data
+  29f  ff800000000000e0  data
+  2a0  800000013f7fffff  data
+  2a1  8000000000000000  data
+  2a2  730000006e91b2aa  data
+  2a3  bd37ea34bca66800  data
+  2a4  bf800000807fffff  data
+  2a5  ff2708b7fafb9537  data
+  2a6  3f800000c1862715  data
+  2a7  3fc0000033800000  data
+  2a8  000000df7fffffff  data
+  2a9  77fb9bb07f7fffff  data
+  2aa  aaaaaaaa0000ffff  data
+  2ab  41ddd0003e63ac00  data
+  2ac  0000ffff80000000  data
+  2ad  3f7fffff80000001  data
+  2ae  00001f0333800001  data
+  2af  c21194e6ffc00001  data
+  2b0  c0da86bc00800000  data
+  2b1  000000217fc00000  data
+  2b2  0000001f0000ffff  data
+  2b3  800000007d005d82  data
+  2b4  c075b3df40c7d800  data
+  2b5  bc95300055555555  data
+  2b6  2ac141373c5c0683  data
+  2b7  e0de1b490000007f  data
+  2b8  4111a4f5cf000000  data
+  2b9  0000002180000000  data
+  2ba  4b800000bfdd1527  data
+  2bb  b38000004b800001  data
+  2bc  3f7fffff00000001  data
+  2bd  34000000bcada400  data
+  2be  b3800000541b3618  data
+  2bf  008000011d27d5ed  data
+  2c0  424c11023dc264e2  data
+  2c1  9d455338000000df  data
+  2c2  b38000003f7fffff  data
+  2c3  007fffff3f7fffff  data
+  2c4  3d58380080800000  data
+  2c5  a0f5abc5ffff0000  data
+  2c6  bedeafbd33800000  data
+  2c7  5990752c0000001f  data
+  2c8  cf00000034000000  data
+  2c9  4f0000003f800001  data
+  2ca  7fc00000427fd000  data
+  2cb  cf00000080000001  data
+  2cc  3380000000000001  data
+  2cd  00800000f5d8f739  data
+  2ce  bc21980040000000  data
+  2cf  3f8000010000ffff  data
+  2d0  1f800000c26aa92b  data
+  2d1  008000010000ffff  data
+  2d2  807fffff3fc00000  data
+  2d3  cf00000000000000  data
+  2d4  bfc4a03040000001  data
+  2d5  000000e0412b32b7  data
+  2d6  0000002000000021  data
+  2d7  0000001f00000001  data
+  2d8  400000005dd3bb2d  data
+  2d9  b38000003f7b6c00  data
+  2da  00001f037f800001  data
+  2db  33800001cf000000  data
+  2dc  c32d174bb3800000  data
+  2dd  e95bdfc04d6a1cd7  data
+  2de  4f000000bff03a79  data
+  2df  8da35c24807fffff  data
+  2e0  000000e0c09b2800  data
+  2e1  c2c1048abf800000  data
+  2e2  000000df3f7fffff  data
+  2e3  aaaaaaaa80000000  data
+  2e4  3ec720aec96124f0  data
+  2e5  0000008040000000  data
+  2e6  bc340fb53a8b685b  data
+  2e7  bd16f066bf479400  data
+  2e8  be0e51bc20000000  data
+  2e9  00800001c0166304  data
+  2ea  ad4700fe80000000  data
+  2eb  2000000040000000  data
+  2ec  000000005040e35a  data
+  2ed  4b7fffff00800001  data
+  2ee  338000013fc00000  data
+  2ef  3f7fffff01000001  data
+  2f0  aaaaaaaa4b800000  data
+  2f1  bf062e9a3c65f4cb  data
+  2f2  3cc84cf1bf800000  data
+  2f3  3f800003bf56759e  data
+  2f4  73000000000000df  data
+  2f5  ffc00001000000e0  data
+  2f6  42e872db00000080  data
+  2f7  4b80000033800000  data
+  2f8  7f8000007fffffff  data
+  2f9  4b7fffffc1e7f63d  data
+  2fa  8075c0c43f800000  data
+  2fb  3ccf3f47bdb40749  data
+  2fc  c2f73fb33c0d7d6d  data
+  2fd  64901d9d3c38c800  data
+  2fe  000000007f800001  data
+  2ff  41cb858f807fffff  data

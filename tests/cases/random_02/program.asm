@@ -1,16 +1,16 @@
 // written by model/gen_cases.py from the reference model, do not edit
 start:
   040  80a0000000000000  di
-  041  20c0000000000051  ldi dm i0 = 0x0051
+  041  20c0000000000251  ldi dm i0 = 0x0251
   042  20e0000000000000  ldi dm l0 = 0x0000
   043  20f0000000000000  ldi dm b0 = 0x0000
-  044  20c4000000000085  ldi dm i1 = 0x0085
+  044  20c4000000000285  ldi dm i1 = 0x0285
   045  20e4000000000017  ldi dm l1 = 0x0017
-  046  20f4000000000080  ldi dm b1 = 0x0080
+  046  20f4000000000280  ldi dm b1 = 0x0280
   047  20c800000000e098  ldi dm i2 = 0xe098
   048  20e8000000000004  ldi dm l2 = 0x0004
-  049  20f80000000000c0  ldi dm b2 = 0x00c0
-  04a  20cc0000000000ee  ldi dm i3 = 0x00ee
+  049  20f80000000002c0  ldi dm b2 = 0x02c0
+  04a  20cc0000000002ee  ldi dm i3 = 0x02ee
   04b  20ec000000000000  ldi dm l3 = 0x0000
   04c  20fc000000000000  ldi dm b3 = 0x0000
   04d  20d0000000000001  ldi dm m0 = 0x0001
@@ -42,7 +42,7 @@ start:
   067  204800007f7fffff  ldi x r2 = 0x7f7fffff
   068  20880000d806e6c4  ldi y r2 = 0xd806e6c4
   069  204c00003f6e94ef  ldi x r3 = 0x3f6e94ef
-  06a  208c00004131a4e8  ldi y r3 = 0x4131a4e8
+  06a  208c0000b3800000  ldi y r3 = 0xb3800000
   06b  2050000029b614eb  ldi x r4 = 0x29b614eb
   06c  209000003f800000  ldi y r4 = 0x3f800000
   06d  205400003de6014b  ldi x r5 = 0x3de6014b
@@ -169,7 +169,7 @@ label12:
   0da  20100000bcf0f141  ldi both r4 = 0xbcf0f141
 label13:
   0db  00dcd86aae002ee0  r7 = mulhs r3, r6; fcmp r5, r7; r7 = pm[i1 += m3]
-  0dc  20cc0000000000f2  ldi dm i3 = 0x00f2
+  0dc  20cc0000000002f2  ldi dm i3 = 0x02f2
   0dd  00481342a2002a40  r2 = fmul r0, r4; r1 = lsh r5, r1; r5 = pm[i0 += m2]
   0de  01d04c00008c0000  r1 = dm[i2 += m0]
   0df  201800000000ffff  ldi both r6 = 0x0000ffff
@@ -201,7 +201,7 @@ label14:
   0f7  03cc800000000000  nop
   0f8  000003c6aaab8000  r3 = fdep r5, r5; r5 = dm[i1 += m3]
 label16:
-  0f9  20540000c130d30f  ldi x r5 = 0xc130d30f
+  0f9  205400004b7ffffe  ldi x r5 = 0x4b7ffffe
   0fa  0000000001100000  dm[i0 += m0] = r2
   0fb  0000006a8f0f2020  fcmp r4, r7; dm[i3 += m2] = r1; r0 = pm[i0 += m1]
   0fc  2050000041c85b41  ldi x r4 = 0x41c85b41
@@ -252,30 +252,28 @@ label19:
 label20:
   126  0000000000002420  r2 = pm[i0 += m1]
   127  000002a460000000  r2 = xor r3, r0
-  128  2008000034000000  ldi both r2 = 0x34000000
-  129  00994eaa40000000  r6 = mul r5, r3; r5 = xor r2, r0
-  12a  01c590ce6b868000  r7 = fix r3; modify dm[i3 += m1]
-  12b  01d15c6801198000  fcmp r0, r0; dm[i0 += m3] = r3
-  12c  080003a6651f8000  if ge: r3 = fext r3, r2; dm[i3 += m3] = r3
-  12d  4200000000000130  if eq: jump 0x130
-  12e  044c1cceca004a20  if ne: r3 = fmul r0, r7; r7 = fix r6; pm[i0 += m1] = r5
-  12f  0b8dcb8c60a98000  if le: r6 = rot r3, r0; r5 = dm[i0 += m3]
-label21:
-  130  6000000300000133  do 0x133 count 3
-  131  0000002eaa002480  r7 = fadd r5, r5; r2 = pm[i1 += m0]
-  132  0081c00001228000  r0 = mul r7, r0; dm[i1 += m1] = r4
-label22:
+  128  20080000406dd400  ldi both r2 = 0x406dd400
+  129  0194d6c40a002320  r2 = min r0, r5; r1 = pm[i2 += m1]
+  12a  0000000000bf8000  r7 = dm[i3 += m3]
+  12b  0199c4c8ae862700  r4 = fix r5; r0 = dm[i3 += m0]; r3 = pm[i2 += m0]
+  12c  0000000000000000  nop
+  12d  01dccac4ea000000  r2 = min r7, r5
+  12e  019498682a0025e0  fcmp r1, r5; r2 = pm[i3 += m3]
+  12f  0ec1d40000000000  if vs: r0 = mulhs r7, r5
+  130  20100000b3800000  ldi both r4 = 0xb3800000
+  131  4480000000000176  if ne: call 0x176
+  132  08c81c0000002020  if ge: r2 = mulhs r0, r7; r0 = pm[i0 += m1]
   133  0e51840000a36000  if vs: r4 = fmul r6, r1; r4 = dm[i1 += m2]; modify pm[i0 += m0]
   134  0000000000004300  pm[i2 += m0] = r1
-  135  20440000baa92339  ldi x r1 = 0xbaa92339
-  136  0b88cc0001042ae0  if le: dm[i2 += m0] = r0; r5 = pm[i1 += m3]
+  135  204400003f4bc800  ldi x r1 = 0x3f4bc800
+  136  00ccc40000000000  r3 = mulhs r3, r1
   137  4c80000000000176  if gt: call 0x176
   138  600000040000013d  do 0x13d count 4
   139  20040000007fffff  ldi both r1 = 0x007fffff
   13a  01cdc000009aac60  r3 = dm[i1 += m1]; r6 = pm[i0 += m3]
   13b  20180000b3800000  ldi both r6 = 0xb3800000
   13c  209000003f800000  ldi y r4 = 0x3f800000
-label23:
+label21:
   13d  0000000000002d60  r6 = pm[i2 += m3]
   13e  000003eec8000000  nop
   13f  4000000000000144  jump 0x144
@@ -283,11 +281,11 @@ label23:
   141  0000000000006020  modify pm[i0 += m1]
   142  01d0df4c891a2960  r6 = lsh r4, r4; dm[i1 += m0] = r3; r4 = pm[i2 += m3]
   143  0800000001198000  if ge: dm[i0 += m3] = r3
-label24:
+label22:
   144  000003a085234600  r0 = fext r4, r2; dm[i1 += m2] = r4; pm[i0 += m0] = r3
   145  5200000000000147  if never: jump 0x147
   146  000000e6c2a98000  r3 = float r6; r5 = dm[i0 += m3]
-label25:
+label23:
   147  0a0000cce8bb2460  if le: r6 = fix r7; r7 = dm[i1 += m2]; r2 = pm[i0 += m3]
   148  0000000001112980  dm[i0 += m2] = r2; r4 = pm[i3 += m0]
   149  0000000000ad2580  r5 = dm[i2 += m2]; r2 = pm[i3 += m0]
@@ -297,16 +295,16 @@ label25:
   14d  0000006002b827e0  fcmp r0, r1; r7 = dm[i0 += m0]; r3 = pm[i3 += m3]
   14e  0400000000b1a3a0  if ne: r6 = dm[i0 += m3]; r1 = pm[i3 += m1]
   14f  019103e6e6bf8000  r7 = dm[i3 += m3]
-label26:
+label24:
   150  00000000010d8000  dm[i2 += m3] = r1
   151  201400003e187bb7  ldi both r5 = 0x3e187bb7
   152  20040000ba3f4e00  ldi both r1 = 0xba3f4e00
   153  4e00000000000155  if vs: jump 0x155
   154  000002ee22000000  r7 = max r1, r1
-label27:
+label25:
   155  005c80e220be0000  r7 = fmul r2, r0; r1 = float r1; r7 = dm[i3 += m0]
   156  2140000000000000  ldi dm brev = 0x0
-  157  20c0000000000700  ldi dm i0 = 0x0700
+  157  20c0000000000600  ldi dm i0 = 0x0600
   158  20d0000000000001  ldi dm m0 = 0x0001
   159  20e0000000000000  ldi dm l0 = 0x0000
   15a  20f0000000000000  ldi dm b0 = 0x0000
@@ -342,259 +340,259 @@ sub1:
   176  10000360cd800000  if vc: r0 = ash r6, r6; modify dm[i0 += m0]
   177  000000000112aee0  dm[i1 += m1] = r2; r7 = pm[i1 += m3]
   178  4100000000000000  return
-  300  ffffffffbe4fe4c4  data
-  301  3f7fffff3f800001  data
-  302  6c61a08100000001  data
-  303  c28817b8bda673f1  data
-  304  ff800000e87d2f96  data
-  305  5209460333800000  data
-  306  000000017f7fffff  data
-  307  c2cebd1f40000000  data
-  308  f3ddeb523f78eb55  data
-  309  400222626f2324ff  data
-  30a  42fc70eb7f800001  data
-  30b  7300000080000000  data
-  30c  1f800000c18156a8  data
-  30d  3380000180000000  data
-  30e  000000dfb3800000  data
-  30f  bf8262df4f000000  data
-  310  ffffffff00000000  data
-  311  3e13f1ce4b7fffff  data
-  312  bcbc2c0880000000  data
-  313  417b8c1b34000000  data
-  314  00000000000000e0  data
-  315  78c980a355555555  data
-  316  3f7fffff00800001  data
-  317  40000000bfa6c6b0  data
-  318  4010b480c1028541  data
-  319  1520a160cf000000  data
-  31a  8000000073000000  data
-  31b  7f80000000000000  data
-  31c  0000080580000000  data
-  31d  000000003c248d06  data
-  31e  0000007f34000000  data
-  31f  3f80000000000001  data
-  320  4e99a44e80000001  data
-  321  0000000140a56a4e  data
-  322  ffffffff3f7db1ae  data
-  323  34000000bc9de223  data
-  324  4b7fffff000000e0  data
-  325  a75d7ec3b3800000  data
-  326  7f800000b3800000  data
-  327  80000000436e814a  data
-  328  7300000034000000  data
-  329  c19c7408c3675189  data
-  32a  c0ad7c7ce751a07b  data
-  32b  bebb467055555555  data
-  32c  3f80000000000020  data
-  32d  0000080533800000  data
-  32e  3ebc79d701000001  data
-  32f  ff7fffff3f800000  data
-  330  4f000000424e4bef  data
-  331  6edca84b407a9b5b  data
-  332  40000000b3800000  data
-  333  3fc00000d390fdff  data
-  334  4b800000c2576548  data
-  335  ffc00001413ed36c  data
-  336  b38000000000007f  data
-  337  fb29c13f34000000  data
-  338  01000001426e0bc0  data
-  339  340000003f7ffffe  data
-  33a  0000007fbf15ef35  data
-  33b  00000021a872e3f8  data
-  33c  33800000b3800000  data
-  33d  0000000000000080  data
-  33e  8000000120000000  data
-  33f  c25dbae9bf800000  data
-  340  00000021bd81bd4e  data
-  341  33800001b3800000  data
-  342  be5e35dd80000001  data
-  343  40c76a083f87ee63  data
-  344  807fffff3e41d263  data
-  345  51b1edb73f800001  data
-  346  bfc2d07336e47e64  data
-  347  90ea045a34000000  data
-  348  1563841e7fffffff  data
-  349  55555555e34b9908  data
-  34a  4328f4f700000021  data
-  34b  3d2d94d633800001  data
-  34c  3fc0000000000000  data
-  34d  8000000055555555  data
-  34e  5c1b87f63e734dea  data
-  34f  c2ea413a807fffff  data
-  350  0000001f20000000  data
-  351  400000004b7fffff  data
-  352  3f70b4e1ed17c165  data
-  353  be7d52503f800001  data
-  354  bc4106337fc00000  data
-  355  20000000e18b4b05  data
-  356  80000001aaaaaaaa  data
-  357  5defd61500001f03  data
-  358  0000ffff80000000  data
-  359  808000003eea40a4  data
-  35a  4220d7c7007fffff  data
-  35b  000000004b7fffff  data
-  35c  73000000ffc00001  data
-  35d  3e024747d4ae9c2a  data
-  35e  497f3afd4275fb2c  data
-  35f  3f9760343ea33ce9  data
-  360  7f8000003f800003  data
-  361  9eebf4ba4b800000  data
-  362  007fffffbfa1a667  data
-  363  aa22cb3600000000  data
-  364  c1c24c534b7fffff  data
-  365  616bf6687fffffff  data
-  366  c10d8f02807fffff  data
-  367  000000213fc00000  data
-  368  aaaaaaaa6ce348de  data
-  369  3f80000000000001  data
-  36a  400000003e674f28  data
-  36b  3c0f90217f800001  data
-  36c  beec74be8e7ff19c  data
-  36d  ff7fffff4b7fffff  data
-  36e  c2892f5280000001  data
-  36f  3f8000003f800001  data
-  370  aaaaaaaaffff0000  data
-  371  33800001416f7d5d  data
-  372  338000003ffffffe  data
-  373  68418738c2604d54  data
-  374  ff8000004b800001  data
-  375  1f8000000000001f  data
-  376  b38000003a5b7def  data
-  377  0000080555555555  data
-  378  bc67f1c3bf4038f8  data
-  379  40a3d1e255555555  data
-  37a  3fb12dcebce5785e  data
-  37b  cf0000004b800000  data
-  37c  400000004157cce3  data
-  37d  ff7fffff34000000  data
-  37e  ff800000ddd77143  data
-  37f  5b9eed5d3ffe7218  data
-  380  400000007fc00000  data
-  381  bf8000000000ffff  data
-  382  7f7fffff1f800000  data
-  383  3f8000013ec6e32f  data
-  384  3f8000004117adc5  data
-  385  000000df00000000  data
-  386  1f80000000000000  data
-  387  4b80000091686e1a  data
-  388  fbffd33400000001  data
-  389  409631f100001f03  data
-  38a  beca4059b3800000  data
-  38b  76c4ec2d3f7fffff  data
-  38c  0000002080000001  data
-  38d  cefc1b7f07a86159  data
-  38e  008000014b800000  data
-  38f  00001f0340e5e4bf  data
-  390  3ee8a89b415df1e6  data
-  391  8afe0c0d000000e0  data
-  392  0000001fd7b691de  data
-  393  3f800000944fb0b4  data
-  394  7300000080800000  data
-  395  3e3c4bcfbeedf281  data
-  396  33800000807fffff  data
-  397  7f7fffffbc98bb9a  data
-  398  a058b5eca39be68a  data
-  399  d71211e73e72fa40  data
-  39a  cf000000ffff0000  data
-  39b  4f0000003f7fffff  data
-  39c  4180fb9740ec8a82  data
-  39d  01000001bcb6ecdf  data
-  39e  432b1d3b3f7fffff  data
-  39f  6a70be4434000000  data
-  3a0  cf00000033800001  data
-  3a1  0000008033800000  data
-  3a2  425f5d22c1585fb7  data
-  3a3  3f80000000800000  data
-  3a4  c19d985d95e98531  data
-  3a5  7f8000014b7fffff  data
-  3a6  bc17695c33800001  data
-  3a7  cf00000033800000  data
-  3a8  a8197efc12a9238e  data
-  3a9  0000001f128bb90a  data
-  3aa  adad49a600000001  data
-  3ab  0000ffff4b7fffff  data
-  3ac  7fc0000000000001  data
-  3ad  4b7fffffbc2ec70f  data
-  3ae  3e44f34fc2a19e6b  data
-  3af  bc21ac7ebed80c24  data
-  3b0  00000080ff7fffff  data
-  3b1  bf800000aaaaaaaa  data
-  3b2  0100000100000001  data
-  3b3  ffffffffc3ec0dc2  data
-  3b4  7f8000010000007f  data
-  3b5  5555555534000000  data
-  3b6  ffcccbb2b3800000  data
-  3b7  425795c00000007f  data
-  3b8  ffc00001155283e3  data
-  3b9  c1067c0100000080  data
-  3ba  c9ce64b654868c39  data
-  3bb  1f80000040000002  data
-  3bc  c3469251bd739321  data
-  3bd  7f8000004242d18a  data
-  3be  800000003fc00000  data
-  3bf  4307f2f733800000  data
-  3c0  0000080500800001  data
-  3c1  91a6888e3f7fffff  data
-  3c2  c14e22e0b788f88c  data
-  3c3  80000000bfe57d45  data
-  3c4  ffc0000141a29301  data
-  3c5  000000204ceca3f8  data
-  3c6  0100000134000000  data
-  3c7  cf0000003f800000  data
-  3c8  34a138b50000007f  data
-  3c9  bf8d4e7d00000001  data
-  3ca  338000003f800001  data
-  3cb  bf8000003f800000  data
-  3cc  7f8000003f800001  data
-  3cd  00000001aaaaaaaa  data
-  3ce  80000001ad27d8ad  data
-  3cf  4b8000000000ffff  data
-  3d0  69519b412deba84e  data
-  3d1  0000008040000001  data
-  3d2  0000002100000001  data
-  3d3  c19cae673f7fffff  data
-  3d4  ff7fffff429b6325  data
-  3d5  0000000180000000  data
-  3d6  bf800000ff800000  data
-  3d7  bcbae0503f7fffff  data
-  3d8  3400000080000000  data
-  3d9  8000000134000000  data
-  3da  c1d1d40773000000  data
-  3db  416bb7dc3f800001  data
-  3dc  be8017e580000000  data
-  3dd  42c9302400000805  data
-  3de  80000001cf000000  data
-  3df  8f37c5e8c0f23bd9  data
-  3e0  0080000076c63aa9  data
-  3e1  bfcda1e53fffffff  data
-  3e2  ff8000007374599c  data
-  3e3  c22ce0d4000000e0  data
-  3e4  7f800001b1cc5bd5  data
-  3e5  1dddb6260000007f  data
-  3e6  c2a6f238bfafff11  data
-  3e7  0000007f00001f03  data
-  3e8  405dbcc7c902d173  data
-  3e9  3f4a6fcb3f0e44bb  data
-  3ea  400000004f000000  data
-  3eb  8000000080000000  data
-  3ec  00000001742ca507  data
-  3ed  00001f03ff7fffff  data
-  3ee  421efd897f7fffff  data
-  3ef  0000007f41d1eeec  data
-  3f0  00001f0341eaece4  data
-  3f1  3380000094e3fd78  data
-  3f2  fdb539f4c27bbcee  data
-  3f3  fa00db5bc1c203ac  data
-  3f4  3fc0000042cc991a  data
-  3f5  f32482444b7ffffd  data
-  3f6  000008053f800000  data
-  3f7  41a53b25b3800000  data
-  3f8  bf80000033800000  data
-  3f9  c314e8c580800000  data
-  3fa  000000df00800000  data
-  3fb  bd76e7acc0d343f0  data
-  3fc  3f8000019ed25b06  data
-  3fd  ff800000bff66d9e  data
-  3fe  3380000041a5f222  data
-  3ff  bf80000040dad50d  data
+  300  0000007f34000000  data
+  301  aaaaaaaabe95d410  data
+  302  3fc000003fa83f55  data
+  303  b38000003b930efa  data
+  304  b3800000807fffff  data
+  305  80000000432d4fcf  data
+  306  3c160b590000001f  data
+  307  3e88b8efcf000000  data
+  308  be64cf9b9bc12685  data
+  309  7f80000000000805  data
+  30a  c286fc003f800001  data
+  30b  000000e0417b8c1b  data
+  30c  5555555500000000  data
+  30d  0080000178c980a3  data
+  30e  b38000003f7fffff  data
+  30f  b380000040000000  data
+  310  cf0000004010b480  data
+  311  730000001520a160  data
+  312  0000000080000000  data
+  313  800000007f800000  data
+  314  3c248d0600000805  data
+  315  42a3b00000000000  data
+  316  3e9cd0b53f800002  data
+  317  8000000033800001  data
+  318  44de2a39e50dd913  data
+  319  405d24b9bf800000  data
+  31a  34000000c37f6b3f  data
+  31b  5bc4568a5bac6ab4  data
+  31c  7f8000004364a400  data
+  31d  80000000436e814a  data
+  31e  7300000034000000  data
+  31f  c19c7408c3675189  data
+  320  33800000e751a07b  data
+  321  3380000055555555  data
+  322  c163080000000020  data
+  323  41ccee3921f6e323  data
+  324  b38000003d47c38a  data
+  325  3f80000033800001  data
+  326  cf000000421038b4  data
+  327  73000000ff800000  data
+  328  be5e2ff23f800000  data
+  329  4b800000bd42b000  data
+  32a  ffc0000140000001  data
+  32b  b38000000000007f  data
+  32c  42b04548bfa20800  data
+  32d  1f8000001f800000  data
+  32e  3ca177daee2b8b2b  data
+  32f  000000df40000000  data
+  330  00001f0380800000  data
+  331  8d6b86700000001f  data
+  332  b3800000ffc00001  data
+  333  40000000c1b082fe  data
+  334  40000000ffffffff  data
+  335  00000000ff7fffff  data
+  336  000000807d1b1827  data
+  337  80000000cf000000  data
+  338  3f87ee63c067b000  data
+  339  b380000040c76a08  data
+  33a  3f800001807fffff  data
+  33b  36e47e6451b1edb7  data
+  33c  34000000bfc2d073  data
+  33d  7fffffff90ea045a  data
+  33e  e34b99081563841e  data
+  33f  0000002155555555  data
+  340  338000013ffffffe  data
+  341  000000003d2d94d6  data
+  342  555555553fc00000  data
+  343  3e734dea80000000  data
+  344  807fffff5c1b87f6  data
+  345  20000000c2ea413a  data
+  346  4b7fffff0000001f  data
+  347  ed17c16540000000  data
+  348  3f8000013f70b4e1  data
+  349  7fc00000be7d5250  data
+  34a  e18b4b05bc410633  data
+  34b  aaaaaaaa20000000  data
+  34c  00001f0380000001  data
+  34d  800000005defd615  data
+  34e  3eea40a40000ffff  data
+  34f  007fffff80800000  data
+  350  4b7fffff4220d7c7  data
+  351  ffc0000100000000  data
+  352  d4ae9c2a73000000  data
+  353  4275fb2c3e024747  data
+  354  3ea33ce9497f3afd  data
+  355  3f8000033f976034  data
+  356  4b8000007f800000  data
+  357  bfa1a6679eebf4ba  data
+  358  00000000007fffff  data
+  359  3f1b4800aa22cb36  data
+  35a  0000080580000000  data
+  35b  3400000000001f03  data
+  35c  2000000040735468  data
+  35d  bf8059e900000000  data
+  35e  3d7415a600000080  data
+  35f  000000804f000000  data
+  360  3f800001bde17361  data
+  361  7da1b7d1007fffff  data
+  362  3f800000b3dd7883  data
+  363  34000000b3800000  data
+  364  33800000b3800000  data
+  365  3e871d953f800000  data
+  366  42404800423dc88d  data
+  367  68418738c2604d54  data
+  368  3ffffffe3dea5c00  data
+  369  007fffffd532fadc  data
+  36a  3e999000c2406d3c  data
+  36b  c25504003f70cc7b  data
+  36c  34000000079e0ee6  data
+  36d  414a5eb734000000  data
+  36e  bf961cac3f800001  data
+  36f  7f800001ff800000  data
+  370  0000000009e27e9e  data
+  371  3ffe72183d943000  data
+  372  7fc000005b9eed5d  data
+  373  0000ffff40000000  data
+  374  1f800000bf800000  data
+  375  3ec6e32f7f7fffff  data
+  376  3f7ffffe3f800001  data
+  377  000000003f800000  data
+  378  00000000000000df  data
+  379  91686e1a1f800000  data
+  37a  000000014b800000  data
+  37b  00001f03fbffd334  data
+  37c  b3800000409631f1  data
+  37d  3f7fffff4b800001  data
+  37e  8000000176c4ec2d  data
+  37f  07a8615900000020  data
+  380  4b800000cefc1b7f  data
+  381  40e5e4bf00800001  data
+  382  3380000000001f03  data
+  383  000000e03ee8a89b  data
+  384  d7b691de8afe0c0d  data
+  385  944fb0b40000001f  data
+  386  be028c15c1483000  data
+  387  82c44682ff800000  data
+  388  7fffffffbcfbca06  data
+  389  42346ca13f7fffff  data
+  38a  c0493a8f00000001  data
+  38b  bef0fe45000000e0  data
+  38c  4f000000bcf79000  data
+  38d  4180fb9740ec8a82  data
+  38e  01000001bcb6ecdf  data
+  38f  6ea9207abd94b000  data
+  390  3fc8d5e2aaaaaaaa  data
+  391  bf5ff00033800000  data
+  392  b380000000000080  data
+  393  00800000425f5d22  data
+  394  95e985313f800000  data
+  395  4b7fffff33800000  data
+  396  338000017f800001  data
+  397  34000000c0d69000  data
+  398  0000001f3cf7e800  data
+  399  bc39780000000001  data
+  39a  31590521000000e0  data
+  39b  ffc00001bf72370c  data
+  39c  00000000bf975c5c  data
+  39d  3f7ffffe007fffff  data
+  39e  00000000ff800000  data
+  39f  c126dc007fc00000  data
+  3a0  00000001bf800000  data
+  3a1  c3ec0dc201000001  data
+  3a2  0000007fffffffff  data
+  3a3  340000007f800001  data
+  3a4  40c1e80055555555  data
+  3a5  557b0210ff800000  data
+  3a6  800000007f800001  data
+  3a7  ffff0000b3800000  data
+  3a8  fd5ef7c280800000  data
+  3a9  3c92dc004f000000  data
+  3aa  1f8000007f800000  data
+  3ab  c346925133800000  data
+  3ac  7f8000004242d18a  data
+  3ad  800000003fc00000  data
+  3ae  86b721b73e61f800  data
+  3af  0000ffff3fd2f8aa  data
+  3b0  007fffff00000001  data
+  3b1  400000007f800000  data
+  3b2  1ac400933c61563a  data
+  3b3  7fffffff807fffff  data
+  3b4  3dfbec437f800001  data
+  3b5  000000014b7fffff  data
+  3b6  b38000000deb9838  data
+  3b7  00000001434cf000  data
+  3b8  3f80000134000000  data
+  3b9  3f80000033800000  data
+  3ba  3f800001bf800000  data
+  3bb  aaaaaaaa7f800000  data
+  3bc  ad27d8ad00000001  data
+  3bd  0000ffff80000001  data
+  3be  2deba84e4b800000  data
+  3bf  3ea22c0069519b41  data
+  3c0  0100000180000000  data
+  3c1  40000002bd90a400  data
+  3c2  80000000ff7fffff  data
+  3c3  ff80000000000001  data
+  3c4  bd303800bf800000  data
+  3c5  7f7fffff35198f2c  data
+  3c6  3f8000004b800001  data
+  3c7  ffc0000177a38b2f  data
+  3c8  2d0de7c1bf800000  data
+  3c9  3e43abf5807fffff  data
+  3ca  20000000807fffff  data
+  3cb  0000080541906400  data
+  3cc  cf00000042c93024  data
+  3cd  3380000080000001  data
+  3ce  76c63aa98f37c5e8  data
+  3cf  bd72b80000800000  data
+  3d0  41e829ae4b800000  data
+  3d1  cf000000cca5dc0a  data
+  3d2  4000000200000001  data
+  3d3  000000003eeb9ab1  data
+  3d4  7fc0000000000021  data
+  3d5  4b7fffff3d9e2b67  data
+  3d6  200000003f800000  data
+  3d7  1d5e7fe04f000000  data
+  3d8  7300000000000020  data
+  3d9  000000e0bd39faac  data
+  3da  7f7fffff3ca71773  data
+  3db  1f8000007fffffff  data
+  3dc  7b7c4e46581157f5  data
+  3dd  7fffffff33800000  data
+  3de  01000001000000e0  data
+  3df  3cfeed6500000001  data
+  3e0  bdb481e63f7ffffe  data
+  3e1  7f7fffff00800001  data
+  3e2  fa00db5b3e6e1000  data
+  3e3  3fc0000042cc991a  data
+  3e4  bd478c004b7ffffd  data
+  3e5  000000df3e4a173b  data
+  3e6  b3800000b3800000  data
+  3e7  bc66f97e7f800000  data
+  3e8  ae2438084b7fffff  data
+  3e9  bd0ad800ffffffff  data
+  3ea  9ed25b064b800000  data
+  3eb  3f7fffff3f800001  data
+  3ec  34000000ff800000  data
+  3ed  bce62f493d86b800  data
+  3ee  4b7ffffe00000000  data
+  3ef  0000001fb3800000  data
+  3f0  aaaaaaaa0000ffff  data
+  3f1  0000007f0000007f  data
+  3f2  0000002100000080  data
+  3f3  00800000c3659fdd  data
+  3f4  4b800000007fffff  data
+  3f5  4400455a7f800000  data
+  3f6  0000000055555555  data
+  3f7  c2ca1304c305fc00  data
+  3f8  bc17659eff800000  data
+  3f9  be28cdca33800000  data
+  3fa  3c543c003f800001  data
+  3fb  3f80000138722466  data
+  3fc  4b7fffff7fc00000  data
+  3fd  1f80000034000000  data
+  3fe  7f7fffff40000000  data
+  3ff  75a9ecf6bf395b15  data

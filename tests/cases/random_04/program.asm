@@ -1,16 +1,16 @@
 // written by model/gen_cases.py from the reference model, do not edit
 start:
   040  80a0000000000000  di
-  041  20c0000000000042  ldi dm i0 = 0x0042
+  041  20c0000000000442  ldi dm i0 = 0x0442
   042  20e0000000000000  ldi dm l0 = 0x0000
   043  20f0000000000000  ldi dm b0 = 0x0000
-  044  20c4000000000085  ldi dm i1 = 0x0085
+  044  20c4000000000485  ldi dm i1 = 0x0485
   045  20e400000000001d  ldi dm l1 = 0x001d
-  046  20f4000000000080  ldi dm b1 = 0x0080
+  046  20f4000000000480  ldi dm b1 = 0x0480
   047  20c800000000b706  ldi dm i2 = 0xb706
   048  20e8000000000004  ldi dm l2 = 0x0004
-  049  20f80000000000c0  ldi dm b2 = 0x00c0
-  04a  20cc0000000000e6  ldi dm i3 = 0x00e6
+  049  20f80000000004c0  ldi dm b2 = 0x04c0
+  04a  20cc0000000004e6  ldi dm i3 = 0x04e6
   04b  20ec000000000000  ldi dm l3 = 0x0000
   04c  20fc000000000000  ldi dm b3 = 0x0000
   04d  20d000000000fffd  ldi dm m0 = 0xfffd
@@ -165,14 +165,14 @@ label9:
   0d9  0255c00000002060  if eq: r5 = fmul r7, r0; r0 = pm[i0 += m3]
   0da  00501026c280a060  r4 = fmul r0, r4; r3 = fadd r6, r1; r0 = dm[i0 += m1]; r0 = pm[i0 += m3]
   0db  00805be420000000  r0 = mul r1, r6
-  0dc  40800000000001c3  call 0x1c3
+  0dc  40800000000001c2  call 0x1c2
   0dd  100002866aaa8000  if vc: r3 = or r3, r5; r5 = dm[i1 += m1]
   0de  0b110044e8988000  if le: r4 = mulhu r4, r0; r2 = fsub r7, r4; r3 = dm[i0 += m1]
-  0df  44800000000001c3  if ne: call 0x1c3
+  0df  44800000000001c2  if ne: call 0x1c2
   0e0  2114000000000003  ldi pm m1 = 0x0003
   0e1  00cccc0000000000  r3 = mulhs r3, r3
   0e2  0c0000ea22aca400  if gt: r5 = float r1; r5 = dm[i2 += m1]; r2 = pm[i0 += m0]
-  0e3  40800000000001c3  call 0x1c3
+  0e3  40800000000001c2  call 0x1c2
   0e4  0000000001200000  dm[i0 += m0] = r4
   0e5  0c588800000020a0  if gt: r6 = fmul r2, r2; r0 = pm[i1 += m1]
   0e6  44800000000001bb  if ne: call 0x1bb
@@ -186,10 +186,10 @@ label11:
   0ed  0000030c2c8c8000  r6 = abs r1; r1 = dm[i2 += m1]
 label10:
   0ee  000001022e8dad00  r1 = fmin r1, r7; r1 = dm[i2 += m3]; r6 = pm[i2 += m0]
-  0ef  20c000000000004a  ldi dm i0 = 0x004a
+  0ef  20c000000000044a  ldi dm i0 = 0x044a
   0f0  8000000000000000  nop
-  0f1  205000003ea78eaf  ldi x r4 = 0x3ea78eaf
-  0f2  20c0000000000042  ldi dm i0 = 0x0042
+  0f1  205000003ffffffe  ldi x r4 = 0x3ffffffe
+  0f2  20c0000000000442  ldi dm i0 = 0x0442
   0f3  20d000000000fffd  ldi dm m0 = 0xfffd
   0f4  201c000000000020  ldi both r7 = 0x00000020
   0f5  0000000001058000  dm[i2 += m3] = r0
@@ -222,7 +222,7 @@ label15:
 label14:
   10d  20980000ffffffff  ldi y r6 = 0xffffffff
   10e  2088000055555555  ldi y r2 = 0x55555555
-  10f  44800000000001c3  if ne: call 0x1c3
+  10f  44800000000001c2  if ne: call 0x1c2
   110  00000000009c0000  r3 = dm[i2 += m0]
   111  008c5c0000000000  r3 = mul r1, r7
   112  210800000000dc13  ldi pm i2 = 0xdc13
@@ -239,151 +239,151 @@ label14:
   11d  42800000000001bb  if eq: call 0x1bb
   11e  20d4000000000002  ldi dm m1 = 0x0002
   11f  000003eaed808000  modify dm[i0 += m1]
-  120  209c00003fffffff  ldi y r7 = 0x3fffffff
-  121  4400000000000126  if ne: jump 0x126
-  122  0000010ceaa72000  r6 = fmin r7, r5; r4 = dm[i3 += m2]; r0 = pm[i0 += m0]
-  123  00000000010a0000  dm[i1 += m0] = r1
-  124  01904c660f200000  fcmp r0, r7; dm[i0 += m0] = r4
-  125  000000c82c80af20  r4 = fix r1; r0 = dm[i0 += m1]; r7 = pm[i2 += m1]
-label16:
-  126  600000040000012a  do 0x12a count 4
-  127  000002a0069f0000  r0 = xor r0, r3; r3 = dm[i3 += m2]
-  128  0c00000000004e20  if gt: pm[i0 += m1] = r7
-  129  100000ce04000000  if vc: r7 = fix r0
+  120  209c0000bc8e0400  ldi y r7 = 0xbc8e0400
+  121  21c0000003fb7ced  ldi none
+  122  015cdba8812e8000  r7 = mulfr r3, r6; r4 = fext r4, r0; dm[i3 += m1] = r5
+  123  019906e660862a60  r3 = max r3, r0; r0 = dm[i3 += m0]; r5 = pm[i0 += m3]
+  124  20480000f90f9b19  ldi x r2 = 0xf90f9b19
+  125  0044940000000000  r1 = fmul r2, r5
+  126  004cdd0ecc998000  r3 = fmul r3, r7; r7 = fmin r6, r6; r3 = dm[i0 += m3]
+  127  00000242e283a560  cmp r7, r1; r0 = dm[i1 += m3]; r2 = pm[i2 += m3]
+  128  600000030000012d  do 0x12d count 3
+  129  204c00003f800000  ldi x r3 = 0x3f800000
+  12a  600000030000012c  do 0x12c count 3
+  12b  0c00000001394280  if gt: dm[i0 += m2] = r7; pm[i1 += m0] = r1
 label17:
-  12a  040000aae6004e40  if ne: r5 = fneg r7; pm[i0 += m2] = r7
-  12b  000000aa20000000  r5 = fneg r1
-  12c  0094400000808000  r5 = mul r1, r0; r0 = dm[i0 += m1]
-  12d  0e0000c601390000  if vs: r3 = fix r0; dm[i0 += m2] = r7
-  12e  0194906642002660  fcmp r2, r1; r3 = pm[i0 += m3]
-  12f  00000000000060a0  modify pm[i1 += m1]
-  130  0fc58d2a6c82c380  if vs: r5 = fmax r3, r6; r0 = dm[i1 += m1]; pm[i3 += m0] = r1
-  131  6000000000000133  do 0x133 count 0
-  132  100003e449868000  if vc: modify dm[i3 += m1]
+  12c  0e000240e0af0000  if vs: cmp r7, r0; r5 = dm[i3 += m2]
+label16:
+  12d  020003aa04950000  if eq: r5 = fext r0, r2; r2 = dm[i2 += m2]
+  12e  2000000095135e57  ldi both r0 = 0x95135e57
+  12f  040002e08aa30000  if ne: r0 = max r4, r5; r4 = dm[i1 += m2]
+  130  0b00cd06020060a0  if le: r0 = mulhu r3, r3; r3 = fmin r0, r1; modify pm[i1 += m1]
+  131  0fc58d2a6c82c380  if vs: r5 = fmax r3, r6; r0 = dm[i1 += m1]; pm[i3 += m0] = r1
+  132  6000000000000134  do 0x134 count 0
+  133  100003e449868000  if vc: modify dm[i3 += m1]
 label18:
-  133  1200000000000000  nop
-  134  40800000000001c3  call 0x1c3
-  135  0114840000b00000  r5 = mulhu r2, r1; r6 = dm[i0 += m0]
-  136  00000206ab11cec0  r3 = add r5, r5; dm[i0 += m3] = r2; pm[i1 += m2] = r7
-  137  21c00000a196f52b  ldi none
-  138  8140000000000000  nop
-  139  0a0002e668000000  if le: r3 = max r3, r4
-  13a  2008000000800000  ldi both r2 = 0x00800000
-  13b  500000000000013f  if vc: jump 0x13f
-  13c  00d1d4c0ef09a760  r4 = mulhs r7, r5; r0 = fix r7; dm[i0 += m3] = r1; r3 = pm[i2 += m3]
-  13d  00000262a8004500  r1 = and r5, r4; pm[i2 += m0] = r2
-  13e  0145cc4e66000000  r1 = mulfr r7, r3; r7 = fsub r3, r3
+  134  1200000000000000  nop
+  135  40800000000001c2  call 0x1c2
+  136  0114840000b00000  r5 = mulhu r2, r1; r6 = dm[i0 += m0]
+  137  00000206ab11cec0  r3 = add r5, r5; dm[i0 += m3] = r2; pm[i1 += m2] = r7
+  138  21c00000a196f52b  ldi none
+  139  8140000000000000  nop
+  13a  0a0002e668000000  if le: r3 = max r3, r4
+  13b  2008000000800000  ldi both r2 = 0x00800000
+  13c  5000000000000140  if vc: jump 0x140
+  13d  00d1d4c0ef09a760  r4 = mulhs r7, r5; r0 = fix r7; dm[i0 += m3] = r1; r3 = pm[i2 += m3]
+  13e  00000262a8004500  r1 = and r5, r4; pm[i2 += m0] = r2
+  13f  0145cc4e66000000  r1 = mulfr r7, r3; r7 = fsub r3, r3
 label19:
-  13f  2018000033800001  ldi both r6 = 0x33800001
-  140  6000000400000141  do 0x141 count 4
+  140  2018000033800001  ldi both r6 = 0x33800001
+  141  6000000400000142  do 0x142 count 4
 label20:
-  141  0099180001240000  r6 = mul r4, r6; dm[i2 += m0] = r4
-  142  00598ea8ae000000  r6 = fmul r6, r3; r4 = xor r5, r7
-  143  0f958000008d8000  if vs: r1 = dm[i2 += m3]
-  144  000000000095e060  r2 = dm[i2 += m3]; modify pm[i0 += m3]
-  145  20980000bdbe6429  ldi y r6 = 0xbdbe6429
-  146  0200024882000000  if eq: cmp r4, r1
-  147  4c00000000000149  if gt: jump 0x149
-  148  000000ea0ea82f80  r5 = float r0; r5 = dm[i0 += m0]; r7 = pm[i3 += m0]
+  142  0099180001240000  r6 = mul r4, r6; dm[i2 += m0] = r4
+  143  00598ea8ae000000  r6 = fmul r6, r3; r4 = xor r5, r7
+  144  0f958000008d8000  if vs: r1 = dm[i2 += m3]
+  145  000000000095e060  r2 = dm[i2 += m3]; modify pm[i0 += m3]
+  146  20980000bdbe6429  ldi y r6 = 0xbdbe6429
+  147  0200024882000000  if eq: cmp r4, r1
+  148  4c0000000000014a  if gt: jump 0x14a
+  149  000000ea0ea82f80  r5 = float r0; r5 = dm[i0 += m0]; r7 = pm[i3 += m0]
 label21:
-  149  0000014408af2de0  r5 = dm[i3 += m2]; r6 = pm[i3 += m3]
-  14a  2080000033800001  ldi y r0 = 0x33800001
-  14b  0048440000000000  r2 = fmul r1, r1
-  14c  01545f2868b12c80  r5 = mulfr r1, r7; r4 = pass r3; r6 = dm[i0 += m2]; r6 = pm[i1 += m0]
-  14d  0c9c9400010c8000  if gt: r7 = mul r2, r5; dm[i2 += m1] = r1
-  14e  42800000000001c3  if eq: call 0x1c3
-  14f  0000000000000000  nop
-  150  6000000100000153  do 0x153 count 1
-  151  000002eaa7842760  r5 = max r5, r3; modify dm[i2 += m0]; r3 = pm[i2 += m3]
-  152  04459ac22a000000  if ne: r1 = fmul r6, r6; r1 = min r1, r5
+  14a  0000014408af2de0  r5 = dm[i3 += m2]; r6 = pm[i3 += m3]
+  14b  2080000033800001  ldi y r0 = 0x33800001
+  14c  0048440000000000  r2 = fmul r1, r1
+  14d  01545f2868b12c80  r5 = mulfr r1, r7; r4 = pass r3; r6 = dm[i0 += m2]; r6 = pm[i1 += m0]
+  14e  0c9c9400010c8000  if gt: r7 = mul r2, r5; dm[i2 += m1] = r1
+  14f  42800000000001c2  if eq: call 0x1c2
+  150  0000000000000000  nop
+  151  6000000100000154  do 0x154 count 1
+  152  000002eaa7842760  r5 = max r5, r3; modify dm[i2 += m0]; r3 = pm[i2 += m3]
+  153  04459ac22a000000  if ne: r1 = fmul r6, r6; r1 = min r1, r5
 label22:
-  153  010d512046000000  r3 = mulhu r5, r4; r0 = fmax r2, r3
-  154  12000000000029e0  if never: r4 = pm[i3 += m3]
-  155  0d8d180000b22a40  if gt: r6 = dm[i1 += m0]; r5 = pm[i0 += m2]
-  156  6000000100000159  do 0x159 count 1
-  157  0049888488000000  r2 = fmul r6, r2; r2 = fabs r4
-  158  0088580000000000  r2 = mul r1, r6
+  154  010d512046000000  r3 = mulhu r5, r4; r0 = fmax r2, r3
+  155  12000000000029e0  if never: r4 = pm[i3 += m3]
+  156  0d8d180000b22a40  if gt: r6 = dm[i1 += m0]; r5 = pm[i0 += m2]
+  157  600000010000015a  do 0x15a count 1
+  158  0049888488000000  r2 = fmul r6, r2; r2 = fabs r4
+  159  0088580000000000  r2 = mul r1, r6
 label23:
-  159  0000010848000000  r4 = fmin r2, r4
-  15a  0059800000aa60e0  r6 = fmul r6, r0; r5 = dm[i1 += m0]; modify pm[i1 += m3]
-  15b  21c000009e9486ce  ldi none
-  15c  00554cee64b74b80  r5 = fmul r5, r3; r7 = float r3; r6 = dm[i3 += m2]; pm[i3 += m0] = r5
-  15d  200000000000ffff  ldi both r0 = 0x0000ffff
-  15e  0000002e0cb2c2c0  r7 = fadd r0, r6; r6 = dm[i1 += m1]; pm[i1 += m2] = r1
-  15f  204400004b800000  ldi x r1 = 0x4b800000
-  160  211400000000fffd  ldi pm m1 = 0xfffd
-  161  011dc40000000000  r7 = mulhu r7, r1
-  162  0d89400000934b80  if gt: r2 = dm[i1 += m2]; pm[i3 += m0] = r5
-  163  2080000041fe7782  ldi y r0 = 0x41fe7782
-  164  0055580000000000  r5 = fmul r5, r6
-  165  0000002a2e000000  r5 = fadd r1, r7
-  166  6000000100000169  do 0x169 count 1
-  167  015053086b3aa9e0  r4 = mulfr r1, r4; r4 = abs r3; dm[i1 += m1] = r7; r4 = pm[i3 += m3]
-  168  0a00010ce53aade0  if le: r6 = fmin r7, r2; dm[i1 += m1] = r7; r6 = pm[i3 += m3]
+  15a  0000010848000000  r4 = fmin r2, r4
+  15b  0059800000aa60e0  r6 = fmul r6, r0; r5 = dm[i1 += m0]; modify pm[i1 += m3]
+  15c  21c000009e9486ce  ldi none
+  15d  00554cee64b74b80  r5 = fmul r5, r3; r7 = float r3; r6 = dm[i3 += m2]; pm[i3 += m0] = r5
+  15e  200000000000ffff  ldi both r0 = 0x0000ffff
+  15f  0000002e0cb2c2c0  r7 = fadd r0, r6; r6 = dm[i1 += m1]; pm[i1 += m2] = r1
+  160  204400004b800000  ldi x r1 = 0x4b800000
+  161  211400000000fffd  ldi pm m1 = 0xfffd
+  162  011dc40000000000  r7 = mulhu r7, r1
+  163  0d89400000934b80  if gt: r2 = dm[i1 += m2]; pm[i3 += m0] = r5
+  164  2080000041fe7782  ldi y r0 = 0x41fe7782
+  165  0055580000000000  r5 = fmul r5, r6
+  166  0000002a2e000000  r5 = fadd r1, r7
+  167  600000010000016a  do 0x16a count 1
+  168  015053086b3aa9e0  r4 = mulfr r1, r4; r4 = abs r3; dm[i1 += m1] = r7; r4 = pm[i3 += m3]
+  169  0a00010ce53aade0  if le: r6 = fmin r7, r2; dm[i1 += m1] = r7; r6 = pm[i3 += m3]
 label24:
-  169  0000038a669ca4e0  r5 = rot r3, r3; r3 = dm[i2 += m1]; r2 = pm[i1 += m3]
-  16a  01c9940001200000  dm[i0 += m0] = r4
-  16b  2018000000000001  ldi both r6 = 0x00000001
-  16c  0200000001842ac0  if eq: modify dm[i2 += m0]; r5 = pm[i1 += m2]
-  16d  0144d800008c0000  r1 = mulfr r3, r6; r1 = dm[i2 += m0]
-  16e  01804f0642bc0000  r3 = abs r2; r7 = dm[i2 += m0]
-  16f  0c8d440000966120  if gt: r3 = mul r5, r1; r2 = dm[i3 += m0]; modify pm[i2 += m1]
-  170  20d8000000000001  ldi dm m2 = 0x0001
-  171  20440000b3800000  ldi x r1 = 0xb3800000
-  172  0c00002c691e2800  if gt: r6 = fadd r3, r4; dm[i3 += m0] = r3; r4 = pm[i0 += m0]
-  173  01cc48a84524a760  r4 = fneg r2; dm[i2 += m1] = r4; r3 = pm[i2 += m3]
-  174  6000000100000177  do 0x177 count 1
-  175  030d84a804000000  if eq: r3 = mulhu r6, r1; r4 = fneg r0
-  176  01881fe6ca0022e0  r1 = pm[i1 += m3]
+  16a  0000038a669ca4e0  r5 = rot r3, r3; r3 = dm[i2 += m1]; r2 = pm[i1 += m3]
+  16b  01c9940001200000  dm[i0 += m0] = r4
+  16c  2018000000000001  ldi both r6 = 0x00000001
+  16d  0200000001842ac0  if eq: modify dm[i2 += m0]; r5 = pm[i1 += m2]
+  16e  0144d800008c0000  r1 = mulfr r3, r6; r1 = dm[i2 += m0]
+  16f  01804f0642bc0000  r3 = abs r2; r7 = dm[i2 += m0]
+  170  0c8d440000966120  if gt: r3 = mul r5, r1; r2 = dm[i3 += m0]; modify pm[i2 += m1]
+  171  20d8000000000001  ldi dm m2 = 0x0001
+  172  20440000b3800000  ldi x r1 = 0xb3800000
+  173  0c00002c691e2800  if gt: r6 = fadd r3, r4; dm[i3 += m0] = r3; r4 = pm[i0 += m0]
+  174  01cc48a84524a760  r4 = fneg r2; dm[i2 += m1] = r4; r3 = pm[i2 += m3]
+  175  6000000100000178  do 0x178 count 1
+  176  030d84a804000000  if eq: r3 = mulhu r6, r1; r4 = fneg r0
+  177  01881fe6ca0022e0  r1 = pm[i1 += m3]
 label25:
-  177  0708d8000182a400  if lt: r2 = mulhu r3, r6; modify dm[i1 += m1]; r2 = pm[i0 += m0]
-  178  0000010eea0043e0  r7 = fmin r7, r5; pm[i3 += m3] = r1
-  179  8000000000000000  nop
-  17a  0185c704c6004180  r2 = abs r6; pm[i3 += m0] = r0
-  17b  0040540000000000  r0 = fmul r1, r5
-  17c  00000020a2000000  r0 = fadd r5, r1
-  17d  600000050000017e  do 0x17e count 5
+  178  0708d8000182a400  if lt: r2 = mulhu r3, r6; modify dm[i1 += m1]; r2 = pm[i0 += m0]
+  179  0000010eea0043e0  r7 = fmin r7, r5; pm[i3 += m3] = r1
+  17a  8000000000000000  nop
+  17b  0185c704c6004180  r2 = abs r6; pm[i3 += m0] = r0
+  17c  0040540000000000  r0 = fmul r1, r5
+  17d  00000020a2000000  r0 = fadd r5, r1
+  17e  600000050000017f  do 0x17f count 5
 label26:
-  17e  00599500869a8000  r6 = fmul r6, r5; r0 = fmin r4, r3; r3 = dm[i1 += m1]
-  17f  04ddd4000085e100  if ne: r7 = mulhs r7, r5; r0 = dm[i2 += m3]; modify pm[i2 += m0]
-  180  00498bcaae000000  r2 = fmul r6, r2; r5 = fdep r5, r7
-  181  0199044e818743a0  r7 = fsub r4, r0; modify dm[i3 += m2]; pm[i3 += m1] = r1
-  182  6000000200000183  do 0x183 count 2
+  17f  00599500869a8000  r6 = fmul r6, r5; r0 = fmin r4, r3; r3 = dm[i1 += m1]
+  180  04ddd4000085e100  if ne: r7 = mulhs r7, r5; r0 = dm[i2 += m3]; modify pm[i2 += m0]
+  181  00498bcaae000000  r2 = fmul r6, r2; r5 = fdep r5, r7
+  182  0199044e818743a0  r7 = fsub r4, r0; modify dm[i3 += m2]; pm[i3 += m1] = r1
+  183  6000000200000184  do 0x184 count 2
 label27:
-  183  000000e8c70c0000  r4 = float r6; dm[i2 += m0] = r1
-  184  105c9eae66878000  if vc: r7 = fmul r2, r7; r7 = xor r3, r3; r0 = dm[i3 += m3]
-  185  20dc00000000fffe  ldi dm m3 = 0xfffe
-  186  208000003f800001  ldi y r0 = 0x3f800001
-  187  210400000000038f  ldi pm i1 = 0x038f
-  188  015c000000a08000  r7 = mulfr r0, r0; r4 = dm[i0 += m1]
-  189  080002e068000000  if ge: r0 = max r3, r4
-  18a  00594c484e000000  r6 = fmul r5, r3; r4 = fsub r2, r7
-  18b  11d8980000ac0000  if vc: r5 = dm[i2 += m0]
-  18c  6000000500000191  do 0x191 count 5
-  18d  0110d3484ca38000  r4 = mulhu r3, r4; r4 = lsh r2, r6; r4 = dm[i1 += m3]
-  18e  6000000200000190  do 0x190 count 2
-  18f  019496402aa70000  cmp r1, r5; r4 = dm[i3 += m2]
+  184  000000e8c70c0000  r4 = float r6; dm[i2 += m0] = r1
+  185  105c9eae66878000  if vc: r7 = fmul r2, r7; r7 = xor r3, r3; r0 = dm[i3 += m3]
+  186  20dc00000000fffe  ldi dm m3 = 0xfffe
+  187  208000003f800001  ldi y r0 = 0x3f800001
+  188  210400000000038f  ldi pm i1 = 0x038f
+  189  015c000000a08000  r7 = mulfr r0, r0; r4 = dm[i0 += m1]
+  18a  080002e068000000  if ge: r0 = max r3, r4
+  18b  00594c484e000000  r6 = fmul r5, r3; r4 = fsub r2, r7
+  18c  11d8980000ac0000  if vc: r5 = dm[i2 += m0]
+  18d  6000000500000192  do 0x192 count 5
+  18e  0110d3484ca38000  r4 = mulhu r3, r4; r4 = lsh r2, r6; r4 = dm[i1 += m3]
+  18f  6000000200000191  do 0x191 count 2
+  190  019496402aa70000  cmp r1, r5; r4 = dm[i3 += m2]
 label29:
-  190  05c9d42a433128c0  if ne: r5 = fadd r2, r1; dm[i0 += m2] = r6; r4 = pm[i1 += m2]
+  191  05c9d42a433128c0  if ne: r5 = fadd r2, r1; dm[i0 += m2] = r6; r4 = pm[i1 += m2]
 label28:
-  191  0141480000000000  r0 = mulfr r5, r2
-  192  0000000000004cc0  pm[i1 += m2] = r6
-  193  4800000000000195  if ge: jump 0x195
-  194  01819500ce002b40  r0 = fmin r6, r7; r5 = pm[i2 += m2]
+  192  0141480000000000  r0 = mulfr r5, r2
+  193  0000000000004cc0  pm[i1 += m2] = r6
+  194  4800000000000196  if ge: jump 0x196
+  195  01819500ce002b40  r0 = fmin r6, r7; r5 = pm[i2 += m2]
 label30:
-  195  0000030663310000  r3 = abs r3; dm[i0 += m2] = r6
-  196  10cc08000181e080  if vc: r3 = mulhs r0, r2; modify dm[i0 += m3]; modify pm[i1 += m0]
-  197  01c88bee4e840000  r0 = dm[i2 += m0]
-  198  01ccc6e0cb3fa9c0  r0 = max r6, r5; dm[i3 += m3] = r7; r4 = pm[i3 += m2]
-  199  02d1c42620000000  if eq: r4 = mulhs r7, r1; r3 = fadd r1, r0
-  19a  0198c30c6c0042c0  r6 = abs r3; pm[i1 += m2] = r1
-  19b  2040000000000020  ldi x r0 = 0x00000020
-  19c  000003ca240022e0  r5 = fdep r1, r2; r1 = pm[i1 += m3]
-  19d  2048000033800000  ldi x r2 = 0x33800000
-  19e  01ccd4000096e160  r2 = dm[i3 += m1]; modify pm[i2 += m3]
-  19f  f5425f12ad92de22  nop (type 7)
+  196  0000030663310000  r3 = abs r3; dm[i0 += m2] = r6
+  197  10cc08000181e080  if vc: r3 = mulhs r0, r2; modify dm[i0 += m3]; modify pm[i1 += m0]
+  198  01c88bee4e840000  r0 = dm[i2 += m0]
+  199  01ccc6e0cb3fa9c0  r0 = max r6, r5; dm[i3 += m3] = r7; r4 = pm[i3 += m2]
+  19a  02d1c42620000000  if eq: r4 = mulhs r7, r1; r3 = fadd r1, r0
+  19b  0198c30c6c0042c0  r6 = abs r3; pm[i1 += m2] = r1
+  19c  2040000000000020  ldi x r0 = 0x00000020
+  19d  000003ca240022e0  r5 = fdep r1, r2; r1 = pm[i1 += m3]
+  19e  2048000033800000  ldi x r2 = 0x33800000
+  19f  01ccd4000096e160  r2 = dm[i3 += m1]; modify pm[i2 += m3]
   1a0  2140000000000000  ldi dm brev = 0x0
-  1a1  20c0000000000700  ldi dm i0 = 0x0700
+  1a1  20c0000000000000  ldi dm i0 = 0x0000
   1a2  20d0000000000001  ldi dm m0 = 0x0001
   1a3  20e0000000000000  ldi dm l0 = 0x0000
   1a4  20f0000000000000  ldi dm b0 = 0x0000
@@ -410,273 +410,273 @@ label30:
   1b9  0000000001280000  dm[i0 += m0] = r5
   1ba  8040000000000000  halt
 sub0:
-  1bb  00000000000044a0  pm[i1 += m1] = r2
+  1bb  0c9d8c00000044a0  if gt: r7 = mul r6, r3; pm[i1 += m1] = r2
   1bc  0a00000000958000  if le: r2 = dm[i2 += m3]
   1bd  11d9504484006060  if vc: r2 = fsub r4, r2; modify pm[i0 += m3]
   1be  00000086a8ba2fa0  r3 = fabs r5; r7 = dm[i1 += m0]; r7 = pm[i3 += m1]
-  1bf  0000000001320000  dm[i1 += m0] = r6
-  1c0  40800000000001c3  call 0x1c3
-  1c1  000002060f108000  r3 = add r0, r7; dm[i0 += m1] = r2
-  1c2  4100000000000000  return
+  1bf  40800000000001c2  call 0x1c2
+  1c0  0000000001320000  dm[i1 += m0] = r6
+  1c1  4100000000000000  return
 sub1:
-  1c3  00000000012b8000  dm[i1 += m3] = r5
-  1c4  004c08862a000000  r3 = fmul r0, r2; r3 = fabs r1
-  1c5  0110de4aee860000  r4 = mulhu r3, r7; cmp r7, r7; r0 = dm[i3 += m0]
-  1c6  004543e0ae000000  r1 = fmul r5, r0
+  1c2  02c1d0e44e930000  if eq: r0 = mulhs r7, r4; r2 = float r2; r2 = dm[i1 += m2]
+  1c3  0000000000948000  r2 = dm[i2 += m1]
+  1c4  00000102a4a36140  r1 = fmin r5, r2; r4 = dm[i1 += m2]; modify pm[i2 += m2]
+  1c5  00dcc50e47308000  r7 = mulhs r3, r1; r7 = fmin r2, r3; dm[i0 += m1] = r6
+  1c6  00000240c00041c0  cmp r6, r0; pm[i3 += m2] = r0
   1c7  4100000000000000  return
-  300  ffc00001cf000000  data
-  301  41efaa1caaaaaaaa  data
-  302  ff7fffff3ed23231  data
-  303  8000000000000080  data
-  304  808000000000001f  data
-  305  7056ab3c7f7fffff  data
-  306  f7e0ae2c00000021  data
-  307  3f800001c125136f  data
-  308  409fe6fc41afb377  data
-  309  0000007fb3800000  data
-  30a  a074bef733800001  data
-  30b  3f800002ffff0000  data
-  30c  400000007f800001  data
-  30d  ffc00001b052c75c  data
-  30e  ff800000be9fa351  data
-  30f  ff7fffff0000001f  data
-  310  00001f03bf800000  data
-  311  3ff42e827f7fffff  data
-  312  ffffffff3eb85314  data
-  313  be5746974f000000  data
-  314  0000007f007fffff  data
-  315  3f7fffff00000021  data
-  316  da5fd053ffff0000  data
-  317  0000007f33800000  data
-  318  807fffffcf000000  data
-  319  102a8f0540000000  data
-  31a  ffffffff42e44635  data
-  31b  584b432901000001  data
-  31c  0000ffff36ad89b5  data
-  31d  0c0d616b3fffffff  data
-  31e  be014f8e3e1ed843  data
-  31f  eb317cee00000021  data
-  320  c0f3c34ac2bcb692  data
-  321  200000004b7ffffe  data
-  322  00800001cfcc0591  data
-  323  3fc0000020000000  data
-  324  807fffff00000020  data
-  325  ffffffff428dd44b  data
-  326  bc4e2c36b3800000  data
-  327  c362d941402c338f  data
-  328  3c8947a45a21f70b  data
-  329  bd1a6cbe80800000  data
-  32a  3380000000000001  data
-  32b  0000000000001f03  data
-  32c  a382f3bcc336d9d0  data
-  32d  0000000100000000  data
-  32e  1f8000004b800000  data
-  32f  55555555d8f3cd76  data
-  330  33800000ff800000  data
-  331  c0e74d223f96906c  data
-  332  7fffffffcdd94433  data
-  333  007fffff00001f03  data
-  334  7f7fffff4340347f  data
-  335  7fffffff80000001  data
-  336  1f800000c376f4d5  data
-  337  3e5f9fb83f800001  data
-  338  3fc0000000001f03  data
-  339  7f8000010000007f  data
-  33a  0100000100000001  data
-  33b  000000e0000000e0  data
-  33c  40def43dffffffff  data
-  33d  2000000000000000  data
-  33e  b9bdf054b3800000  data
-  33f  4f0000000000ffff  data
-  340  422d4b28be518d8e  data
-  341  bfb039f9c24ffe24  data
-  342  3f7fffffbcb95ca7  data
-  343  bff97c0b9679e441  data
-  344  6b30042900000805  data
-  345  39e482bdaaaaaaaa  data
-  346  000000e03f8b3c2f  data
-  347  80000000befc01c8  data
-  348  8000000000000805  data
-  349  40000001ff7fffff  data
-  34a  01f99dd80000007f  data
-  34b  bdce654000800001  data
-  34c  ff7fffffb3800000  data
-  34d  7fffffff00001f03  data
-  34e  024c071d3fc00000  data
-  34f  80800000007fffff  data
-  350  80000000c1316957  data
-  351  430d0ce580000001  data
-  352  bf800000c1dcb5e9  data
-  353  924e5023347f0b76  data
-  354  340000007f7fffff  data
-  355  3dbd00334b7fffff  data
-  356  3f8000024b800000  data
-  357  3380000041f524bd  data
-  358  7f800001184e4121  data
-  359  36c56ea080800000  data
-  35a  55555555b3800000  data
-  35b  0000000120000000  data
-  35c  0100000101000001  data
-  35d  409660ad3c552a5a  data
-  35e  4f00000001000001  data
-  35f  b38000000000001f  data
-  360  3c72fd1b3c5aa63b  data
-  361  7f80000134000000  data
-  362  4157721ef6c9ab4d  data
-  363  b38000003d9ae9e3  data
-  364  3400000000800001  data
-  365  33800000bc6b2f20  data
-  366  3ccb5ce800000080  data
-  367  c12b10703302d7f3  data
-  368  64506d593b3143bc  data
-  369  000000803c0baad0  data
-  36a  3c92e6de4b7fffff  data
-  36b  d9ba84f80182ceb1  data
-  36c  7fc00000c39cb063  data
-  36d  6168b5157f800000  data
-  36e  bd30f08a0401100f  data
-  36f  808000003e101f64  data
-  370  8000000000800000  data
-  371  7f80000180000000  data
-  372  000000003f800000  data
-  373  ff80000040000000  data
-  374  c230b9dc3c50338f  data
-  375  3f8000013f800003  data
-  376  40000000bcbb5e0b  data
-  377  ff80000055555555  data
-  378  3c672513e0813386  data
-  379  407fe92800000001  data
-  37a  c105b7451f800000  data
-  37b  be90c5c133800000  data
-  37c  ffff00003f800001  data
-  37d  338000003c0a5efc  data
-  37e  42f5eb1c000000df  data
-  37f  3ffffffe7f800001  data
-  380  3dd11cccffc00001  data
-  381  c1af7b9b3f800001  data
-  382  3f800000ffc00001  data
-  383  ffff0000007fffff  data
-  384  5ff8e82fbd28856e  data
-  385  3fc000008da34184  data
-  386  14099050b3800000  data
-  387  c37f6423e8d174dd  data
-  388  4e497f31bf800000  data
-  389  aaaaaaaac0514c01  data
-  38a  0000001fbd3a7784  data
-  38b  2000000000000000  data
-  38c  3c0320193f800000  data
-  38d  bf038f3dbf800000  data
-  38e  bf800000c1c8f31e  data
-  38f  3e4d0981bcb0b4f3  data
-  390  840cdb7d09a02a97  data
-  391  3e2af87db3800000  data
-  392  ffff00003f800000  data
-  393  3f8000003f7fffff  data
-  394  4155e7e233800000  data
-  395  aaaaaaaad60f2600  data
-  396  3fc0000000000001  data
-  397  3f7fffffc14a7b59  data
-  398  b38000003ecd24d5  data
-  399  338000007f800000  data
-  39a  ff8000003fa4ee98  data
-  39b  7636261eff7fffff  data
-  39c  ffff000000800001  data
-  39d  3f01ffe70d513c1f  data
-  39e  419876043f7fffff  data
-  39f  3f7fffff3d4d6a88  data
-  3a0  33800001cf000000  data
-  3a1  3eedabdb291ea4d6  data
-  3a2  ff7fffff3e95b304  data
-  3a3  c1f9f665bfcc92fe  data
-  3a4  3e2e89a36f0a402b  data
-  3a5  00000020ff7fffff  data
-  3a6  00000001007fffff  data
-  3a7  340000000000007f  data
-  3a8  3f8000013f800000  data
-  3a9  0000ffffbc584a59  data
-  3aa  e004d66156638853  data
-  3ab  c2a95ebee1960519  data
-  3ac  42a6b63233800000  data
-  3ad  978045527569a0c8  data
-  3ae  3f7fffff00001f03  data
-  3af  ffc000013fd47ac7  data
-  3b0  be7e897e80800000  data
-  3b1  3f7fffffbc02722d  data
-  3b2  0000002142bfc361  data
-  3b3  ff7fffff3f7fffff  data
-  3b4  7f8000003fcd0a79  data
-  3b5  7f7fffff34000000  data
-  3b6  20000000aaaaaaaa  data
-  3b7  c19245f700000021  data
-  3b8  ff8000004f000000  data
-  3b9  000000007fffffff  data
-  3ba  3ffffffe00000805  data
-  3bb  4230f9890000007f  data
-  3bc  4181e803c2d46d80  data
-  3bd  c31c8e8c4307a918  data
-  3be  3dd9d05e0000007f  data
-  3bf  3ffcc47cbd4981f0  data
-  3c0  0000000040000000  data
-  3c1  4b800000bffafcdf  data
-  3c2  aaaaaaaa4b7fffff  data
-  3c3  634a099f807fffff  data
-  3c4  0000000000000080  data
-  3c5  4b7fffffffffffff  data
-  3c6  c1116b19c2866229  data
-  3c7  7fc000003c597498  data
-  3c8  800000014b7ffffe  data
-  3c9  1f8000001f800000  data
-  3ca  3400000033800001  data
-  3cb  000000df424fc859  data
-  3cc  00000000bf75312d  data
-  3cd  7dcd0337428dba59  data
-  3ce  3eb163a43b6d344d  data
-  3cf  3f800000bf800000  data
-  3d0  3e03bf8c3f7fffff  data
-  3d1  000000e0bf9b3b45  data
-  3d2  3f80000133800000  data
-  3d3  4196e857b3800000  data
-  3d4  3380000105405da6  data
-  3d5  c14ee41a34000000  data
-  3d6  cf000000bd4ce981  data
-  3d7  33800000bd2f5e7e  data
-  3d8  00000001b3800000  data
-  3d9  4f000000bc60517f  data
-  3da  3f8000014b800000  data
-  3db  4b80000034000000  data
-  3dc  33800000bf38d7ed  data
-  3dd  00000001bf687fac  data
-  3de  0000002080000000  data
-  3df  3f9ca6d6580cf145  data
-  3e0  338000014ca278dd  data
-  3e1  00000021ac974878  data
-  3e2  807fffffaaaaaaaa  data
-  3e3  3f8000001f800000  data
-  3e4  4b8000011f800000  data
-  3e5  80800000bc85033c  data
-  3e6  434defee00000000  data
-  3e7  ffc00001ffff0000  data
-  3e8  3ff4f235435f9303  data
-  3e9  3fc000003f7fffff  data
-  3ea  3a79a6bb1f800000  data
-  3eb  c07ac824b3800000  data
-  3ec  bd6c90d5d19dd4d4  data
-  3ed  40e1de7b7f800000  data
-  3ee  417f888c00000000  data
-  3ef  4b800000ff800000  data
-  3f0  f93406ac437dfe4b  data
-  3f1  31fafef9c377773e  data
-  3f2  6fde845634000000  data
-  3f3  3380000047d9b5b1  data
-  3f4  800000007417258a  data
-  3f5  2e304d2e4b800000  data
-  3f6  3f7ffffe7f7fffff  data
-  3f7  5555555543160439  data
-  3f8  7fc0000080000000  data
-  3f9  c2e72473000000e0  data
-  3fa  89a9ba5faaaaaaaa  data
-  3fb  bd8032534b800000  data
-  3fc  befaf23e807fffff  data
-  3fd  000000213f800001  data
-  3fe  40b85da30000001f  data
-  3ff  c0a88ea37f800001  data
+  300  7fc00000b3c7660f  data
+  301  3c5c70000000007f  data
+  302  b052c75c40000000  data
+  303  be9fa351ffc00001  data
+  304  0000001fff800000  data
+  305  bf800000ff7fffff  data
+  306  7f7fffff00001f03  data
+  307  3f7fffff3ff42e82  data
+  308  4f000000ffffffff  data
+  309  007fffffbe574697  data
+  30a  000000210000007f  data
+  30b  ffff00003f7fffff  data
+  30c  33800000da5fd053  data
+  30d  cf0000000000007f  data
+  30e  40000000807fffff  data
+  30f  42e44635102a8f05  data
+  310  01000001ffffffff  data
+  311  36ad89b5584b4329  data
+  312  3fffffff0000ffff  data
+  313  338000000c0d616b  data
+  314  00000021be014f8e  data
+  315  b3800000eb317cee  data
+  316  4b7ffffec0f3c34a  data
+  317  cfcc059120000000  data
+  318  2000000000800001  data
+  319  000000203fc00000  data
+  31a  428dd44b807fffff  data
+  31b  b3800000ffffffff  data
+  31c  402c338fbc4e2c36  data
+  31d  5a21f70bc362d941  data
+  31e  808000003c8947a4  data
+  31f  000000014b7ffffd  data
+  320  00001f0333800000  data
+  321  c336d9d000000000  data
+  322  00000000a382f3bc  data
+  323  4b80000000000001  data
+  324  bc5378001f800000  data
+  325  3cae58743f800000  data
+  326  bc3cf53d4b7fffff  data
+  327  3f6310003e411da8  data
+  328  80000001c2d39928  data
+  329  4b7ffffd7fffffff  data
+  32a  bf8cd0001f800000  data
+  32b  00000020ff7fffff  data
+  32c  ffffffff0000007f  data
+  32d  3eb85400bdf9494d  data
+  32e  ffffffff000000e0  data
+  32f  0000000040def43d  data
+  330  b380000020000000  data
+  331  0000ffffb9bdf054  data
+  332  be518d8e4f000000  data
+  333  4b7ffffd422d4b28  data
+  334  bcb95ca7bfb039f9  data
+  335  9679e4413f7fffff  data
+  336  00000805bff97c0b  data
+  337  3cf4a1f0c1ccb000  data
+  338  bed094002e4f5093  data
+  339  0000080580000000  data
+  33a  ff7fffff80000000  data
+  33b  0000007f40000001  data
+  33c  0080000101f99dd8  data
+  33d  42ced800bdce6540  data
+  33e  000000e0bf800000  data
+  33f  bc832da000800001  data
+  340  bed45000007fffff  data
+  341  8000000180000000  data
+  342  c1dcb5e93f800000  data
+  343  347f0b76bf800000  data
+  344  7f7fffff924e5023  data
+  345  4b7fffff34000000  data
+  346  4b8000003dbd0033  data
+  347  bdcbd000c232d000  data
+  348  7f800001184e4121  data
+  349  36c56ea080800000  data
+  34a  730000003d3e3400  data
+  34b  7fffffffb0168260  data
+  34c  c0863f8f65f610ff  data
+  34d  80000000be89cdac  data
+  34e  beb5f5bf3fc00000  data
+  34f  7fffffff007fffff  data
+  350  cfce75a9be1aab33  data
+  351  f53b349580000000  data
+  352  3d0c7f5334000000  data
+  353  4209d1330000ffff  data
+  354  c2cc3418c23c1efe  data
+  355  3f7fffff0000ffff  data
+  356  37fd383300000001  data
+  357  41ac612100000805  data
+  358  411ca84bc2dc2204  data
+  359  bfeb100000000001  data
+  35a  7fc00000c39cb063  data
+  35b  6168b5157f800000  data
+  35c  3f7fffff0401100f  data
+  35d  808000003e101f64  data
+  35e  8000000000800000  data
+  35f  7f80000180000000  data
+  360  000000003f800000  data
+  361  ff80000040000000  data
+  362  340000003f800001  data
+  363  3f8000013f800003  data
+  364  4000000034000000  data
+  365  ff80000055555555  data
+  366  3fffffffe0813386  data
+  367  407fe92800000001  data
+  368  b38000001f800000  data
+  369  be90c5c133800000  data
+  36a  400e54d03fb85000  data
+  36b  3dcb1e45f8576dcb  data
+  36c  2f35a73a00000021  data
+  36d  2000000000000000  data
+  36e  2e14ae09b3800000  data
+  36f  ab9852593f7fffff  data
+  370  3f800001ff800000  data
+  371  0000ffff33800000  data
+  372  3d4fbbd7b3800000  data
+  373  fd819a56c208c1fa  data
+  374  406628003f800000  data
+  375  34000000e8d174dd  data
+  376  4e497f31bf800000  data
+  377  aaaaaaaac0514c01  data
+  378  0000001f34000000  data
+  379  2000000000000000  data
+  37a  340000003f800000  data
+  37b  bf038f3dbf800000  data
+  37c  bf800000c1c8f31e  data
+  37d  3e4d0981bcb0b4f3  data
+  37e  840cdb7d09a02a97  data
+  37f  3e2af87db3800000  data
+  380  3fc0000043769000  data
+  381  c21a56dc4f000000  data
+  382  ffff000001000001  data
+  383  00001f032d26025f  data
+  384  7fc00000dc73e979  data
+  385  4b7ffffeffc00001  data
+  386  ffff00004b800000  data
+  387  33800000bea90964  data
+  388  3d3c71b264aaeb8d  data
+  389  7f80000034000000  data
+  38a  ff7fffff3c74c800  data
+  38b  008000017636261e  data
+  38c  0d513c1fffff0000  data
+  38d  3f7fffff3ffffffe  data
+  38e  3d4d6a8841987604  data
+  38f  cf0000003f7fffff  data
+  390  291ea4d633800001  data
+  391  3e95b3043eedabdb  data
+  392  b3800000ff7fffff  data
+  393  6f0a402b34000000  data
+  394  ff7fffff3e2e89a3  data
+  395  007fffff00000020  data
+  396  0000007f00000001  data
+  397  3f80000034000000  data
+  398  bc584a593f800001  data
+  399  566388530000ffff  data
+  39a  e1960519e004d661  data
+  39b  4323b800c2a95ebe  data
+  39c  00800000bf32c65c  data
+  39d  000000013d5ae800  data
+  39e  ffc000013fd47ac7  data
+  39f  be7e897e80800000  data
+  3a0  3f7fffffbc02722d  data
+  3a1  0000002133800000  data
+  3a2  ff7fffff3f7fffff  data
+  3a3  7f8000003fcd0a79  data
+  3a4  4132b800c25a2800  data
+  3a5  c19245f700000021  data
+  3a6  ff8000004f000000  data
+  3a7  000000007fffffff  data
+  3a8  be17700000000805  data
+  3a9  3f8000003f800000  data
+  3aa  8000000080000000  data
+  3ab  200000004b7ffffe  data
+  3ac  bee8d00073000000  data
+  3ad  bd4981f03dd9d05e  data
+  3ae  400000003f7ffffe  data
+  3af  bffafcdf00000000  data
+  3b0  4b7fffff4b800000  data
+  3b1  807fffffaaaaaaaa  data
+  3b2  00000080634a099f  data
+  3b3  ffffffff00000000  data
+  3b4  c28662294b7fffff  data
+  3b5  3c597498c1116b19  data
+  3b6  3f8694007fc00000  data
+  3b7  be16862600800001  data
+  3b8  cea5386940aa12fe  data
+  3b9  ff7fffffffffffff  data
+  3ba  b380000000800000  data
+  3bb  428dba593dc4b400  data
+  3bc  3b6d344d7dcd0337  data
+  3bd  bf8000003eb163a4  data
+  3be  3f7fffff3f800000  data
+  3bf  bf9b3b453e03bf8c  data
+  3c0  c04d5000000000e0  data
+  3c1  4f0000003e73331c  data
+  3c2  c0fd377380000001  data
+  3c3  ff7fffff3f7fffff  data
+  3c4  be0db4c140ae804d  data
+  3c5  0000002180000001  data
+  3c6  6d2af0bc40000000  data
+  3c7  338000004b800000  data
+  3c8  3e34680080800000  data
+  3c9  4b80000034000000  data
+  3ca  419930004b800000  data
+  3cb  53cf01f255555555  data
+  3cc  3c809b43bf863415  data
+  3cd  00000000b97d5107  data
+  3ce  0000007f33800000  data
+  3cf  bc5b94a3c138dc59  data
+  3d0  4b7ffffdfcbaa838  data
+  3d1  0000080501000001  data
+  3d2  3f8000020000ffff  data
+  3d3  200000003d8aebcb  data
+  3d4  c5df9303c227a800  data
+  3d5  3f7fffff3ff4f235  data
+  3d6  1f8000003fc00000  data
+  3d7  b38000003a79a6bb  data
+  3d8  d19dd4d4c07ac824  data
+  3d9  7f800000bd6c90d5  data
+  3da  0000000040e1de7b  data
+  3db  ff8000003f800001  data
+  3dc  437dfe4b4b800000  data
+  3dd  34000000f93406ac  data
+  3de  3d23a80031fafef9  data
+  3df  ff800000423e4711  data
+  3e0  7fffffff80000000  data
+  3e1  c309300c428a9106  data
+  3e2  bcefb59b7f800000  data
+  3e3  7fc0000096754946  data
+  3e4  cf0000000000ffff  data
+  3e5  b479c8c37f7fffff  data
+  3e6  4106357c4b7fffff  data
+  3e7  807fffffc3391400  data
+  3e8  3ee6100034000000  data
+  3e9  bf271a9737cbb3cd  data
+  3ea  957581d43fef6778  data
+  3eb  bd06bc0000000000  data
+  3ec  4b7fffff5b9b38e5  data
+  3ed  000000e04b7fffff  data
+  3ee  41898e77bfdf9da8  data
+  3ef  b3800000c144d800  data
+  3f0  33800000efdb7765  data
+  3f1  73000000c26a329f  data
+  3f2  3fe9d800bde3b354  data
+  3f3  ffff0000419bc5e0  data
+  3f4  3e19a7d440000000  data
+  3f5  bab3e79273000000  data
+  3f6  000000002b4cbad3  data
+  3f7  7f7fffff42e09e7a  data
+  3f8  ffc000014b800000  data
+  3f9  400000005f6fdcdc  data
+  3fa  000000e0000000df  data
+  3fb  3c98795a80000000  data
+  3fc  bdf0ec69ffff0000  data
+  3fd  fb9339f57fc00000  data
+  3fe  0000000133800000  data
+  3ff  2000000033800000  data

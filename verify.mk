@@ -5,9 +5,9 @@ model-check:
 	python3 -m pytest -p no:cacheprovider -q model
 	python3 model/gen_cases.py --check
 
-# lock, design description, bench and mutants of the sign-off command, on the RTL
+# lock, design description, bench, coverage and mutants of the sign-off command, on the RTL
 bench-ci:
-	signoff run signoff/dsp_tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/dsp_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 # the FIR workload on a copy of the RTL built with REG_ENTRIES = 8, outside the sign-off bench
 REGS8 = build/regs8

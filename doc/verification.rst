@@ -40,10 +40,15 @@ Test cases
 ----------
 
 Each case is a folder in ``tests/cases/``. The generator writes the random
-streams, the hazard, addressing, arithmetic, branch, loop, interrupt and
+streams, the hazard, addressing, bank, arithmetic, branch, loop, interrupt and
 overlay cases, one register case for each REG_ENTRIES from 8 to 16, and the
 FIR workload. Programs end with HALT and use registers 0 to 7 unless the case
-is for one REG_ENTRIES value.
+is for one REG_ENTRIES value. Each random stream keeps its data in its own DM
+bank, so the sixteen streams reach all eight. The bank case loads and stores
+every DM and PM bank from the core, on both buses in one slot, and meets a
+cache refill with a waiting store in each PM bank. The arithmetic cases hold
+rounding ties and carries of FMUL, FADD, FSUB and FLOAT in both PEs, and the
+nested-loop case returns to a stale loop-stack end at depths 0 and 1.
 
 ================= ======================================================================
 File              Contents

@@ -233,8 +233,12 @@ place in the instruction's slot, so accesses to one bank are performed in
 issue order.
 
 Instructions are fetched three slots ahead of issue. A core store to PM
-therefore changes the instructions issued four or more slots after it, and
-the instructions already fetched run as they were.
+therefore changes the instructions issued four or more slots after it. The
+instruction issued three slots after the store runs as it was when its fetch
+hits the instruction cache, and as stored when the fetch misses and the
+refill reads the bank after the store, so the order there is free. Code that
+rewrites itself leaves at least three slots between the store and the
+instruction that it changes.
 
 Instruction format
 ------------------
@@ -371,8 +375,9 @@ Bits    Field    Meaning
 ======= ======== =================================================================
 
 CALL pushes its own address plus one onto the PC stack. RETURN and RTI pop
-it, and RTI also sets IE. A CALL to a full stack is dropped, and a RETURN or
-RTI on an empty stack goes to address 0x000. Both set PCSTACK. A taken branch leaves two empty slots. A branch that
+it, and RTI also sets IE. A CALL to a full stack jumps but its push is
+dropped, and a RETURN or RTI on an empty stack goes to address 0x000. Both
+set PCSTACK. A taken branch leaves two empty slots. A branch that
 is not taken costs nothing.
 
 Conditions (``cond``)

@@ -48,7 +48,13 @@ bank, so the sixteen streams reach all eight. The bank case loads and stores
 every DM and PM bank from the core, on both buses in one slot, and meets a
 cache refill with a waiting store in each PM bank. The arithmetic cases hold
 rounding ties and carries of FMUL, FADD, FSUB and FLOAT in both PEs, and the
-nested-loop case returns to a stale loop-stack end at depths 0 and 1.
+nested-loop case returns to a stale loop-stack end at depths 0 and 1. The
+branch case ends with a RETURN on an empty PC stack, and the bench compares
+the ERROR register with the model's after every case. The dma run meets
+instruction-cache misses with forced DMA cycles, the bist_fail run holds a
+tag bit for the first 256 cycles of a run only, which only the full march
+finds, and the overlay run holds a PM store behind a miss three slots before
+the cached word that it rewrites.
 
 ================= ======================================================================
 File              Contents

@@ -52,7 +52,8 @@ Word  Meaning
 4     cycle after RUN at which they rise, held high for 4 cycles
 5     1 for the FIR workload, which prints ``FIGURE fir_macs_per_cycle``
 6     REG_ENTRIES the case was written for, 0 when it holds for 8 to 16
-7     reserved, 0
+7     ERROR expected after the run, in which only PCSTACK and LOOPSTACK can
+      be set
 ===== ==========================================================================
 
 Word 1 is twice the model's cycle estimate plus 500, and at least 2,000. The
@@ -139,7 +140,7 @@ def generate(case):
         case.irq_cycle,
         int(case.fir),
         case.reg_entries,
-        0,
+        tile.error,
     ]
     files = {
         'load.hex': hex_lines(case.load_entries()),

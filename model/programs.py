@@ -1080,6 +1080,10 @@ def branches():
     program.compute(dm=('store', 6, 0, 0))
     program.event(2)
     program.nop(2)
+
+    # a return on the empty stack goes to 0x000 and sets PCSTACK
+    program.ret()
+    program.label('dump')
     finish(program, 0x200)
 
     for level in range(1, 9):
@@ -1097,7 +1101,14 @@ def branches():
         program.nop()
         program.compute(dm=('store', 5, 0, 0))
         program.ret()
-    return Case('branches', 'every condition, calls eight deep, jump with abort', program, cycle_check=True)
+
+    program.org(0x000)
+    program.label('empty_return')
+    program.ldi('both', 5, 0xE000)
+    program.nop()
+    program.compute(dm=('store', 5, 0, 0))
+    program.jump('dump')
+    return Case('branches', 'conditions, calls eight deep, abort, empty-stack return', program, cycle_check=True)
 
 
 # interrupts

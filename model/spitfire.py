@@ -346,7 +346,7 @@ class Tile:
     def pop_pc(self):
         if not self.pc_stack:
             self.error |= ERROR_PCSTACK
-            raise ModelError('PC stack underflow')
+            return 0x000
         return self.pc_stack.pop()
 
     def interrupt_ready(self):

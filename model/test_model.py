@@ -11,7 +11,7 @@ import gen_cases
 import programs
 from asm import Program, disassemble
 from spitfire import (Tile, UndefinedState, ModelError, AddressGenerator, alu, multiply,
-                      cache_misses, estimate_cycles, signed, ERROR_LOOPSTACK)
+                      cache_misses, estimate_cycles, signed, ERROR_LOOPSTACK, ERROR_PCSTACK)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(HERE)
@@ -512,6 +512,20 @@ def test_call_and_return():
         program.ret()
     tile, _ = run_program(build)
     assert recorded(tile, 0x100, 2) == [3 | 3 << 32, 5 | 5 << 32]
+
+
+def test_return_on_empty_stack_goes_to_zero():
+    def build(program):
+        set_up_buses(program)
+        program.ret()
+        program.halt()
+        program.org(0x000)
+        program.compute(dm=('store', 3, 0, 0))
+        program.halt()
+    tile, run = run_program(build)
+    assert tile.error & ERROR_PCSTACK
+    assert recorded(tile, 0x100, 1) == [5 | 5 << 32]
+    assert run.halt_pc == 0x002
 
 
 @pytest.mark.parametrize('distance, expected', [(3, 0x11), (4, 0x22)])

@@ -462,8 +462,8 @@ module tb;
     if (value[0] !== 1'b1)
       fail($sformatf("case %s: CORE_STATUS %016h does not show the core halted", name, value));
     fabric.read(ADDR_ERROR, value);
-    if (value[3:0] !== 4'd0)
-      fail($sformatf("case %s: ERROR is %016h after the run", name, value));
+    if (value !== {32'd0, case_meta[7]})
+      fail($sformatf("case %s: ERROR is %016h after the run, expected %08h", name, value, case_meta[7]));
   endtask
 
   task automatic run_random_cases();
@@ -678,10 +678,12 @@ module tb;
   task automatic test_dma();
     localparam logic [63:0] DM_WORD = 64'hCAFE_0001_CAFE_0001;
     localparam logic [63:0] PM_WORD = 64'hBEEF_0002_BEEF_0002;
+    localparam int MISS_LOADS = 48;
     logic [15:0] address;
     logic [63:0] data;
     logic [63:0] status;
     int top;
+    int seen;
 
     // data for the core and for the traffic
     for (int i = 0; i < 16; i++) begin
@@ -811,6 +813,46 @@ module tb;
     expect_error_bits(BADADDR, "after unmapped writes");
     fabric.clear_errors();
     expect_error_bits(6'd0, "after clearing");
+
+    // each instruction loads PM, so every fetch of this new code goes to the cache and
+    // misses, and DMA on the same bank waits and is forced, some of it in a miss cycle
+    for (int i = 0; i < MISS_LOADS; i++) begin
+      fabric.write(PM_BASE + 16'h2C0 + 16'(i), {32'hB0B0_0000 + 32'(i), 32'hA0A0_0000 + 32'(i)});
+      fabric.write(16'h0380 + 16'(i), 64'd0);
+    end
+    asm_clear();
+    org(16'h240);
+    emit_dag(1'b1, 2'd2, 16'h02C0, 16'd1);
+    emit_dag(1'b0, 2'd2, 16'h0380, 16'd1);
+    for (int k = 0; k < MISS_LOADS + 4; k++) begin
+      data = 64'd0;
+      if (k < MISS_LOADS)
+        data |= pm_xfer(LOAD, 4'(k % 8), 2'd2, 2'd2);
+      if (k >= 4)
+        data |= dm_xfer(STORE, 4'((k - 4) % 8), 2'd2, 2'd2);
+      emit(data);
+    end
+    emit(misc(SUB_HALT));
+    asm_load();
+    start_program(10'h240, "misses against DMA");
+    for (int i = 0; i < 16; i++) begin
+      address = PM_BASE + 16'h2F0 + 16'(i);
+      data = {$urandom, $urandom};
+      fabric.write(address, data);
+      fabric.read_check(address, data, '1, "DMA during misses: ");
+      shadow[address] = data;
+      step(i % 3);
+    end
+    wait_halted(1'b1, 400, "misses against DMA", seen);
+    for (int i = 0; i < MISS_LOADS; i++)
+      fabric.read_check(16'h0380 + 16'(i), {32'hB0B0_0000 + 32'(i), 32'hA0A0_0000 + 32'(i)}, '1,
+                        "copied under DMA: ");
+    for (int i = 0; i < 16; i++) begin
+      address = PM_BASE + 16'h2F0 + 16'(i);
+      fabric.read_check(address, shadow[address], '1, "DMA during misses: ");
+    end
+    fabric.drain();
+    expect_error_bits(6'd0, "after the misses against DMA");
   endtask
 
   function automatic logic [15:0] unmapped_address(input int i);
@@ -950,6 +992,19 @@ module tb;
         check_bist_status(14'd0, seen - request, "without a fault");
       end
     end
+
+    // tag bit 2 stuck at 0 only for the first 256 cycles, in which the march writes ones
+    // and reads them back, so a march that reads only zeros there would pass
+    sram_fault_pkg::stuck_instance = "u_icache.u_tag";
+    sram_fault_pkg::stuck_bit = 2;
+    sram_fault_pkg::stuck_value = 1'b0;
+    fabric.bist_start();
+    request = fabric.last_accept_cycle;
+    while (cycle - request < 256)
+      step();
+    sram_fault_pkg::stuck_instance = "";
+    wait_bist_done(request, "tag bit stuck early in the run", seen);
+    check_bist_status(14'(1) << 13, seen - request, "tag bit stuck early in the run");
     expect_error_bits(6'd0, "after the BIST runs");
   endtask
 
@@ -1155,6 +1210,47 @@ module tb;
     if (length[1] != length[2] + 1 || length[0] <= length[1])
       fail($sformatf("overlay runs took %0d, %0d and %0d cycles: the cache did not keep or drop lines as expected",
                      length[0], length[1], length[2]));
+
+    // the PM store at 1fd rewrites the cached LDI at 200, three slots ahead, so the LDI
+    // runs as it was. A miss on 1ff in PM bank 1 holds the store in E1 for a cycle first.
+    apply_reset(4);
+    fabric.write(16'h0090, ldi_pe(4'd6, 32'h1111));
+    fabric.write(16'h0091, 64'd0);
+    asm_clear();
+    org(16'h1EC);
+    emit_dag(1'b0, 2'd0, 16'h0090, 16'd0);
+    emit_dag(1'b0, 2'd1, 16'h0091, 16'd0);
+    emit_dag(1'b1, 2'd0, 16'h0200, 16'd0);
+    emit(dm_xfer(LOAD, 4'd5, 2'd0, 2'd0));
+    for (int i = 0; i < 3; i++)
+      emit(nop());
+    emit(pm_xfer(LOAD, 4'd7, 2'd0, 2'd0));
+    emit(pm_xfer(STORE, 4'd5, 2'd0, 2'd0));
+    emit(nop());
+    emit(nop());
+    emit(ldi_pe(4'd6, 32'h1111));
+    emit(nop());
+    emit(dm_xfer(STORE, 4'd6, 2'd1, 2'd1));
+    emit(misc(SUB_HALT));
+    asm_load();
+
+    // the first run stores the word that is there and leaves it in the cache
+    start_program(10'h1EC, "store under a miss, first run");
+    wait_halted(1'b1, 200, "store under a miss, first run", seen);
+    fabric.read_check(16'h0091, 64'h0000_1111_0000_1111, '1, "store under a miss, first run: ");
+
+    // rewriting 1ff with the same word drops its line, so it misses again
+    fabric.write(16'h0090, ldi_pe(4'd6, 32'h2222));
+    fabric.write(PM_BASE + 16'h1FF, nop());
+    start_program(10'h1EC, "store under a miss, second run");
+    wait_halted(1'b1, 200, "store under a miss, second run", seen);
+    fabric.read_check(16'h0091, 64'h0000_1111_0000_1111, '1, "LDI rewritten three slots ahead: ");
+    fabric.read_check(PM_BASE + 16'h200, ldi_pe(4'd6, 32'h2222), '1, "LDI rewritten three slots ahead: ");
+
+    start_program(10'h1EC, "store under a miss, third run");
+    wait_halted(1'b1, 200, "store under a miss, third run", seen);
+    fabric.read_check(16'h0091, 64'h0000_2222_0000_2222, '1, "rewritten LDI in the next run: ");
+    fabric.drain();
   endtask
 
   task automatic test_csr();

@@ -75,9 +75,10 @@ Keep-out
 --------
 
 The keep-out is a 15 x 15 um square whose centre lies one third of the width
-from the west edge and halfway up. For the planned outline its centre is at
-(57.3, 66.5) um from the south-west corner, and it spans x = 49.8 to 64.8 um
-and y = 59.0 to 74.0 um. The LEF gives the final position.
+from the west edge and halfway up. On the frozen outline of 162.00 x 125.28 um
+its centre is at (54.0, 62.6) um from the south-west corner of the die, and
+it spans x = 46.5 to 61.5 um and y = 55.1 to 70.1 um. The LEF gives the
+final position.
 
 ========= ================================================================
 Layer     Inside the keep-out
@@ -104,9 +105,9 @@ crossing.
 
 The IR analysis assumes that the top's M8 straps run east-west with one VDD
 and one VSS strap in each 20 um. VDD straps are taken at y = 10 + 20k um and
-VSS straps at y = 20 + 20k um from the tile's south edge. For the planned
-height of 133 um that gives seven VDD rows (y = 10 to 130 um) and six VSS rows
-(y = 20 to 120 um). A feed point is placed at each crossing of such a strap
+VSS straps at y = 20 + 20k um from the tile's south edge. For the frozen
+height of 125.28 um that gives six VDD rows (y = 10 to 110 um) and six VSS
+rows (y = 20 to 120 um). A feed point is placed at each crossing of such a strap
 with a tile M7 strap of the same net, and the feed points are listed as power
 sources in ``signoff/dsp_tile.toml``. A top with a wider pitch or a different
 offset needs new feed points and a new IR run.

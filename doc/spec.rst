@@ -340,9 +340,10 @@ is from ``scan_mode`` to ``scan_out``. In func and bist, ``scan_in`` reaches onl
 Floorplan
 ---------
 
-The outline is a rectangle of 1.3:1, wide east-west. The first estimate is
-172 x 133 um, derived below. It is fixed at RTL freeze from the measured cell
-area.
+The outline is a rectangle of 1.3:1, wide east-west, fixed at RTL freeze from
+the measured cell area (see RTL freeze below): the die is 162.00 x 125.28 um
+(20,295 um2) and the core, 2.16 um inside it, 157.68 x 120.96 um (19,073 um2).
+The first estimate of the plan was 172 x 133 um.
 
 ::
 
@@ -369,15 +370,16 @@ registers, the first level of the read multiplexer and the hold buffers of the
 macro inputs.
 
 The south row holds DM banks 0 to 5. The north row holds PM banks 0 to 3 in its
-two western pairs and DM banks 6 and 7 in its eastern pair. The row ends, about
-30 um wide, hold the fabric port, DMA and control registers under the fabric
+two western pairs and DM banks 6 and 7 in its eastern pair. The row ends,
+15.3 um wide at the frozen outline, hold the fabric port, DMA and control registers under the fabric
 pins in the north-east, and ``u_mbist`` next to the south pins in the
 south-east.
 
-The band between the rows, 49 um tall, holds PE X west of the keep-out and PE Y
-east of it, with the multipliers and register files next to the keep-out. The
-sequencer and the cache macros lie under the PM pairs, and the address
-generators east of PE Y. Standard cells in the band must stay at or below 65%
+The band between the rows, 37 um tall at the frozen outline, holds PE X west
+of the keep-out and PE Y east of it. The two cache macros lie face to face
+under the second PM pair, since the band is too low to stack them. The placer
+puts the sequencer and the address generators by their connections, with no
+region assigned. Standard cells in the band must stay at or below 65%
 local density at global placement. If they do not, the fallback floorplan
 places two blocks of six macros at the west and east edges with the logic
 between them.
@@ -388,7 +390,8 @@ monitor, which the top places over the PE hot spot. It has a hard placement
 blockage and routing blockages on M1 to M4, and the power grid's lower layers
 stop at its edge. M5 to M7 may cross it.
 
-Signal routing uses M1 to M7. The power grid has M1 and M2 rails along the
+Signal routing uses M2 to M7, inside the M1 to M7 that the requirements
+allow, and leaves M1 to the cells' pins. The power grid has M1 and M2 rails along the
 rows and straps on M5 to M7, with M5 straps over the macros to reach their M4
 supply pins. The tile's supply pins are its M7 straps. The top brings power on
 M8 and M9. Tap cells lie within 30 um of each standard cell along both wells.
@@ -576,6 +579,21 @@ limit                3% per rail  the tile's part of the chip's drop
 All macro figures are estimates. The feed points are derived in
 ``doc/integration.rst``, and the sign-off IR check measures the drop.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c26ccca, the last change to ``rtl/``. The first
+full sign-off run on the routed layout called for no RTL change: gate-level
+simulation, equivalence, crossings and the bench passed, and slack was met in
+every mode and corner (``runs/``). Line coverage is 99.2% and branch coverage
+99.0%. Later RTL changes need a reason from a report, a review or a failing
+test.
+
+The outline is fixed with the RTL. The synthesized cells at REG_ENTRIES = 16,
+with their scan flops, take 52% of the core outside the macros and the
+keep-out, which gives the die of 162.00 x 125.28 um (20,295 um2, aspect
+1.293:1 on the 2.16 um placement step) and the core of 157.68 x 120.96 um.
 
 References
 ----------

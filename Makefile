@@ -14,12 +14,12 @@ comma = ,
 space = $(empty) $(empty)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image tool-versions FORCE
+.PHONY: all synth floorplan place cts route eco finish timing handoff signoff check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image tool-versions FORCE
 
 all: place
 
 include tools/tools.mk
--include tools/layout.mk
+include tools/layout.mk
 -include checks.mk
 include verify.mk
 
@@ -66,37 +66,91 @@ $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 place: $(BUILD)/3_place.odb
 
 # clock tree: one tree for clk with the SRAMs hung on it, then setup and hold repair at SS and FF
-$(BUILD)/cts.inputs: $(BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl tools/layout.mk $(CONSTRAINTS) FORCE
+$(BUILD)/cts.inputs: $(BUILD)/3_place.odb flow/settings.tcl flow/cts.tcl tools/layout.mk $(MODE_CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
-	BUILD=$(BUILD) SDC=constraints/func.sdc CTS_ARGS="$(CTS_ARGS)" \
+	BUILD=$(BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc CTS_ARGS="$(CTS_ARGS)" \
 	  $(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
 	grep -h "^cts: [0-9]\|^timing\|^Design area" $(BUILD)/cts.log
 
 cts: $(BUILD)/4_cts.odb
 
 # routing: global route with repair on its wires, then detailed route
-$(BUILD)/route.inputs: $(BUILD)/4_cts.odb flow/settings.tcl flow/route.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/route.inputs: $(BUILD)/4_cts.odb flow/settings.tcl flow/route.tcl $(MODE_CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs
-	BUILD=$(BUILD) SDC=constraints/func.sdc \
+	BUILD=$(BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
 	  $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	grep -h "^timing\|^Design area\|^route:" $(BUILD)/route.log
 
 route: $(BUILD)/5_route.odb
 
+# ECO on the routed database for the last violations on extracted wires, taken into finishing with ECO=1
+ECO ?= 0
+ROUTED = $(if $(filter 1,$(ECO)),$(BUILD)/5_2_eco.odb,$(BUILD)/5_route.odb)
+
+$(BUILD)/eco.inputs: $(BUILD)/5_route.odb flow/settings.tcl flow/eco.tcl $(MODE_CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/eco.inputs
+	BUILD=$(BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	  $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	grep -h "^timing\|^eco:" $(BUILD)/eco.log
+
+eco: $(BUILD)/5_2_eco.odb
+
 # finishing: fill, final database, DEF, netlist, parasitics and the merged GDS
-$(BUILD)/finish.inputs: $(BUILD)/5_route.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(CONSTRAINTS) FORCE
+$(BUILD)/finish.inputs: $(ROUTED) flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.inputs
-	BUILD=$(BUILD) SDC=constraints/func.sdc \
+	BUILD=$(BUILD) ROUTED=$(ROUTED) SDC=constraints/func.sdc \
 	  $(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
 	grep -h "^timing\|^merge:" $(BUILD)/finish.log
 
 finish: $(BUILD)/6_final.odb
+
+# each mode's constraints at both corners on the final parasitics, one session per mode
+MODES = func bist shift
+TIMING_DATABASE ?= $(BUILD)/6_final.odb
+TIMING_SPEF ?= $(BUILD)/6_final.spef
+
+timing: $(addprefix timing-,$(MODES))
+
+timing-%: $(TIMING_DATABASE)
+	BUILD=$(BUILD) DATABASE=$(TIMING_DATABASE) SPEF=$(TIMING_SPEF) SDC=constraints/$*.sdc \
+	  $(LAYOUT) flow/timing.tcl > $(BUILD)/timing_$*.log 2>&1 || { grep -h "^timing\|Error" $(BUILD)/timing_$*.log; exit 1; }
+	grep -h "^timing" $(BUILD)/timing_$*.log
+
+# hand-off views: constraints by mode, timing models at SS and FF, abstract, netlist, parasitics, GDS
+HANDOFF ?= build/handoff
+
+handoff: $(BUILD)/6_final.odb
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for mode in $(MODES); do \
+	  BUILD=$(BUILD) HANDOFF=$(HANDOFF) VIEW=sdc MODE=$$mode $(LAYOUT) flow/views.tcl > $(BUILD)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/views_$$mode.log; exit 1; }; \
+	done
+	for corner in ss ff; do \
+	  BUILD=$(BUILD) HANDOFF=$(HANDOFF) VIEW=lib CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	BUILD=$(BUILD) HANDOFF=$(HANDOFF) VIEW=lef $(LAYOUT) flow/views.tcl > $(BUILD)/views_lef.log 2>&1 \
+	  || { tail -20 $(BUILD)/views_lef.log; exit 1; }
+	cp $(BUILD)/6_final.v $(HANDOFF)/dsp_tile.v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/dsp_tile.spef
+	cp $(BUILD)/6_final.gds $(HANDOFF)/dsp_tile.gds
+	ls $(HANDOFF)
+
+# every stage, the sign-off run and the project's own checks; RECORD=1 writes the run's figures
+# to runs/signoff.csv, against which later runs are compared
+RECORD ?= 0
+
+signoff: $(BUILD)/6_final.odb
+	signoff run signoff/dsp_tile.toml -j 4 $(if $(filter 1,$(RECORD)),--record); status=$$?; \
+	  $(MAKE) checks BUILD=$(BUILD) || status=1; exit $$status
 
 # the placed design against the floorplan and scan targets, and a bad case that must fail
 check-floorplan: $(BUILD)/3_place.odb

@@ -14,6 +14,12 @@ foreach vt {RVT LVT SLVT} {
   lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set macro_libs [lmap macro $macros { file join $platform/lib/NLDM $macro.lib }]
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_${vt}_FF_nldm_211120.lib.gz]]
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 
 # floorplan
@@ -47,10 +53,45 @@ set band_density_limit 0.65
 set place_seed 1
 set signal_layers M2-M7
 
+# clock tree and repair, times in ps
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_R
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_margin 10
+set hold_margin 25
+
+# routing
+set route_threads 8
+set route_seed 1
+set route_iterations 64
+set layer_adjustment 0.25
+set route_slack_limit 25
+
+# finishing
+set fill_cells {}
+foreach vt {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+set rc_rules $platform/rcx_patterns.rules
+set gds_files [lmap vt {R L SL} { file join $platform/gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set klayout_tech $platform/KLayout/asap7.lyt
+
 proc read_libraries {} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
   foreach lib [concat $::slow_libs $::macro_libs] { read_liberty $lib }
+}
+
+# both timing corners, macros by their typical view in each
+proc read_corner_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+  define_corners ss ff
+  foreach lib [concat $::slow_libs $::macro_libs] { read_liberty -corner ss $lib }
+  foreach lib [concat $::fast_libs $::macro_libs] { read_liberty -corner ff $lib }
+  # the kit's FF view of XOR2 and XNOR2 lacks arcs of the SS view, which the timer notes at each update
+  suppress_message STA 1122
 }
 
 # constraints, failing on any name in them that matches nothing
@@ -78,4 +119,39 @@ proc check_endpoints {} {
     if {![llength [find_timing_paths -to $pin]]} { lappend open $name }
   }
   if {[llength $open]} { error "[llength $open] unconstrained endpoints, such as [lindex $open 0]" }
+}
+
+# func and shift modes at both corners behind the built tree, so that repair sees the scan paths
+# between gated and free branches that only shift mode clocks. bist times a subset of func's paths.
+proc read_modes {func_sdc shift_sdc} {
+  set ::clock_tree_built 1
+  set_mode func
+  read_constraints $func_sdc
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  define_scene ss_shift -mode shift -liberty [concat $::slow_libs $::macro_libs]
+  define_scene ff_shift -mode shift -liberty [concat $::fast_libs $::macro_libs]
+  read_constraints $shift_sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# the delay cells, which the dont_use list bars, are freed for hold repair alone, because other
+# repairs size untimed constant nets such as the scan_mode tree down to them, and sign-off still
+# holds those nets to the slew limit
+proc repair_hold {} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::delay_cells
+}
+
+# worst and total negative slack in each scene
+proc report_corners {} {
+  foreach scene [sta::get_scenes] {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+    }
+    puts [format "timing %s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" [sta::scene_mode_name $scene] [$scene name] {*}$figures]
+  }
 }

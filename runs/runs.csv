@@ -4,3 +4,11 @@ size-check-8-entries,2026-12-20,synthesis,8,29711,,13,,,,,4043,2026-12-20-first-
 first-placement-soft-keepout,2026-12-20,detailed placement,16,32836,36391,48.2,0,-3.4,0.099,,5492,2026-12-20-first-placement.rst
 row-end-regions,2026-12-20,detailed placement,16,32836,37765,44.3,0,-3.3,0.099,,5613,2026-12-20-row-end-regions.rst
 hard-keepout,2026-12-20,detailed placement,16,32836,36388,70.8,0,-3.4,0.099,,5498,2026-12-20-first-placement.rst
+route-func-repair,2026-12-20,quick sign-off,16,32836,,91.1,0,-53.9,0,4,5716,2026-12-20-first-route.rst
+route-shift-hold-repair,2026-12-20,finish,16,32836,,32.7,0,-0.8,0,4,5727,2026-12-20-first-route.rst
+route-hold-margin-25,2026-12-20,finish,16,32836,,39.1,0,18.1,0,4,5809,2026-12-20-first-route.rst
+route-input-port-buffers,2026-12-20,quick sign-off,16,32836,40077,53.5,0,12.1,0,4,5782,2026-12-20-first-route.rst
+route-all-port-buffers,2026-12-20,sign-off (fail),16,32836,39921,50.7,0,15.1,0,0,5775,2026-12-20-first-signoff.rst
+route-delay-cells-for-hold,2026-12-20,finish,16,32836,39975,44.7,0,21.4,0,4,5781,2026-12-20-first-signoff.rst
+route-sram-taps-both-corners,2026-12-20,finish,16,32836,40282,63.3,0,18.3,0,4,5829,2026-12-20-first-signoff.rst
+route-sram-taps-best-round,2026-12-20,sign-off (pass),16,32836,40087,68.1,0,20.4,0,0,5773,2026-12-20-first-signoff.rst

@@ -12,3 +12,4 @@ route-all-port-buffers,2026-12-20,sign-off (fail),16,32836,39921,50.7,0,15.1,0,0
 route-delay-cells-for-hold,2026-12-20,finish,16,32836,39975,44.7,0,21.4,0,4,5781,2026-12-20-first-signoff.rst
 route-sram-taps-both-corners,2026-12-20,finish,16,32836,40282,63.3,0,18.3,0,4,5829,2026-12-20-first-signoff.rst
 route-sram-taps-best-round,2026-12-20,sign-off (pass),16,32836,40087,68.1,0,20.4,0,0,5773,2026-12-20-first-signoff.rst
+macro-pair-m4-spacing,2026-12-20,sign-off (stopped: electrical fail),16,32836,,39.4,0,20.2,0,1,,2026-12-20-macro-spacing.rst

@@ -85,3 +85,22 @@ sign-off run (5,125 cycles at most).
 The four markers that the router leaves are the M4 obstructions of back-to-back
 macros (see the first-route record). Sign-off's own router check counts none
 of them.
+
+Whole run in the project tree
+-----------------------------
+
+``make signoff`` in the project tree rebuilt run 8 from the committed scripts
+(the same figures: setup +68.1 ps, hold +20.4 ps, IR drop 1.35%) and ran the
+whole sign-off and the project's own checks. It passed 28 checks, lock
+included, and failed one:
+
+.. code-block:: text
+
+   fail listed: 13 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, excepted_endpoints, exceptions and 8 more
+   SIGNOFF FAIL dsp_tile (not signed off): 28 passed; failed: record
+
+The record had been written by the run in the scratch copy, which recorded 15
+figures. A whole run with ``RECORD=1`` renews the file; it was not run again
+in this session. The own checks scan_shift, xprop_reset, sram_margin (94.0 ps
+worst, estimate) and slvt_share (6.1%) passed on the rebuilt layout.
+

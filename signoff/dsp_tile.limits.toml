@@ -66,3 +66,9 @@ load_ff = 4.0
 figure = "bench_fir_macs_per_cycle"
 min = 1.9
 
+
+# outline frozen at RTL freeze: die 162.00 x 125.28 um, 1.3:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 20290
+max = 20300

@@ -9,6 +9,12 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 # four-state simulation of a testbench top from a file list: $(call SIMULATE,TOP,FILE_LIST)
 SIMULATE = poppy sim -f $(2) --top $(1)
 
+# the project's own layout checks, on a DEF and its parasitics
+CHECK_LAYOUT = timeout 1800 laypnr -no_init -no_splash -threads 4 -exit
+
+# pictures: laypnr accepts save_image without drawing (LPN-0004), so OpenROAD draws them
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
+
 tool-versions:
 	@gatesyn --version
 	@laypnr -version

@@ -8,16 +8,17 @@ CHECKS_SPEF ?= $(BUILD)/6_final.spef
 CHECKS_SPEF_FF ?= $(CHECKS_SPEF)
 CHECKS_BIST_LOG ?= build/signoff/dsp_tile/bench/run.test=bist_pass.log
 CHECKS_CASES = tests/cases/checks
-CHECKS = scan_shift xprop_reset sram_margin slvt_share clock_skew bist_cycles chain_lengths utilization
+CHECKS = scan_shift xprop_reset sram_margin slvt_share clock_skew bist_cycles chain_lengths chain_file utilization
 
-# SIMULATE, from the tools include, runs a four-state simulation of a top and a file list
+# SIMULATE and CHECK_LAYOUT, from the tools include, run a four-state simulation of a top and a file list
+# and a layout script
 CHECK_PYTHON = timeout 1800 python3
-CHECK_LAYOUT = timeout 1800 openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: checks checks-selftest check-inputs-missing check-clock_skew-ss check-clock_skew-ff \
+.PHONY: checks checks-selftest check-inputs-missing check-clock_skew-ss check-clock_skew-ff chain-file \
   $(addprefix check-,$(CHECKS)) $(addprefix check-,$(addsuffix -bad,$(CHECKS)))
 
-checks: $(addprefix check-,$(CHECKS))
+# the chain file is compared by the hand-off check, once the hand-off has written it
+checks: $(addprefix check-,$(filter-out chain_file,$(CHECKS)))
 
 checks-selftest: $(addprefix check-,$(addsuffix -bad,$(CHECKS))) check-inputs-missing
 
@@ -73,15 +74,28 @@ check-bist_cycles:
 check-chain_lengths:
 	$(CHECK_PYTHON) scripts/checks/chain_lengths.py --netlist $(CHECKS_NETLIST) --out $(CHECKS_BUILD)/chain_lengths
 
+# the chain file of the hand-off against the final netlist, and the rule that writes it
+CHECKS_CHAINS ?= $(or $(HANDOFF),build/handoff)/dsp_tile_scan.txt
+
+check-chain_file:
+	$(CHECK_PYTHON) scripts/checks/chain_file.py compare --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS)
+
+chain-file:
+	$(CHECK_PYTHON) scripts/checks/chain_file.py write --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS)
+
 check-utilization:
 	$(call checks_layout,utilization,DEF=$(CHECKS_PLACED_DEF) TOLERANCE_PCT=2,run)
 
 # bad inputs
 check-scan_shift-bad:
 	$(call checks_expect_failure,scan_shift,$(CHECKS_CASES)/scan_shift/expected.txt,\
-	  $(CHECK_PYTHON) scripts/checks/scan_shift.py --netlist $(CHECKS_CASES)/scan_shift/netlist.v \
+	  $(CHECK_PYTHON) scripts/checks/scan_shift.py --netlist $(CHECKS_CASES)/scan_shift/netlist.v --macros 0 \
 	  --out $(CHECKS_BUILD)/bad/scan_shift --files $(CHECKS_BUILD)/bad/scan_shift/files.f \
 	  --simulator '$(call SIMULATE,scan_shift_tb,$(CHECKS_BUILD)/bad/scan_shift/files.f)')
+	$(call checks_expect_failure,scan_shift_macro,$(CHECKS_CASES)/scan_shift_macro/expected.txt,\
+	  $(CHECK_PYTHON) scripts/checks/scan_shift.py --netlist $(CHECKS_CASES)/scan_shift_macro/netlist.v --macros 1 \
+	  --out $(CHECKS_BUILD)/bad/scan_shift_macro --files $(CHECKS_BUILD)/bad/scan_shift_macro/files.f \
+	  --simulator '$(call SIMULATE,scan_shift_tb,$(CHECKS_BUILD)/bad/scan_shift_macro/files.f)')
 
 check-xprop_reset-bad:
 	$(call checks_expect_failure,xprop_reset,$(CHECKS_CASES)/xprop_reset/expected.txt,\
@@ -112,6 +126,11 @@ check-chain_lengths-bad:
 	  $(CHECK_PYTHON) scripts/checks/chain_lengths.py --netlist $(CHECKS_CASES)/chain_lengths/netlist.v \
 	  --out $(CHECKS_BUILD)/bad/chain_lengths)
 
+check-chain_file-bad:
+	$(call checks_expect_failure,chain_file,$(CHECKS_CASES)/chain_file/expected.txt,\
+	  $(CHECK_PYTHON) scripts/checks/chain_file.py compare --netlist $(CHECKS_CASES)/chain_file/netlist.v \
+	  --chains $(CHECKS_CASES)/chain_file/dsp_tile_scan.txt)
+
 check-utilization-bad:
 	$(call checks_expect_failure,utilization,$(CHECKS_CASES)/utilization/expected.txt,\
 	  DEF=$(CHECKS_CASES)/utilization/placed.def $(CHECK_LAYOUT) scripts/checks/utilization.tcl)
@@ -125,6 +144,12 @@ check-inputs-missing:
 	  $(CHECK_PYTHON) scripts/checks/slvt_share.py --netlist $(CHECKS_MISSING).v)
 	$(call checks_expect_failure,missing_scan,$(CHECKS_CASES)/missing/expected.txt,\
 	  $(CHECK_PYTHON) scripts/checks/scan_shift.py --netlist $(CHECKS_MISSING).v --out $(CHECKS_BUILD)/missing)
+	$(call checks_expect_failure,missing_chain_netlist,$(CHECKS_CASES)/missing/expected.txt,\
+	  $(CHECK_PYTHON) scripts/checks/chain_file.py compare --netlist $(CHECKS_MISSING).v \
+	  --chains $(CHECKS_CASES)/chain_file/dsp_tile_scan.txt)
+	$(call checks_expect_failure,missing_chains,$(CHECKS_CASES)/missing/expected.txt,\
+	  $(CHECK_PYTHON) scripts/checks/chain_file.py compare --netlist $(CHECKS_CASES)/chain_file/netlist.v \
+	  --chains $(CHECKS_MISSING).txt)
 	$(call checks_expect_failure,missing_xprop,$(CHECKS_CASES)/missing/expected.txt,\
 	  $(CHECK_PYTHON) scripts/checks/xprop_reset.py --netlist $(CHECKS_MISSING).v --out $(CHECKS_BUILD)/missing)
 	$(call checks_expect_failure,missing_log,$(CHECKS_CASES)/missing/expected.txt,\

@@ -595,6 +595,22 @@ with their scan flops, take 52% of the core outside the macros and the
 keep-out, which gives the die of 162.00 x 125.28 um (20,295 um2, aspect
 1.293:1 on the 2.16 um placement step) and the core of 157.68 x 120.96 um.
 
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+===================== ==============================================================
+Change                Reason
+===================== ==============================================================
+BIST comparator of    The scan shift check, run with unknown data in every macro,
+the three SRAM        showed each wrapper's fail flag capturing an unknown value,
+wrappers reads the    which would fail scan patterns on a tester (R18 in the
+read data after the   Spitfire-DSP design review). While ``scan_mode`` is low the
+scan bypass           read data equals the macro output, so functional and BIST
+(``rdata``), not the  results are unchanged. The compare path now passes the bypass
+macro output          multiplexer and is timed by the sign-off of the rebuilt
+                      layout.
+===================== ==============================================================
+
 References
 ----------
 

@@ -59,7 +59,9 @@ module sram_64x21 (
     expect_odd <= odd_bit;
   end
 
-  assign mismatch = check & (mem_rdata != {expect_even, {10{expect_odd, expect_even}}});
+  // compare the read data after the scan bypass, so that under scan the fail flag captures
+  // the bypass register and never the macro's unknown output
+  assign mismatch = check & (rdata != {expect_even, {10{expect_odd, expect_even}}});
 
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin

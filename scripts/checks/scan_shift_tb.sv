@@ -45,7 +45,7 @@ module scan_shift_tb;
     .bist_fail    (bist_fail)
   );
 
-  // chain lengths, polarities, probes and macro set-up, written from the netlist
+  // chain lengths, polarities, flop names, probes and macro set-up, written from the netlist
   `include "scan_chains.svh"
 
   localparam int CYCLES = MAX_LENGTH + EXTRA;
@@ -59,6 +59,7 @@ module scan_shift_tb;
   logic [MAX_LENGTH-1:0] ignored [CHAINS];
   logic [30:0]           lfsr = 31'h2A5C_3F17;
   int                    errors = 0;
+  string                 first_finding = "";
 
   function automatic logic next_bit();
     lfsr = {lfsr[29:0], lfsr[30] ^ lfsr[27]};
@@ -67,11 +68,13 @@ module scan_shift_tb;
 
   // a chain of -1 marks a finding on the whole design
   task automatic report(input int chain, input string what);
+    string line;
     errors++;
-    if (errors <= 40 && chain >= 0)
-      $display("chain %0d: %s", chain, what);
-    else if (errors <= 40)
-      $display("design: %s", what);
+    line = chain >= 0 ? $sformatf("chain %0d: %s", chain, what) : $sformatf("design: %s", what);
+    if (errors == 1)
+      first_finding = line;
+    if (errors <= 40)
+      $display("%s", line);
   endtask
 
   // one shift edge with new bits on every chain, scan_out sampled after it
@@ -108,36 +111,28 @@ module scan_shift_tb;
                LENGTH[chain], matched[chain], CYCLES - LENGTH[chain] + 1, LENGTH[chain]);
   endtask
 
-  initial begin
-    logic [11:0] seen;
+  // capture: one functional edge; a flop whose clock pin rose takes its D, any other keeps its value
+  task automatic capture(input int round, inout int clocked, inout int unknown);
     int changed;
-    int clocked;
-    int unknown;
     logic expected;
-    int unloaded;
-    int position;
 
-    clear_macros();
-    @(posedge clk);
-    #(PERIOD / 4);
-
-    flush("load");
-
-    // capture: one functional edge; a flop whose clock pin rose takes its D, any other keeps its value
+    // the macros hold unknown data on a tester, so no flop may capture from their outputs
     scan_en = 1'b0;
     @(negedge clk);
+    unknown_macros();
+    #1;
     sample(loaded, loaded_inputs, clocks_low);
     @(posedge clk);
     #(PERIOD / 4);
     sample(captured, ignored, clocks_high);
     scan_en = 1'b1;
+
     changed = 0;
-    clocked = 0;
-    unknown = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int flop = 0; flop < LENGTH[chain]; flop++) begin
         if ($isunknown({clocks_low[chain][flop], clocks_high[chain][flop]})) begin
-          report(chain, $sformatf("flop %0d has an unknown clock at the capture edge", flop));
+          report(chain, $sformatf("flop %0d (%s) has an unknown clock at capture %0d", flop,
+                                  flop_names[chain][flop], round));
           continue;
         end
         if (clocks_high[chain][flop] && !clocks_low[chain][flop]) begin
@@ -148,41 +143,69 @@ module scan_shift_tb;
         end
         if (captured[chain][flop] !== loaded[chain][flop])
           changed++;
-        if ($isunknown(captured[chain][flop]))
+        if ($isunknown(captured[chain][flop])) begin
           unknown++;
-        else if (captured[chain][flop] !== expected)
-          report(chain, $sformatf("flop %0d holds %b after the capture, %b expected", flop, captured[chain][flop], expected));
+          report(chain, $sformatf("flop %0d (%s) captured an unknown value at capture %0d", flop,
+                                  flop_names[chain][flop], round));
+        end else if (captured[chain][flop] !== expected) begin
+          report(chain, $sformatf("flop %0d (%s) holds %b after capture %0d, %b expected", flop,
+                                  flop_names[chain][flop], captured[chain][flop], round, expected));
+        end
       end
     end
-    $display("capture: %0d flops clocked, %0d changed, %0d unknown", clocked, changed, unknown);
     if (changed == 0)
-      report(-1, "the capture edge changed no flop");
-    if (unknown > 0)
-      report(-1, $sformatf("%0d flops hold an unknown value after the capture", unknown));
+      report(-1, $sformatf("capture %0d changed no flop", round));
+  endtask
 
-    // unload: the captured state in chain order, then the new bits
-    for (int chain = 0; chain < CHAINS; chain++)
+  // unload: the captured state in chain order, then new bits into every flop
+  task automatic unload(input int round, inout int compared);
+    logic [11:0] seen;
+    int position;
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      compared++;
       if (scan_out[chain] !== (captured[chain][LENGTH[chain] - 1] ^ TAIL[chain][LENGTH[chain] - 1]))
-        report(chain, $sformatf("captured bit of flop %0d came out as %b", LENGTH[chain] - 1, scan_out[chain]));
-    for (int cycle = 1; cycle < MAX_LENGTH; cycle++) begin
+        report(chain, $sformatf("unload %0d: captured bit of flop %0d came out as %b", round,
+                                LENGTH[chain] - 1, scan_out[chain]));
+    end
+    for (int cycle = 1; cycle <= MAX_LENGTH; cycle++) begin
       shift(cycle, seen);
       for (int chain = 0; chain < CHAINS; chain++) begin
         position = LENGTH[chain] - 1 - cycle;
-        if (position >= 0 && seen[chain] !== (captured[chain][position] ^ TAIL[chain][position]))
-          report(chain, $sformatf("captured bit of flop %0d came out as %b", position, seen[chain]));
+        if (position >= 0) begin
+          compared++;
+          if (seen[chain] !== (captured[chain][position] ^ TAIL[chain][position]))
+            report(chain, $sformatf("unload %0d: captured bit of flop %0d came out as %b", round, position,
+                                    seen[chain]));
+        end
       end
     end
-    unloaded = 0;
-    for (int chain = 0; chain < CHAINS; chain++)
-      unloaded += LENGTH[chain];
-    $display("unload: %0d captured bits compared", unloaded);
+  endtask
 
+  initial begin
+    int clocked = 0;
+    int unknown = 0;
+    int compared = 0;
+
+    name_flops();
+    unknown_macros();
+    @(posedge clk);
+    #(PERIOD / 4);
+
+    flush("load");
+    for (int round = 1; round <= CAPTURES; round++) begin
+      capture(round, clocked, unknown);
+      unload(round, compared);
+    end
+    $display("captures: %0d, each after a new load with every macro unknown, %0d flops clocked, %0d unknown",
+             CAPTURES, clocked, unknown);
+    $display("unloads: %0d captured bits compared", compared);
     flush("second load");
 
     if (errors == 0) begin
       $display("SCAN PASS");
     end else begin
-      $display("SCAN FAIL: %0d mismatches", errors);
+      $display("SCAN FAIL: %s (%0d findings)", first_finding, errors);
       $error("scan shift failed");
     end
     $finish;

@@ -4,7 +4,8 @@ Spitfire-DSP design review
 This table keeps the faults found in the Spitfire-DSP plan, each with the
 case that shows it. R1 to R13 were found in the plan before design work began.
 R14 was found later, in the instruction-cache fill and the ordering rules of
-program memory. The fixes are carried by ``doc/spec.rst`` and
+program memory. R15 to R17 are cases that the plan left open and the interface
+settles, each checked by a directed test on the RTL as built. The fixes are carried by ``doc/spec.rst`` and
 ``doc/interface.rst``, and the last column names the testbench run, flow run
 or sign-off check that covers each finding. The bench runs are described in
 ``doc/verification.rst``.
@@ -156,3 +157,63 @@ or sign-off check that covers each finding. The bench runs are described in
        instructions issued four or more slots after it.
      - overlay run, with core stores that rewrite a cached routine and a
        fabric write into cached code between two runs of a routine
+   * - R15
+     - An endless loop runs with interrupts disabled. In a jump to itself a
+       branch lies between fetch and issue in every cycle. A halt that waited
+       for IE or for a slot free of control instructions, as an interrupt
+       does, would never be taken, and a halt that stopped issue at once would
+       drop the results in flight, so a restart at the reported PC would
+       repeat or lose work.
+     - high
+     - The HALT packet and ``evt_halt`` depend on neither IE nor the
+       instructions in flight. They stop the fetch, the fetched instructions
+       issue, every write in flight lands, and CORE_STATUS.PC then gives the
+       first instruction not issued, where RUN continues the program.
+     - irq_halt run: a jump to itself under DI stopped by the packet and by
+       the pin, and a loop with ALU, multiplier and PM-load results in flight
+       stopped 16 times at each PC of its body and restarted there, its DM
+       trace compared word for word
+   * - R16
+     - DM and PM loads in slot i, a multiply in slot i+1 and an ALU operation
+       in slot i+2 all write in slot i+4. On four registers this needs four
+       write ports in each PE, and on one register the plan named no winner.
+     - medium
+     - Each register file has one write port per source. Results that reach
+       one register in one slot are taken in the order DM load, PM load,
+       multiplier, ALU, LDI, and the others are dropped. A false condition
+       leaves that PE's multiplier or ALU result out of the comparison.
+     - write_priority case of the directed run: all 15 ways of sharing four
+       registers among the four results, with an ALU operation or an LDI as
+       the last, and conditions that differ between the PEs
+   * - R17
+     - A multiply into R1 is followed by a taken branch, and the target reads
+       R1. Counted in instructions, the target is the second after the
+       multiply and would read the old value. Counted in cycles, it reads the
+       new one. A loop entry with a body of one or two instructions raises the
+       same question.
+     - medium
+     - Delays count issue slots, and the two empty slots of a taken branch or
+       a short loop entry are slots. The target issues four slots after the
+       multiply and reads the new value. A branch that is not taken costs
+       nothing, so the instructions two and three slots after the multiply
+       read the old and the new value.
+     - branch_delay case of the directed run: jumps taken and not taken, on
+       the flags and with abort, CALL and RETURN, loop entries with bodies of
+       one, two and three instructions and loop back edges, with the results
+       and the cycle count of the model
+   * - R18
+     - In scan mode the BIST comparator of each SRAM wrapper read the macro
+       output instead of the read data after the scan bypass. On a tester the
+       macros hold unknown data, so a capture with the wrapper's check flag
+       set and its fail flag clear loads an unknown value into the fail flag.
+       The layout before the fix did so at 12 of the 14 fail flags in 32
+       captures, and at all 14 in 64.
+     - high
+     - The comparator of ``sram_256x64``, ``sram_64x64_1r1w`` and
+       ``sram_64x21`` compares ``rdata``, the read data after the bypass
+       multiplexer, which is the bypass register in scan mode. With
+       ``scan_mode`` low ``rdata`` equals the macro output, so functional and
+       BIST behaviour is unchanged.
+     - scan shift check on the final netlist, with every macro word and read
+       output unknown before each of 32 captures, and its bad case of the old
+       comparator

@@ -40,8 +40,8 @@ Test cases
 ----------
 
 Each case is a folder in ``tests/cases/``. The generator writes the random
-streams, the hazard, addressing, bank, arithmetic, branch, loop, interrupt and
-overlay cases, one register case for each REG_ENTRIES from 8 to 16, and the
+streams, the hazard, write-priority, branch-delay, addressing, bank,
+arithmetic, branch, loop, interrupt and overlay cases, one register case for each REG_ENTRIES from 8 to 16, and the
 FIR workload. Programs end with HALT and use registers 0 to 7 unless the case
 is for one REG_ENTRIES value. Each random stream keeps its data in its own DM
 bank, so the sixteen streams reach all eight. The bank case loads and stores
@@ -103,20 +103,29 @@ Run            Checks                                                           
                random conditions, FP special values, DM and PM loads and stores, LDI,
                branches and short loops, reads inside pending delays and same-slot writes
                to one register
-``directed``   the hazard, addressing, FP and integer arithmetic and branch cases, loops    R1, R3
-               with bodies of one, two and three instructions and nested loops with cycle
+``directed``   the hazard, addressing, FP and integer arithmetic and branch cases, loops    R1, R3,
+               with bodies of one, two and three instructions and nested loops with cycle   R16, R17
                counts, and missing registers for the REG_ENTRIES that the ID register
-               reports
-``irq_halt``   interrupts with a handler and RTI, ``evt_halt`` and the HALT packet during a -
-               loop, CORE_STATUS.PC, restart by RUN, EVENT pulses, RUN while running
+               reports. The write_priority case lands DM and PM loads, a product and an ALU
+               result or LDI in one slot on every sharing of four registers, and the
+               branch_delay case reads a product across taken and untaken branches, calls,
+               returns, short loop entries and loop back edges.
+``irq_halt``   interrupts with a handler and RTI, ``evt_halt`` and the HALT packet during a R15
+               loop, CORE_STATUS.PC, restart by RUN, EVENT pulses, RUN while running. Under
+               DI, a jump to itself is stopped by both, and a loop with results in flight
+               is stopped at each PC of its body by both and restarted there, its DM trace
+               compared word for word.
 ``dma``        DMA reads and writes to DM and PM while the core uses the same banks, the    -
                wait bound and the forced stall, back-pressure on ``fab_rd_ready``, four
                reads outstanding, unmapped addresses and ERROR
 ``bist_pass``  BIST by packet and by pin with all fail bits clear and the cycle count below R4, R8
                6,000, a DMA write and read queued behind the start, and a start while the
                core runs
-``bist_fail``  a stuck bit in a DM bank, a PM bank, the cache words and the cache tags in   -
-               turn, each reported by its fail bit alone and by ``bist_fail``
+``bist_fail``  a stuck bit in each of the 14 macros in turn, each reported by its own fail  -
+               bit and by ``bist_fail`` with every other fail bit clear, a DM bank and a PM
+               bank that fail in one run, and a bit of one word that cannot rise from 0 to
+               1, in a PM bank and in the cache data array. All 17 BIST runs are full
+               length.
 ``reset``      reset with ``fab_wr_valid`` held across the reset edge, with reads held back R5
                by ``fab_rd_ready``, and an access in the first cycle after it ends. Memory
                is kept, the core is halted and the BIST outputs clear.
@@ -132,8 +141,13 @@ change only when a BIST run starts or ends (R11), and ``scan_out`` must be low
 while ``scan_mode`` is low.
 
 The BIST fail runs use the project's macro models in ``tb/models/``. The
-package ``sram_fault_pkg`` names one macro instance, a bit and a value, and
-the matching model stores that bit stuck in each word it writes.
+package ``sram_fault_pkg`` holds two faults, each placed in every macro whose
+instance path contains the name the bench gives. A stuck bit is stored at its
+value in each word the macro writes. A transition fault keeps one bit of one
+word from rising from 0 to 1, so a 1 already stored holds, and only a read
+after the opposite write finds it (r1 after w1 in March C-). Escape marks are
+dropped from the path before the comparison, so the same names reach the
+macros of a flattened netlist.
 
 The sign-off bench cannot override parameters, and the FIR on a build with
 REG_ENTRIES = 8 therefore runs outside it, as one of the project checks below.

@@ -512,6 +512,213 @@ def hazard():
     return Case('hazard', 'reads inside write delays, write priority in one slot', program, table)
 
 
+# four results in one slot
+
+WRITE_SOURCES = ('dm', 'pm', 'mul', 'last')
+MUL_CYCLE = ('mul', 'fmul', 'mulhu', 'mulfr')
+ALU_CYCLE = ('add', 'xor', 'lsh', 'fadd', 'sub', 'rot')
+LDI_CYCLE = ('both', 'x', 'y')
+
+
+def partitions(items):
+    if not items:
+        yield []
+        return
+    first, rest = items[0], items[1:]
+    for partition in partitions(rest):
+        for block in range(len(partition)):
+            yield partition[:block] + [[first] + partition[block]] + partition[block + 1:]
+        yield [[first]] + partition
+
+
+def write_priority_rows():
+    # each row gives the register of each source, the kind of the last write and
+    # the conditions of the multiply and the ALU operation
+    rows = []
+    for partition in partitions(list(WRITE_SOURCES)):
+        for last in ('alu', 'ldi'):
+            number = len(rows)
+            registers = {}
+            for block, sources in enumerate(partition):
+                for source in sources:
+                    registers[source] = 1 + (block + number) % 4
+            rows.append((registers, last, 'always', 'always'))
+    # PE X has Z set and PE Y has it clear
+    same = {'dm': 1, 'pm': 2, 'mul': 3, 'last': 3}
+    rows += [
+        (same, 'alu', 'eq', 'always'),
+        (same, 'alu', 'eq', 'eq'),
+        (same, 'alu', 'ne', 'eq'),
+        (same, 'ldi', 'ne', 'always'),
+        ({'dm': 4, 'pm': 2, 'mul': 4, 'last': 4}, 'alu', 'ne', 'ne'),
+        ({'dm': 1, 'pm': 1, 'mul': 1, 'last': 1}, 'alu', 'eq', 'ne'),
+    ]
+    return rows
+
+
+def write_priority():
+    program = begin()
+    rows = write_priority_rows()
+    dm = {0x300 + k: pair(0xD0000000 | k << 8 | 0x11, 0xD1000000 | k << 8 | 0x22) for k in range(len(rows))}
+    for k in range(len(rows)):
+        program.word(0x380 + k, pair(0xE0000000 | k << 8 | 0x33, 0xE1000000 | k << 8 | 0x44))
+
+    linear(program, 'dm', 0, 0x500, 1)
+    linear(program, 'dm', 1, 0x300, 1)
+    program.ldi_brev('dm', 0)
+    linear(program, 'pm', 1, 0x380, 1)
+    program.ldi_brev('pm', 0)
+    load_registers(program, [1, 0, 0, 0, 0, 1, 0, 0x40400013], [2, 0, 0, 0, 0, 1, 0, 0x3FC00105])
+    program.nop(2)
+
+    for number, (registers, last, mul_cond, alu_cond) in enumerate(rows):
+        program.compute(alu=('cmp', 0, 5))
+        for reg in range(1, 5):
+            program.ldi('both', reg, 0xC0DE0000 | number << 4 | reg)
+        program.ldi('x', 6, 0x3F800000 + (number << 12) + 3)
+        program.ldi('y', 6, 0x40000000 + (number << 12) + 5)
+
+        # the four land two slots after the last of them, so the first store reads the old value
+        program.compute(dm=('load', registers['dm'], 1, 1), pm=('load', registers['pm'], 1, 1))
+        program.compute(mul_cond, mul=(MUL_CYCLE[number % 4], registers['mul'], 6, 7))
+        if last == 'alu':
+            program.compute(alu_cond, alu=(ALU_CYCLE[number % 6], registers['last'], 6, 7))
+        else:
+            program.ldi(LDI_CYCLE[number % 3], registers['last'], 0x1D100000 | number)
+        program.compute(dm=('store', registers['dm'], 0, 0))
+        store_registers(program, 0, 0, range(1, 5))
+
+    finish(program, 0x580)
+    return Case('write_priority', 'four results in one slot, on four registers and on fewer', program, dm)
+
+
+# result delays across taken branches and short loop entries
+
+def branch_delay():
+    program = begin()
+    dm = {0x020 + k: pair(0x1E000000 | k, 0x1F000000 | k) for k in range(16)}
+    linear(program, 'dm', 0, 0x100, 1)
+    linear(program, 'dm', 1, 0x020, 1)
+    program.ldi_brev('dm', 0)
+    load_registers(program, [1, 0, 0, 7, 0, 1, 0, 0], [2, 0, 0, 9, 0, 1, 0, 0])
+    program.nop(2)
+    program.compute(alu=('cmp', 0, 5))
+    program.event(1)
+
+    scenarios = [0]
+
+    def arm():
+        number = scenarios[0]
+        scenarios[0] += 1
+        program.nop()
+        program.ldi('x', 1, 0x0A000000 | number)
+        program.ldi('y', 1, 0x0B000000 | number)
+        program.ldi('x', 2, 3 + number)
+        program.ldi('y', 2, 0x100 + number)
+        program.ldi('both', 4, 0x4A000000 | number)
+        program.nop()
+        return number
+
+    def produce():
+        # R1 lands three slots on and R4 four
+        program.compute(mul=('mul', 1, 2, 3), dm=('load', 4, 1, 1))
+
+    def probe():
+        program.compute(alu=('pass', 5, 1), dm=('store', 4, 0, 0))
+        program.compute(dm=('store', 1, 0, 0))
+        program.nop()
+        program.compute(dm=('store', 5, 0, 0))
+
+    # branches not taken, never and on PE X's flags
+    for cond in ('never', 'ne'):
+        arm()
+        produce()
+        program.jump('nowhere', cond)
+        program.compute(dm=('store', 1, 0, 0))
+        program.compute(dm=('store', 1, 0, 0))
+        program.compute(dm=('store', 4, 0, 0))
+        program.compute(dm=('store', 4, 0, 0))
+
+    # taken jumps, plain, on the flags and with abort out of a loop
+    for cond in ('always', 'eq', 'abort'):
+        number = arm()
+        if cond == 'abort':
+            program.do(f'left{number}', 3)
+        produce()
+        program.jump(f'target{number}', 'always' if cond == 'abort' else cond, abort=cond == 'abort')
+        program.compute(dm=('store', 2, 0, 0))
+        program.compute(dm=('store', 2, 0, 0))
+        program.nop()
+        if cond == 'abort':
+            program.label(f'left{number}')
+        program.nop()
+        program.label(f'target{number}')
+        probe()
+
+    # call and return
+    arm()
+    produce()
+    program.call('callee')
+    probe()
+    arm()
+    program.call('returner')
+    probe()
+
+    # short loop entries, bodies of one and two instructions, and a body of three
+    arm()
+    produce()
+    program.do('single', 2)
+    program.label('single')
+    program.compute(alu=('pass', 5, 1), dm=('store', 4, 0, 0))
+    program.compute(dm=('store', 5, 0, 0))
+    arm()
+    produce()
+    program.do('double', 2)
+    program.compute(alu=('pass', 5, 1), dm=('store', 4, 0, 0))
+    program.label('double')
+    program.compute(dm=('store', 1, 0, 0))
+    program.compute(dm=('store', 5, 0, 0))
+    arm()
+    produce()
+    program.do('triple', 2)
+    program.compute(dm=('store', 1, 0, 0))
+    program.compute(dm=('store', 1, 0, 0))
+    program.label('triple')
+    program.compute(dm=('store', 4, 0, 0))
+
+    # back edges: each pass multiplies R1 and reads it before and after the product lands
+    store = ('store', 1, 0, 0)
+    product = ('mul', 1, 1, 2)
+    bodies = [
+        [{'mul': product, 'dm': store}],
+        [{'dm': store}, {'mul': product, 'dm': store}],
+        [{'dm': store}, {'dm': store}, {'mul': product}],
+        [{'dm': store}, {'dm': store}, {'mul': product}, {}],
+    ]
+    for body in bodies:
+        end = f'back{arm()}'
+        program.do(end, 5)
+        for step, fields in enumerate(body):
+            if step == len(body) - 1:
+                program.label(end)
+            program.compute(**fields)
+
+    program.event(2)
+    program.nop(2)
+    finish(program, 0x1C0)
+
+    program.label('callee')
+    probe()
+    program.ret()
+    program.label('returner')
+    produce()
+    program.ret()
+    program.label('nowhere')
+    program.halt()
+    return Case('branch_delay', 'result delays across branches and short loop entries', program, dm,
+                cycle_check=True)
+
+
 # address generators
 
 def address_value(bus, address):
@@ -1493,8 +1700,8 @@ RANDOM_CASES = 16
 
 
 def all_cases():
-    cases = [fir(), hazard(), addressing(), banks(), arith_fp(), arith_int(),
-             loop_body1(), loop_body2(), loop_body3(), loop_nested(),
+    cases = [fir(), hazard(), write_priority(), branch_delay(), addressing(), banks(), arith_fp(),
+             arith_int(), loop_body1(), loop_body2(), loop_body3(), loop_nested(),
              branches(), irq(), overlay()]
     cases += [regs(entries) for entries in range(8, 17)]
     cases += [random_case(number) for number in range(RANDOM_CASES)]

@@ -411,6 +411,105 @@ def test_ldi_loses_to_multiplier():
     assert tile.dm[0x100] == 15 | 15 << 32
 
 
+def test_four_results_in_one_slot_on_four_registers():
+    def build(program):
+        program.word(0x300, 0x0000000D0000000C)
+        set_up_buses(program)
+        program.ldi('y', 2, 4)
+        program.nop()
+        program.compute(dm=('load', 1, 1, 0), pm=('load', 2, 0, 0))
+        program.compute(mul=('mul', 3, 2, 3))
+        program.compute(alu=('add', 4, 2, 3))
+        program.compute(dm=('store', 1, 0, 0))
+        for reg in range(1, 5):
+            program.compute(dm=('store', reg, 0, 0))
+        program.halt()
+    tile, run = run_program(build, dm={0x010: 0x0000000B0000000A})
+    assert recorded(tile, 0x100, 5) == [0, 0x0000000B0000000A, 0x0000000D0000000C,
+                                        20 << 32 | 15, 9 << 32 | 8]
+    assert run.collisions == 0
+
+
+@pytest.mark.parametrize('targets, last, mul_cond, winner', [
+    ((1, 1, 1, 1), 'alu', 'always', 0x0000000B0000000A),
+    ((2, 1, 1, 1), 'alu', 'always', 0x0000000D0000000C),
+    ((2, 3, 1, 1), 'ldi', 'always', 15 << 32 | 15),
+    ((2, 3, 4, 1), 'ldi', 'always', 0x77 << 32 | 0x77),
+    ((2, 3, 1, 1), 'alu', 'eq', 8 << 32 | 15),
+    ((2, 3, 1, 1), 'ldi', 'ne', 15 << 32 | 0x77),
+])
+def test_priority_of_results_in_one_slot(targets, last, mul_cond, winner):
+    # PE X sees Z set and PE Y sees it clear
+    dm_reg, pm_reg, mul_reg, last_reg = targets
+
+    def build(program):
+        program.word(0x300, 0x0000000D0000000C)
+        set_up_buses(program)
+        program.ldi('x', 6, 3)
+        program.ldi('y', 6, 4)
+        program.nop(2)
+        program.compute(alu=('cmp', 6, 2))
+        program.nop()
+        program.compute(dm=('load', dm_reg, 1, 0), pm=('load', pm_reg, 0, 0))
+        program.compute(mul_cond, mul=('mul', mul_reg, 2, 3))
+        if last == 'alu':
+            program.compute(alu=('add', last_reg, 2, 3))
+        else:
+            program.ldi('both', last_reg, 0x77)
+        program.nop()
+        program.compute(dm=('store', 1, 0, 0))
+        program.halt()
+    tile, _ = run_program(build, dm={0x010: 0x0000000B0000000A})
+    assert tile.dm[0x100] == winner
+
+
+def probe_after_branch(taken):
+    def build(program):
+        set_up_buses(program)
+        program.ldi('both', 1, 0x11)
+        program.nop(2)
+        program.compute(mul=('mul', 1, 2, 3))
+        program.jump('target', 'always' if taken else 'never')
+        program.label('target')
+        for _ in range(3):
+            program.compute(dm=('store', 1, 0, 0))
+        program.halt()
+    return build
+
+
+def test_target_of_a_taken_branch_sees_the_product():
+    tile, run = run_program(probe_after_branch(True))
+    assert recorded(tile, 0x100, 3) == [15 << 32 | 15] * 3
+    assert run.slots.count(None) == 2
+
+
+def test_branch_not_taken_leaves_the_product_three_slots_late():
+    tile, run = run_program(probe_after_branch(False))
+    assert recorded(tile, 0x100, 3) == [0x11 << 32 | 0x11] + [15 << 32 | 15] * 2
+    assert run.slots.count(None) == 0
+
+
+@pytest.mark.parametrize('body, expected', [
+    (1, [15, 15]),
+    (2, [15, 15, 15, 15]),
+    (3, [0x11, 15, 15, 15, 15, 15]),
+])
+def test_short_loop_entry_counts_its_empty_slots(body, expected):
+    def build(program):
+        set_up_buses(program)
+        program.ldi('both', 1, 0x11)
+        program.nop(2)
+        program.compute(mul=('mul', 1, 2, 3))
+        program.do('end', 2)
+        for step in range(body):
+            if step == body - 1:
+                program.label('end')
+            program.compute(dm=('store', 1, 0, 0))
+        program.halt()
+    tile, _ = run_program(build)
+    assert recorded(tile, 0x100, len(expected)) == [value << 32 | value for value in expected]
+
+
 def test_older_load_lands_after_younger_alu():
     def build(program):
         set_up_buses(program)

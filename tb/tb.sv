@@ -483,7 +483,8 @@ module tb;
   // runs
 
   task automatic test_directed();
-    string names [6] = '{"hazard", "addressing", "banks", "arith_fp", "arith_int", "branches"};
+    string names [8] = '{"hazard", "write_priority", "branch_delay", "addressing", "banks", "arith_fp",
+                         "arith_int", "branches"};
     string loop_names [4] = '{"loop_body1", "loop_body2", "loop_body3", "loop_nested"};
     foreach (names[i])
       run_case(names[i]);
@@ -645,6 +646,173 @@ module tb;
     fabric.read(ADDR_CORE_STATUS, status);
     check_word("CORE_STATUS after the handlers", status, status_word(1, 0, 1, 4'b1010, 0, 10'h1D4, 0, 0), '1);
     expect_error_bits(6'd0, "after the interrupt test");
+
+    test_halt_in_loops();
+  endtask
+
+  // endless loops with interrupts disabled, stopped by the HALT packet and by evt_halt
+
+  localparam logic [3:0] SUB_DI = 4'd5;
+  localparam logic [15:0] TRACE_BASE = 16'h0600;
+  localparam int TRACE_WORDS = 160;
+  localparam logic [63:0] TRACE_EMPTY = 64'hDEAD_BEEF_DEAD_BEEF;
+  localparam logic [31:0] TRACE_FIRST = 32'h5A5A_0000;
+
+  function automatic logic [63:0] multiply(logic [2:0] op, logic [3:0] d, logic [3:0] a, logic [3:0] b);
+    logic [63:0] word;
+    word = '0;
+    word[56:54] = op;
+    word[53:50] = d;
+    word[49:46] = a;
+    word[45:42] = b;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] trace_table(input int k);
+    return {32'h7B00_0000 + 32'(k % 64), 32'h7A00_0000 + 32'(k % 64)};
+  endfunction
+
+  // word 2k holds the table word of pass k - 1, word 2k + 1 holds 3k
+  function automatic logic [63:0] trace_expected(input int index);
+    int k;
+    k = index / 2;
+    if (index % 2 == 1)
+      return {32'(3 * k), 32'(3 * k)};
+    if (k == 0)
+      return {TRACE_FIRST, TRACE_FIRST};
+    return trace_table(k - 1);
+  endfunction
+
+  task automatic halt_stop(input bit by_pin, input string what);
+    int request;
+    int seen;
+    if (by_pin) begin
+      evt_halt = 1'b1;
+      request = cycle;
+    end else begin
+      fabric.halt();
+      request = fabric.last_accept_cycle;
+    end
+    wait_halted(1'b1, 64, what, seen);
+    if (by_pin) begin
+      evt_halt = 1'b0;
+      step(2);
+    end
+    if (seen < 0 || seen - request > 16)
+      fail($sformatf("%s: evt_halted %0d cycles after the request", what, seen - request));
+  endtask
+
+  task automatic test_halt_in_loops();
+    logic [63:0] status;
+    logic [63:0] value;
+    logic [9:0] pc;
+    int top;
+    int written;
+    int passes;
+    bit [3:0] pcs_seen [2];
+
+    // a jump to itself, so a branch lies between fetch and issue in every cycle
+    apply_reset(4);
+    asm_clear();
+    org(16'h140);
+    emit(misc(SUB_DI));
+    emit(misc(SUB_IMASK, 4'hF));
+    top = asm_address;
+    emit(jump(10'(top)));
+    asm_load();
+    for (int stop = 0; stop < 2; stop++) begin
+      start_program(10'(stop == 0 ? 16'h140 : top), "jump to itself");
+      if (stop == 0) begin
+        evt_irq = 4'b0100;
+        step(4);
+        evt_irq = 4'b0000;
+      end
+      step(20);
+      fabric.read(ADDR_CORE_STATUS, status);
+      check_word("CORE_STATUS in the jump loop", status, status_word(0, 0, 0, 4'hF, 4'b0100, 0, 0, 0), NOT_PC);
+      halt_stop(stop == 1, stop == 1 ? "evt_halt on the jump loop" : "HALT on the jump loop");
+      fabric.read(ADDR_CORE_STATUS, status);
+      check_word("CORE_STATUS after the jump loop", status,
+                 status_word(1, 0, 0, 4'hF, 4'b0100, 10'(top), 0, 0), '1);
+    end
+
+    // each pass keeps an ALU result, a product and a PM load in flight and records them
+    // in DM, so a write lost or repeated at a stop shows in the trace. No register is
+    // read while a write to it is pending, so a restart at any PC must give the same trace.
+    apply_reset(4);
+    for (int i = 0; i < 64; i++)
+      fabric.write(PM_BASE + 16'h3C0 + 16'(i), trace_table(i));
+    for (int i = 0; i < TRACE_WORDS; i++)
+      fabric.write(TRACE_BASE + 16'(i), TRACE_EMPTY);
+    asm_clear();
+    org(16'h160);
+    emit(misc(SUB_DI));
+    emit(misc(SUB_IMASK, 4'hF));
+    emit_dag(1'b0, 2'd0, TRACE_BASE, 16'd1);
+    emit_dag(1'b1, 2'd0, 16'h03C0, 16'd1, 16'd64, 16'h03C0);
+    emit(ldi_pe(4'd1, 32'd0));
+    emit(ldi_pe(4'd2, 32'd1));
+    emit(ldi_pe(4'd3, 32'd3));
+    emit(ldi_pe(4'd4, 32'd0));
+    emit(ldi_pe(4'd5, TRACE_FIRST));
+    emit(nop());
+    emit(nop());
+    top = asm_address;
+    emit(alu(ADD, 4'd1, 4'd1, 4'd2) | dm_xfer(STORE, 4'd5, 2'd0, 2'd0));
+    emit(dm_xfer(STORE, 4'd4, 2'd0, 2'd0) | pm_xfer(LOAD, 4'd5, 2'd0, 2'd0));
+    emit(multiply(3'd2, 4'd4, 4'd1, 4'd3));
+    emit(jump(10'(top)));
+    asm_load();
+
+    written = 0;
+    pc = 10'h160;
+    pcs_seen = '{4'd0, 4'd0};
+    for (int stop = 0; stop < 16; stop++) begin
+      start_program(pc, "trace loop");
+      if (stop == 0) begin
+        evt_irq = 4'b0001;
+        step(4);
+        evt_irq = 4'b0000;
+      end
+      // run lengths picked so that both kinds of stop find each of the four PCs
+      step(stop == 0 ? 30 : 9 + (stop * 5) % 7);
+      halt_stop(stop % 2 == 1, $sformatf("trace loop stop %0d", stop));
+
+      // restarting at the reported PC must continue the trace without a gap
+      fabric.read(ADDR_CORE_STATUS, status);
+      check_word($sformatf("CORE_STATUS at trace stop %0d", stop), status,
+                 status_word(1, 0, 0, 4'hF, 4'b0001, 0, 0, 0), NOT_PC);
+      pc = status[25:16];
+      if (pc < top || pc > top + 3) begin
+        fail($sformatf("trace stop %0d: PC %03h outside the loop %03h-%03h", stop, pc, top, top + 3));
+        break;
+      end
+      pcs_seen[stop % 2][pc - top] = 1'b1;
+      forever begin
+        if (written >= TRACE_WORDS) begin
+          fail("trace loop ran past its trace area");
+          break;
+        end
+        fabric.read(TRACE_BASE + 16'(written), value);
+        if (value === TRACE_EMPTY)
+          break;
+        check_word($sformatf("trace word %0d", written), value, trace_expected(written));
+        written++;
+      end
+      if ((written % 2 == 1) != (pc == top + 1))
+        fail($sformatf("trace stop %0d: %0d words written with the PC at %03h", stop, written, pc));
+    end
+    fabric.read_check(TRACE_BASE + 16'(written), TRACE_EMPTY, '1, "after the trace: ");
+    passes = written / 2;
+    $display("trace loop: %0d passes over 16 stops, PC offsets seen %b by HALT and %b by evt_halt",
+             passes, pcs_seen[0], pcs_seen[1]);
+    if (passes < 24)
+      fail($sformatf("trace loop made only %0d passes between its stops", passes));
+    for (int by_pin = 0; by_pin < 2; by_pin++)
+      if (pcs_seen[by_pin] != 4'b1111)
+        fail($sformatf("trace loop stops by %s left the core at PC offsets %b only",
+                       by_pin ? "evt_halt" : "HALT", pcs_seen[by_pin]));
+    expect_error_bits(6'd0, "after the stopped loops");
   endtask
 
   // DMA against a core that uses DM bank 2 and PM bank 3 in every cycle
@@ -958,40 +1126,73 @@ module tb;
     fabric.clear_errors();
   endtask
 
+  // one BIST run, by packet or by pin, and the fail bits it must report
+  task automatic bist_run(input bit by_pin, input logic [13:0] fail_bits, input string what);
+    int request;
+    int seen;
+    if (by_pin) begin
+      pulse_bist_pin(request);
+    end else begin
+      fabric.bist_start();
+      request = fabric.last_accept_cycle;
+    end
+    step(BIST_START_LATENCY);
+    if (bist_done !== 1'b0)
+      fail($sformatf("%s: bist_done did not clear at the start of the run", what));
+    wait_bist_done(request, what, seen);
+    check_bist_status(fail_bits, seen - request, what);
+  endtask
+
   task automatic test_bist_fail();
-    string instances [5] = '{"u_dm.g_bank[3]", "u_dm.g_bank[6]", "u_pm.g_bank[2]",
-                             "u_icache.u_data", "u_icache.u_tag"};
-    int bits [5] = '{17, 63, 40, 5, 20};
-    bit values [5] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
-    int indices [5] = '{3, 6, 10, 12, 13};
+    string instances [14] = '{"u_dm.g_bank[0]", "u_dm.g_bank[1]", "u_dm.g_bank[2]", "u_dm.g_bank[3]",
+                              "u_dm.g_bank[4]", "u_dm.g_bank[5]", "u_dm.g_bank[6]", "u_dm.g_bank[7]",
+                              "u_pm.g_bank[0]", "u_pm.g_bank[1]", "u_pm.g_bank[2]", "u_pm.g_bank[3]",
+                              "u_icache.u_data", "u_icache.u_tag"};
+    int bits [14] = '{0, 9, 17, 26, 35, 44, 53, 63, 8, 31, 40, 62, 5, 20};
+    logic [15:0] rise_word;
     int request;
     int seen;
 
-    for (int i = 0; i <= 5; i++) begin
-      if (i < 5) begin
-        sram_fault_pkg::stuck_instance = instances[i];
-        sram_fault_pkg::stuck_bit = bits[i];
-        sram_fault_pkg::stuck_value = values[i];
-      end else begin
-        sram_fault_pkg::stuck_instance = "";
-      end
-      if (i % 2 == 0) begin
-        fabric.bist_start();
-        request = fabric.last_accept_cycle;
-      end else begin
-        pulse_bist_pin(request);
-      end
-      step(BIST_START_LATENCY);
-      if (bist_done !== 1'b0)
-        fail("bist_done did not clear at the start of a run");
-      wait_bist_done(request, i < 5 ? instances[i] : "no fault", seen);
-      if (i < 5) begin
-        $display("BIST with bit %0d of %s stuck at %0d", bits[i], instances[i], values[i]);
-        check_bist_status(14'(1) << indices[i], seen - request, instances[i]);
-      end else begin
-        check_bist_status(14'd0, seen - request, "without a fault");
-      end
+    // a stuck bit in each macro in turn, every run full length
+    for (int i = 0; i < 14; i++) begin
+      sram_fault_pkg::stuck_instance = instances[i];
+      sram_fault_pkg::stuck_bit = bits[i];
+      sram_fault_pkg::stuck_value = (i % 2 == 0);
+      $display("BIST with bit %0d of %s stuck at %0d", bits[i], instances[i], sram_fault_pkg::stuck_value);
+      bist_run(i % 2 == 1, 14'(1) << i, instances[i]);
     end
+    sram_fault_pkg::stuck_instance = "";
+
+    // bit 45 of PM bank 1 word A7 cannot rise: a 1 holds, and a 0 never becomes 1
+    rise_word = PM_BASE + 16'h01A7;
+    fabric.write(rise_word, '1);
+    fabric.drain();
+    sram_fault_pkg::rise_instance = "u_pm.g_bank[1]";
+    sram_fault_pkg::rise_address = 'hA7;
+    sram_fault_pkg::rise_bit = 45;
+    fabric.write(rise_word, '1);
+    fabric.read_check(rise_word, '1, '1, "ones over ones, transition fault: ");
+    fabric.write(rise_word, 64'd0);
+    fabric.read_check(rise_word, 64'd0, '1, "zeros over ones, transition fault: ");
+    fabric.write(rise_word, '1);
+    fabric.read_check(rise_word, ~(64'd1 << 45), '1, "ones over zeros, transition fault: ");
+    fabric.drain();
+
+    // two macros failing in one run, with the transition fault still in place
+    sram_fault_pkg::stuck_instance = "u_dm.g_bank[5]";
+    sram_fault_pkg::stuck_bit = 33;
+    sram_fault_pkg::stuck_value = 1'b0;
+    $display("BIST with bit 33 of u_dm.g_bank[5] stuck at 0 and bit 45 of u_pm.g_bank[1] word a7 unable to rise");
+    bist_run(1'b0, (14'(1) << 5) | (14'(1) << 9), "DM bank 5 and PM bank 1");
+    sram_fault_pkg::stuck_instance = "";
+
+    // transition fault alone, in the cache data array
+    sram_fault_pkg::rise_instance = "u_icache.u_data";
+    sram_fault_pkg::rise_address = 'h2B;
+    sram_fault_pkg::rise_bit = 58;
+    $display("BIST with bit 58 of u_icache.u_data word 2b unable to rise");
+    bist_run(1'b1, 14'(1) << 12, "cache data bit that cannot rise");
+    sram_fault_pkg::rise_instance = "";
 
     // tag bit 2 stuck at 0 only for the first 256 cycles, in which the march writes ones
     // and reads them back, so a march that reads only zeros there would pass

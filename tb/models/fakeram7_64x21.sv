@@ -10,15 +10,11 @@ module fakeram7_64x21 (
   import sram_fault_pkg::*;
 
   logic [20:0] mem [64];
-  string       path;
-
-  initial begin
-    path = $sformatf("%m");
-  end
+  fault_site   site = new($sformatf("%m"));
 
   always @(posedge clk) begin
     if (ce_in && we_in) begin
-      mem[addr_in] <= 21'(stored_word(path, {43'd0, wd_in}, 21));
+      mem[addr_in] <= 21'(site.stored_word(int'(addr_in), {43'd0, mem[addr_in]}, {43'd0, wd_in}, 21));
     end
     if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];

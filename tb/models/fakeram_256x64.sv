@@ -10,15 +10,11 @@ module fakeram_256x64 (
   import sram_fault_pkg::*;
 
   logic [63:0] mem [256];
-  string       path;
-
-  initial begin
-    path = $sformatf("%m");
-  end
+  fault_site   site = new($sformatf("%m"));
 
   always @(posedge clk) begin
     if (ce_in && we_in) begin
-      mem[addr_in] <= stored_word(path, wd_in, 64);
+      mem[addr_in] <= site.stored_word(int'(addr_in), mem[addr_in], wd_in, 64);
     end
     if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];

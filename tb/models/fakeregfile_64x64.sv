@@ -13,16 +13,13 @@ module fakeregfile_64x64 (
   import sram_fault_pkg::*;
 
   logic [63:0] mem [64];
-  string       path;
-
-  initial begin
-    path = $sformatf("%m");
-  end
+  fault_site   site = new($sformatf("%m"));
 
   // a read of the word being written returns the old word
   always @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= stored_word(path, (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in), 64);
+      mem[waddr_in] <= site.stored_word(int'(waddr_in), mem[waddr_in],
+                                        (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in), 64);
     end
   end
 

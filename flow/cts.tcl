@@ -74,32 +74,61 @@ foreach inst [$block getInsts] {
 
 # register arrival that the SRAMs aim at, at each corner
 set arrivals {}
+set register_times {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
   set times [arrival $pin]
-  if {$times ne ""} { lappend arrivals $times }
+  if {$times eq ""} continue
+  lappend arrivals $times
+  dict set register_times [get_full_name $pin] $times
 }
 set target [lmap index {0 1} { expr {[tcl::mathop::+ {*}[lmap times $arrivals { lindex $times $index }]] / [llength $arrivals]} }]
 puts [format "cts: registers clocked at %.1f ps at SS and %.1f ps at FF on average" {*}$target]
 
-# how far arrivals at both corners lie from the target, against the skew allowed at each,
-# 60 ps at SS and 30 ps at FF
-proc miss {times} {
+# each SRAM aims between the earliest and the latest arrival, at each corner, of the registers
+# that drive its inputs or capture its outputs, which is the skew that the check measures;
+# the mean serves an SRAM with none
+set windows {}
+foreach cell [get_cells * -filter "is_memory == 1"] {
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set spans {}
+  foreach neighbour [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+                       [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
+    foreach pin [get_pins -of_objects $neighbour -filter "is_register_clock == 1"] {
+      set name [get_full_name $pin]
+      if {![dict exists $register_times $name]} continue
+      set times [dict get $register_times $name]
+      if {![llength $spans]} { set spans [lmap time $times { list $time $time }] }
+      set spans [lmap span $spans time $times { list [expr {min([lindex $span 0], $time)}] [expr {max([lindex $span 1], $time)}] }]
+    }
+  }
+  if {![llength $spans]} { set spans [lmap time $target { list $time $time }] }
+  dict set windows [string map {\\ {}} [get_full_name $cell]] $spans
+  puts [format "cts: %s aims between %.1f and %.1f ps at SS, %.1f and %.1f ps at FF" [get_full_name $cell] {*}[concat {*}$spans]]
+}
+
+# how far arrivals at both corners lie from the farthest register of the window, against the
+# skew allowed at each, 60 ps at SS and 30 ps at FF
+proc miss {times window} {
   set cost 0.0
-  foreach time $times goal $::target allowed {60.0 30.0} { set cost [expr {max($cost, abs($time - $goal) / $allowed)}] }
+  foreach time $times span $window allowed {60.0 30.0} {
+    lassign $span low high
+    set cost [expr {max($cost, max(abs($time - $low), abs($time - $high)) / $allowed)}]
+  }
   return $cost
 }
 
-# the tap whose arrival plus the buffer delay comes nearest the target, within reach of the pin
-proc best_tap {x y delays} {
+# the tap whose arrival plus the buffer delay comes nearest the window, within reach of the pin
+proc best_tap {x y delays window} {
   set reach [expr {80 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set best {}
   foreach tap $::taps {
     lassign $tap net times tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$distance > $reach} continue
-    set cost [miss [lmap time $times delay $delays { expr {$time + $delay} }]]
+    set cost [miss [lmap time $times delay $delays { expr {$time + $delay} }] $window]
     lappend best [list [expr {$cost + 0.1 * $distance / $reach}] $net]
   }
   if {![llength $best]} { error "cts: no tree net within reach of ($x, $y)" }
@@ -124,27 +153,28 @@ dict for {inst pins} $sram_clock_pins {
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
   set net [odb::dbNet_create $block sram_clock_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [best_tap $x $y {25.0 12.0}]
+  set window [dict get $windows [string map {\\ {}} [$inst getName]]]
+  [$buffer findITerm A] connect [best_tap $x $y {25.0 12.0} $window]
   [$buffer findITerm Y] connect $net
   foreach pin $pins { $pin connect $net }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend buffers [list $buffer [lindex $pins 0] $x $y]
+  lappend buffers [list $buffer [lindex $pins 0] $x $y $window]
   incr count
 }
 set kept {}
 foreach round {1 2 3 4} {
   estimate_parasitics -placement
   foreach entry $buffers {
-    lassign $entry buffer pin x y
+    lassign $entry buffer pin x y window
     set input [[$buffer findITerm A] getNet]
     set times [arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
-    if {![dict exists $kept $buffer] || [miss $times] < [lindex [dict get $kept $buffer] 0]} {
-      dict set kept $buffer [list [miss $times] $input]
+    if {![dict exists $kept $buffer] || [miss $times $window] < [lindex [dict get $kept $buffer] 0]} {
+      dict set kept $buffer [list [miss $times $window] $input]
     }
     if {$round == 4} continue
     set tap_times [lindex [lsearch -inline -index 0 $taps $input] 1]
-    set tap [best_tap $x $y [lmap time $times tap_time $tap_times { expr {$time - $tap_time} }]]
+    set tap [best_tap $x $y [lmap time $times tap_time $tap_times { expr {$time - $tap_time} }] $window]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $tap
   }
@@ -172,7 +202,7 @@ report_clock_skew -hold
 report_corners
 
 # repair at both corners
-repair_design
+repair_design_released {func shift}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

@@ -11,6 +11,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
 # repair on the routed wires as extracted
+dict for {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/5_2_eco.spef
 read_spef $build/5_2_eco.spef

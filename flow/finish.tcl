@@ -27,6 +27,7 @@ write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/6_final.v
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+dict for {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
@@ -37,6 +38,13 @@ foreach corner {ss ff} {
   foreach side {max min} { lappend figures [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}] }
   puts [format "timing func %s: setup %.1f ps, hold %.1f ps" $corner {*}$figures]
 }
+
+# slew on every net, the test pins released as sign-off sees them
+unset_case_analysis [get_ports {scan_en scan_mode}]
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+puts -nonewline $electrical
+puts "electrical: [regexp -all {VIOLATED} $electrical] pins over the slew or capacitance limit with the test pins released"
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # GDS from the cells' own layout, the macros as black boxes
 set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]

@@ -52,7 +52,11 @@ set bank_master [[dict get $dm_banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set pair_offset [expr {ceil(($bank_width + $macro_channel) / $site_width) * $site_width}]
-set pair_pitch [expr {ceil(($pair_offset + $bank_width) / $site_width) * $site_width}]
+# the macros' obstructions are wide metal, so neighbours keep the wide-metal spacing of their top
+# obstruction layer, M4, whose rule for wide shapes is three times the minimum
+set obstruction_layer [[ord::get_db_tech] findLayer M4]
+set macro_spacing [expr {[$obstruction_layer getSpacing [$bank_master getWidth] [$bank_master getHeight]] / double($dbu)}]
+set pair_pitch [expr {ceil(($pair_offset + $bank_width + $macro_spacing) / $site_width) * $site_width}]
 set south_row [list [dict get $dm_banks 0] [dict get $dm_banks 1] [dict get $dm_banks 2] [dict get $dm_banks 3] [dict get $dm_banks 4] [dict get $dm_banks 5]]
 set north_row [list [dict get $pm_banks 0] [dict get $pm_banks 1] [dict get $pm_banks 2] [dict get $pm_banks 3] [dict get $dm_banks 6] [dict get $dm_banks 7]]
 set north_y [expr {$y1 - $bank_height}]
@@ -64,15 +68,16 @@ foreach row [list $south_row $north_row] y [list $y0 $north_y] {
   }
 }
 set row_end [expr {$x0 + 3 * $pair_pitch}]
+puts [format "floorplan: macros %.3f um apart at least, pair pitch %.3f um" $macro_spacing $pair_pitch]
 
 # cache macros face to face under the second PM pair, flush with the north row
 set data_master [$cache_data getMaster]
 set tag_master [$cache_tag getMaster]
 set data_x [expr {floor(($x0 + 2 * $pair_pitch - [$data_master getWidth] / double($dbu)) / $site_width) * $site_width}]
 set tag_x [expr {floor(($data_x - $macro_channel - [$tag_master getWidth] / double($dbu)) / $site_width) * $site_width}]
-# M4 pins on track
-set data_y [expr {floor(($north_y - [$data_master getHeight] / double($dbu)) / 0.048) * 0.048}]
-set tag_y [expr {floor(($north_y - [$tag_master getHeight] / double($dbu)) / 0.048) * 0.048}]
+# M4 pins on track, the wide-metal spacing below the north row
+set data_y [expr {floor(($north_y - $macro_spacing - [$data_master getHeight] / double($dbu)) / 0.048) * 0.048}]
+set tag_y [expr {floor(($north_y - $macro_spacing - [$tag_master getHeight] / double($dbu)) / 0.048) * 0.048}]
 place_macro -macro_name [$cache_data getName] -location [list $data_x $data_y] -orientation R0 -exact
 place_macro -macro_name [$cache_tag getName] -location [list $tag_x $tag_y] -orientation MY -exact
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM } }
@@ -139,12 +144,24 @@ set_io_pin_constraint -pin_names [port_names {scan_* bist_*}] -region bottom:$ro
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 
 source flow/scan_swap.tcl
-source flow/pdn.tcl
 
-# macros legal: inside the core, on the grid, R0 or MY, apart
+# the grid's via stacks keep the wide-metal spacing from the keep-out's M3 and M4 obstructions,
+# because the top's monitor fills them with metal of its own
+set keepout_margin [expr {round($macro_spacing * $dbu)}]
+set margins {}
+foreach layer {M3 M4} {
+  lappend margins [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {$keepout_xmin - $keepout_margin}] [expr {$keepout_ymin - $keepout_margin}] \
+    [expr {$keepout_xmax + $keepout_margin}] [expr {$keepout_ymax + $keepout_margin}]]
+}
+source flow/pdn.tcl
+foreach obstruction $margins { odb::dbObstruction_destroy $obstruction }
+
+# macros legal: inside the core, on the grid, R0 or MY, the spacing apart
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set placed {}
+set spacing_dbu [expr {round($macro_spacing * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -153,7 +170,10 @@ foreach inst [$block getInsts] {
   if {[$box xMin] % $grid || [$box yMin] % $grid} { error "floorplan: $name is off the manufacturing grid" }
   if {[$inst getOrient] ni {R0 MY}} { error "floorplan: $name is placed [$inst getOrient]" }
   foreach other $placed {
-    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} { error "floorplan: $name overlaps another macro" }
+    if {[$box xMin] < [$other xMax] + $spacing_dbu && [$other xMin] < [$box xMax] + $spacing_dbu
+        && [$box yMin] < [$other yMax] + $spacing_dbu && [$other yMin] < [$box yMax] + $spacing_dbu} {
+      error "floorplan: $name lies within $macro_spacing um of another macro"
+    }
   }
   lappend placed $box
 }

@@ -16,7 +16,7 @@ source flow/scan_stitch.tcl
 write_def $build/3_1_global.def
 
 estimate_parasitics -placement
-repair_design
+repair_design_released {}
 repair_timing -setup
 detailed_placement
 check_placement

@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners
-repair_design
+repair_design_released {func shift}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

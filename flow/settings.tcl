@@ -62,6 +62,7 @@ set port_buffer BUFx2_ASAP7_75t_R
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 25
+set slew_margin 10
 
 # routing
 set route_threads 8
@@ -74,6 +75,9 @@ set route_slack_limit 25
 set fill_cells {}
 foreach vt {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 set rc_rules $platform/rcx_patterns.rules
+# the technology LEF gives the cuts no resistance, so extraction takes the kit's via figures
+# in ohms, as the platform's RC settings give them in kilohms
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set gds_files [lmap vt {R L SL} { file join $platform/gds asap7sc7p5t_28_${vt}_220121a.gds }]
 set klayout_tech $platform/KLayout/asap7.lyt
 
@@ -134,6 +138,31 @@ proc read_modes {func_sdc shift_sdc} {
   read_constraints $shift_sdc
   set_propagated_clock [all_clocks]
   set_mode func
+}
+
+# the timer gives no transition on nets that case analysis holds constant, such as the inverted
+# scan_mode tree, while sign-off holds every net to the slew limit, so electrical repair runs with
+# the test pins released in each named mode (none: the current one) and held again after it
+proc repair_design_released {modes} {
+  set held {}
+  foreach mode [expr {[llength $modes] ? $modes : {{}}}] {
+    if {$mode ne ""} { set_mode $mode }
+    foreach port [get_ports {scan_en scan_mode}] {
+      set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+      if {$value ni {0 1}} continue
+      lappend held [list $mode $port $value]
+      unset_case_analysis $port
+    }
+  }
+  if {[llength $modes]} { set_mode [lindex $modes 0] }
+  repair_design -slew_margin $::slew_margin
+  foreach entry $held {
+    lassign $entry mode port value
+    if {$mode ne ""} { set_mode $mode }
+    set_case_analysis $value $port
+  }
+  if {[llength $modes]} { set_mode [lindex $modes 0] }
+  puts "repair: [llength $held] test pins released for electrical repair"
 }
 
 # the delay cells, which the dont_use list bars, are freed for hold repair alone, because other

@@ -57,6 +57,24 @@ def read_sizes(lef_dir):
     return sizes
 
 
+def read_wide_spacing(lef_dir, layer):
+    # the largest entry of the layer's spacing table, the rule between wide shapes such as the
+    # macros' whole-area obstructions
+    paths = glob.glob(os.path.join(lef_dir, "*tech*.lef"))
+    if len(paths) != 1:
+        raise SystemExit(f"FAIL  {len(paths)} technology LEFs in {lef_dir}, one expected")
+    with open(paths[0]) as source:
+        text = source.read()
+    block = re.search(rf"^LAYER {layer}\b(.*?)^END {layer}\b", text, re.M | re.S)
+    table = re.search(r"SPACINGTABLE(.*?);", block.group(1), re.S) if block else None
+    if not table:
+        raise SystemExit(f"FAIL  no spacing table for {layer} in {paths[0]}")
+    values = [float(value) for value in re.findall(r"WIDTH\s+\S+\s+([\d.]+)", table.group(1))]
+    if not values:
+        raise SystemExit(f"FAIL  the spacing table of {layer} in {paths[0]} has no entries")
+    return max(values)
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -176,12 +194,27 @@ def check_pins(design, failures):
         failures.check(abs(x - centre) <= 3.0, f"{name} at x = {x:.2f} um, within 3 um of the north centre {centre:.2f}")
 
 
-def check_macros(design, settings, core, sizes, failures):
+def check_macros(design, settings, core, sizes, spacing, failures):
     macros = {}
     for name, (master, location) in design["components"].items():
         if master.startswith("fake"):
             macros[name] = (master, location)
     failures.check(len(macros) == 14, f"{len(macros)} macros, 14 expected")
+    boxes = {name: box_of(location, sizes[master], location[2]) for name, (master, location) in macros.items()}
+    names = sorted(boxes)
+    close = []
+    for index, name in enumerate(names):
+        for other in names[index + 1:]:
+            a, b = boxes[name], boxes[other]
+            across = max(b[0] - a[2], a[0] - b[2])
+            along = max(b[1] - a[3], a[1] - b[3])
+            gap = max(across, along)
+            if gap < spacing - 1e-6:
+                close.append(f"{name} and {other} {gap:.3f} um apart")
+    for text in close:
+        failures.check(False, f"{text}, {spacing:.3f} um of M4 wide-metal spacing needed")
+    if not close:
+        failures.check(True, f"every two macros at least {spacing:.3f} um apart")
     channel = float(settings["macro_channel"])
     for row, y_expected, label in ((SOUTH_ROW, core[1], "south"), (NORTH_ROW, None, "north")):
         placed = []
@@ -349,7 +382,7 @@ def main():
     core = check_outline(design, settings, failures)
     keepout = check_keepout(design, settings, core, sizes, failures)
     check_pins(design, failures)
-    band = check_macros(design, settings, core, sizes, failures)
+    band = check_macros(design, settings, core, sizes, read_wide_spacing(args.lef, "M4"), failures)
     if keepout:
         check_utilization(design, core, keepout, sizes, float(settings["utilization"]), failures)
     if band:

@@ -7,10 +7,11 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 150000 125280 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 2700 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 60480 N DO 2700 BY 1 STEP 54 0 ;
-COMPONENTS 5 ;
+COMPONENTS 6 ;
     - u_dm.g_bank\[0\].u_wrap.u_sram fakeram_256x64 + FIXED ( 2160 2160 ) N ;
     - u_dm.g_bank\[1\].u_wrap.u_sram fakeram_256x64 + FIXED ( 28000 2160 ) FS ;
     - u_icache.u_data.u_sram fakeregfile_64x64 + FIXED ( 90000 10000 ) N ;
+    - u_dm.g_bank\[2\].u_wrap.u_sram fakeram_256x64 + FIXED ( 2160 44180 ) N ;
     - inside_keepout INVx1_ASAP7_75t_R + PLACED ( 45000 55080 ) N ;
     - flop SDFHx1_ASAP7_75t_R + PLACED ( 100000 70000 ) N ;
 END COMPONENTS

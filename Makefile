@@ -14,7 +14,7 @@ comma = ,
 space = $(empty) $(empty)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish timing handoff signoff check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image tool-versions FORCE
+.PHONY: all synth floorplan place cts route eco finish timing signoff check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image image-routed tool-versions FORCE
 
 all: place
 
@@ -22,6 +22,10 @@ include tools/tools.mk
 include tools/layout.mk
 -include checks.mk
 include verify.mk
+include handoff.mk
+
+# the scan chain file of the hand-off, written from the final netlist
+CHAIN_FILE_RULE = python3 scripts/checks/chain_file.py write --netlist $(BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt
 
 # each stage keeps the hash of its inputs and of the settings that make passes to it beside its
 # output, rewritten only when it changes, so that a stage reruns on new content and not on dates
@@ -83,7 +87,7 @@ $(BUILD)/route.inputs: $(BUILD)/4_cts.odb flow/settings.tcl flow/route.tcl $(MOD
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs
 	BUILD=$(BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
 	  $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
-	grep -h "^timing\|^Design area\|^route:" $(BUILD)/route.log
+	grep -h "^timing\|^Design area\|^route:\|^repair:" $(BUILD)/route.log
 
 route: $(BUILD)/5_route.odb
 
@@ -108,7 +112,7 @@ $(BUILD)/finish.inputs: $(ROUTED) flow/settings.tcl flow/finish.tcl flow/merge_g
 $(BUILD)/6_final.odb: $(BUILD)/finish.inputs
 	BUILD=$(BUILD) ROUTED=$(ROUTED) SDC=constraints/func.sdc \
 	  $(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
-	grep -h "^timing\|^merge:" $(BUILD)/finish.log
+	grep -h "^timing\|^electrical:\|^merge:" $(BUILD)/finish.log
 
 finish: $(BUILD)/6_final.odb
 
@@ -124,26 +128,6 @@ timing-%: $(TIMING_DATABASE)
 	  $(LAYOUT) flow/timing.tcl > $(BUILD)/timing_$*.log 2>&1 || { grep -h "^timing\|Error" $(BUILD)/timing_$*.log; exit 1; }
 	grep -h "^timing" $(BUILD)/timing_$*.log
 
-# hand-off views: constraints by mode, timing models at SS and FF, abstract, netlist, parasitics, GDS
-HANDOFF ?= build/handoff
-
-handoff: $(BUILD)/6_final.odb
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for mode in $(MODES); do \
-	  BUILD=$(BUILD) HANDOFF=$(HANDOFF) VIEW=sdc MODE=$$mode $(LAYOUT) flow/views.tcl > $(BUILD)/views_$$mode.log 2>&1 \
-	    || { tail -20 $(BUILD)/views_$$mode.log; exit 1; }; \
-	done
-	for corner in ss ff; do \
-	  BUILD=$(BUILD) HANDOFF=$(HANDOFF) VIEW=lib CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
-	done
-	BUILD=$(BUILD) HANDOFF=$(HANDOFF) VIEW=lef $(LAYOUT) flow/views.tcl > $(BUILD)/views_lef.log 2>&1 \
-	  || { tail -20 $(BUILD)/views_lef.log; exit 1; }
-	cp $(BUILD)/6_final.v $(HANDOFF)/dsp_tile.v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/dsp_tile.spef
-	cp $(BUILD)/6_final.gds $(HANDOFF)/dsp_tile.gds
-	ls $(HANDOFF)
-
 # every stage, the sign-off run and the project's own checks; RECORD=1 writes the run's figures
 # to runs/signoff.csv, against which later runs are compared
 RECORD ?= 0
@@ -158,8 +142,10 @@ check-floorplan: $(BUILD)/3_place.odb
 	  --limits signoff/dsp_tile.limits.toml --lef $(PLATFORM)/lef
 
 check-floorplan-bad:
+	@mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --settings flow/settings.tcl \
-	  --limits signoff/dsp_tile.limits.toml --lef $(PLATFORM)/lef
+	  --limits signoff/dsp_tile.limits.toml --lef $(PLATFORM)/lef > $(BUILD)/check_floorplan_bad.log
+	grep "FAIL  u_dm.g_bank\[0\].u_wrap.u_sram and u_dm.g_bank\[2\].u_wrap.u_sram 0.020 um apart" $(BUILD)/check_floorplan_bad.log
 
 # equivalence of the placed netlist with the RTL (tools/tools.mk)
 $(BUILD)/equiv.inputs: $(BUILD)/3_place.odb $(RTL) tools/tools.mk scripts/drop_port.py FORCE
@@ -173,7 +159,7 @@ early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
 
 ci-flow: check-floorplan check-floorplan-bad equiv early
 
-ci: model-check unit-benches bench-ci fir-regs8 checks-selftest ci-flow
+ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow
 
 # IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
 power-sources: $(BUILD)/3_place.odb
@@ -182,6 +168,12 @@ power-sources: $(BUILD)/3_place.odb
 # picture of the placed design, drawn at a fine scale and then scaled down
 image: $(BUILD)/3_place.odb
 	mkdir -p doc/images
-	DEF=$(BUILD)/3_place.def IMAGE=$(BUILD)/3_place.png BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	DEF=$(BUILD)/3_place.def IMAGE=$(BUILD)/3_place.png BUILD=$(BUILD) \
+	  $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	python3 scripts/shrink_png.py $(BUILD)/3_place.png 3 doc/images/dsp_tile_placed.png
+
+# picture of the routed design with the macros and the keep-out named
+image-routed: $(BUILD)/6_final.odb
+	mkdir -p doc/images
+	python3 flow/picture_routed.py --gds $(BUILD)/6_final.gds --def $(BUILD)/6_final.def \
+	  --lef-dir $(PLATFORM)/lef --out doc/images/dsp_tile_routed.png

@@ -1,49 +1,103 @@
 source flow/settings.tcl
+set_thread_count 4
 set view $::env(VIEW)
 set handoff $::env(HANDOFF)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+set work $::env(WORK)
+set spef $::env(SPEF)
 
-# one corner to a session, since a second one loaded gives a timing model its slow delays
-if {$view eq "lib"} {
-  set corner $::env(CORNER)
-  set libs [expr {$corner eq "ss" ? $slow_libs : $fast_libs}]
-  foreach lib [concat $libs $macro_libs] { read_liberty $lib }
-  suppress_message STA 1122
-} else {
-  foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+# register clock-pin latency at one corner, midway between early and late
+proc clock_latency {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "views: no rising clk arrival at [get_full_name $pin] in $corner"
+  }
+  expr {($early + $late) / 2.0}
 }
-read_db $build/6_final.odb
-set ::clock_tree_built 1
 
-# constraints of each mode as the layout resolves them, port budgets against this tree
+# constraints of each mode at both corners, so that the reference pin of the port budgets sits
+# at the mean clock arrival of each. The parasitics go in first because the pin is chosen while
+# the constraints are read.
 if {$view eq "sdc"} {
   set mode $::env(MODE)
+  read_corner_libraries
+  read_db $build/6_final.odb
+  set ::clock_tree_built 1
+  foreach corner {ss ff} { read_spef -corner $corner $spef }
   read_constraints constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  read_spef $build/6_final.spef
-  write_sdc $handoff/${design}_$mode.sdc
+
+  set reference [lindex [at_mean_arrival clk] end]
+  if {[llength [get_pins -quiet $reference]] != 1} { error "views: the port budgets of $mode have no reference pin" }
+  set name [get_full_name $reference]
+  set means {}
+  set offsets {}
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival clk $corner]
+    lappend means [format "%.1f ps at %s" $mean $corner]
+    lappend offsets [format "%+.2f ps at %s" [expr {[clock_latency $reference $corner] - $mean}] $corner]
+  }
+  set arrival "mean arrival [join $means { and }], reference pin [join $offsets { and }] from it"
+  puts "views: $mode budgets against $name, $arrival"
+
+  # with both corners loaded, the driving cells name the slow library and each macro derate comes
+  # twice, so the library is taken off and the copies dropped to keep the file good at either corner
+  write_sdc $work/${design}_$mode.sdc
+  set file [open $work/${design}_$mode.sdc]
+  set lines {}
+  set derates {}
+  foreach line [split [string trimright [read $file] \n] \n] {
+    if {[string match set_timing_derate* $line]} {
+      if {$line in $derates} continue
+      lappend derates $line
+    }
+    lappend lines [regsub {^(set_driving_cell) -library \S+} $line {\1}]
+  }
+  close $file
+  set note [list \
+    "# port budgets count from the mean clock arrival at the registers, which $name stands for" \
+    "# $arrival"]
+  set file [open $handoff/${design}_$mode.sdc w]
+  puts $file [join [linsert $lines 1 {*}$note] \n]
+  close $file
 }
 
-# the top's own cells drive the ports, so the model is written without the driving cells of the
-# mode's constraints, which would be counted into every arc
+# timing model of one mode at one corner, the only one loaded, since a second corner gives every
+# arc its slow delays. The driving cells are taken out of the constraints because the top's own
+# cells drive the ports and the clock port's cell would be counted into every arc.
 if {$view eq "lib"} {
-  set sdc [open $handoff/${design}_func.sdc]
-  set lines [lsearch -all -inline -not -regexp [split [read $sdc] \n] {^\s*set_driving_cell}]
-  close $sdc
-  set model_sdc [file join $build views_func_undriven.sdc]
-  set sdc [open $model_sdc w]
-  puts $sdc [join $lines \n]
-  close $sdc
-  read_sdc $model_sdc
-  read_spef $build/6_final.spef
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  foreach lib [concat [expr {$corner eq "ss" ? $slow_libs : $fast_libs}] $macro_libs] { read_liberty $lib }
+  suppress_message STA 1122
+  read_db $build/6_final.odb
+  set ::clock_tree_built 1
+
+  set file [open $handoff/${design}_$mode.sdc]
+  set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell}]
+  close $file
+  set model_sdc $work/${design}_${mode}_undriven.sdc
+  set file [open $model_sdc w]
+  puts $file [join $lines \n]
+  close $file
+  read_constraints $model_sdc
+  read_spef $spef
+
+  # a model can only turn the bound on the asynchronous inputs, a maximum delay that ignores clock
+  # latency, into a setup check against their synchronizer's clock, about 200 ps optimistic at
+  # SS, so it gives them no arc and the bound stays in the hand-off constraints
+  set_false_path -from [get_ports {rst_n bist_start}]
+
   report_checks -path_delay min_max -format end -group_path_count 2
-  write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
+  write_timing_model -library_name ${design}_${mode}_$corner $handoff/${design}_${mode}_$corner.lib
 }
 
 # the abstract blocks every layer in use over the whole die but leaves the keep-out open on
 # the layers that the layout keeps clear there, metal below M5 and the implants, for the top's monitor
 if {$view eq "lef"} {
+  read_libraries
+  read_db $build/6_final.odb
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]

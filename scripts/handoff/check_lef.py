@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+from views import Abstract, ViewError, edge_of, read_pin_map, span_along
+
+TOLERANCE = 0.0005
+BLOCKED = [f"M{index}" for index in range(1, 8)]
+OPEN_AT_KEEPOUT = ["M1", "M2", "M3", "M4"]
+TOP_LAYERS = ["M8", "M9"]
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def clip(box, region):
+    return (max(box[0], region[0]), max(box[1], region[1]), min(box[2], region[2]), min(box[3], region[3]))
+
+
+def union_area(boxes, region):
+    # area of the union of the boxes inside the region, on the grid of their edges
+    boxes = [clip(box, region) for box in boxes]
+    boxes = [box for box in boxes if area(box) > 0]
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])})
+    total = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes):
+                total += (x1 - x0) * (y1 - y0)
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser(description="abstract of the tile against the frozen outline and the pin map")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--pin-map", required=True)
+    parser.add_argument("--width", type=float, default=162.00)
+    parser.add_argument("--height", type=float, default=125.28)
+    parser.add_argument("--keepout-size", type=float, default=15.0)
+    arguments = parser.parse_args()
+
+    try:
+        abstract = Abstract(arguments.lef)
+        pin_map = read_pin_map(arguments.pin_map)
+    except (ViewError, OSError, ValueError) as error:
+        print(f"FAIL lef: {error}")
+        return 1
+
+    faults = []
+    width, height = abstract.size
+    if abs(width - arguments.width) > TOLERANCE or abs(height - arguments.height) > TOLERANCE:
+        faults.append(f"outline {width:.3f} x {height:.3f} um, frozen die {arguments.width:.2f} x {arguments.height:.2f} um")
+
+    # signal pins against the pin map
+    signals = {name: pin for name, pin in abstract.pins.items() if pin.use == "SIGNAL"}
+    for name in sorted(set(pin_map) - set(signals)):
+        faults.append(f"{name} is in the pin map but not in the abstract")
+    for name in sorted(set(signals) - set(pin_map)):
+        faults.append(f"{name} is in the abstract but not in the pin map")
+    for name in sorted(set(signals) & set(pin_map)):
+        edge, layer, low, high = pin_map[name]
+        pin = signals[name]
+        if not pin.shapes:
+            faults.append(f"{name} has no shape")
+        for shape_layer, box in pin.shapes:
+            found = edge_of(box, arguments.width, arguments.height)
+            start, end = span_along(edge, box)
+            if found != edge:
+                faults.append(f"{name} lies on the {found or 'no'} edge, the pin map gives {edge}")
+            elif shape_layer != layer:
+                faults.append(f"{name} is on {shape_layer}, the pin map gives {layer}")
+            elif start < low - TOLERANCE or end > high + TOLERANCE:
+                faults.append(f"{name} spans {start:.3f} to {end:.3f} um on the {edge} edge, the pin map gives {low:.3f} to {high:.3f}")
+
+    # supplies on M7 alone
+    for use, net in (("POWER", "VDD"), ("GROUND", "VSS")):
+        pins = [pin for pin in abstract.pins.values() if pin.use == use]
+        if [pin.name for pin in pins] != [net]:
+            names = ", ".join(pin.name for pin in pins) or "none"
+            faults.append(f"{use.lower()} pins {names}, expected {net} alone")
+            continue
+        layers = pins[0].layers()
+        if layers != ["M7"]:
+            faults.append(f"{net} has shapes on {', '.join(layers) or 'no layer'}, expected M7 alone")
+
+    # obstructions over the die, open at the keep-out below M5
+    die = (0.0, 0.0, arguments.width, arguments.height)
+    keepout_x = round((arguments.width / 3 - arguments.keepout_size / 2) * 1000) / 1000
+    keepout_y = round((arguments.height / 2 - arguments.keepout_size / 2) * 1000) / 1000
+    keepout = (keepout_x, keepout_y, keepout_x + arguments.keepout_size, keepout_y + arguments.keepout_size)
+    outside = area(die) - area(keepout)
+    for layer in BLOCKED:
+        boxes = abstract.obstructions.get(layer, [])
+        if not boxes:
+            faults.append(f"no obstruction on {layer}")
+            continue
+        covered = union_area(boxes, die)
+        inside = union_area(boxes, keepout)
+        if layer in OPEN_AT_KEEPOUT:
+            if inside > 0:
+                faults.append(f"{layer} obstructs {inside:.2f} um2 of the keep-out, which must be open")
+            if covered - inside < outside - 0.01:
+                faults.append(f"{layer} leaves {outside - covered + inside:.2f} um2 open outside the keep-out")
+        else:
+            if inside < area(keepout) - 0.01:
+                faults.append(f"{layer} leaves {area(keepout) - inside:.2f} um2 of the keep-out open, which must be blocked")
+            if covered < area(die) - 0.01:
+                faults.append(f"{layer} leaves {area(die) - covered:.2f} um2 of the die open")
+    for layer in TOP_LAYERS:
+        if layer in abstract.obstructions or any(layer in pin.layers() for pin in abstract.pins.values()):
+            faults.append(f"the abstract has shapes on {layer}, which the top keeps")
+
+    for fault in faults:
+        print(f"FAIL lef: {fault}")
+    if faults:
+        return 1
+    print(f"PASS lef: {width:.2f} x {height:.2f} um, {len(signals)} signal pins as in the pin map, "
+          f"VDD and VSS on M7, M1 to M7 obstructed, keep-out ({keepout[0]:g}, {keepout[1]:g}) to "
+          f"({keepout[2]:g}, {keepout[3]:g}) open on M1 to M4")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -15,6 +15,10 @@ CHECK_LAYOUT = timeout 1800 laypnr -no_init -no_splash -threads 4 -exit
 # pictures: laypnr accepts save_image without drawing (LPN-0004), so OpenROAD draws them
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
+# hand-off parasitics: laypnr's extraction of the final layout read func setup at SS 10.8 ps below
+# sign-off's, whose OpenROAD extraction the hand-off must reproduce, so OpenROAD extracts them
+EXTRACT = openroad -no_init -no_splash -threads 4 -exit
+
 tool-versions:
 	@gatesyn --version
 	@laypnr -version

@@ -2,251 +2,368 @@ Spitfire-DSP tile integration notes
 ===================================
 
 The Spitfire-DSP tile is a flat hard block, placed four times on the chip
-beside the host processor and the DMA fabric. Each instance has one clock, one
-asynchronous reset, 188 signal pins on its north, west and south edges, supply
-pins on M7, and a 15 x 15 um keep-out for the chip's thermal and process
-monitor. The outline is planned at 172 x 133 um and is fixed at RTL freeze.
-The LEF gives the final outline and pin positions. Port functions are
-specified in ``doc/interface.rst`` and port budgets in ``doc/spec.rst``,
-section Ports by edge.
+beside the host processor and the DMA fabric. Each instance has one clock
+(``clk``), one asynchronous reset (``rst_n``), 188 signal pins on its north,
+west and south edges, supply pins on M7, and a 15 x 15 um keep-out for the
+chip's thermal and process monitor. Port functions are specified in the
+Spitfire-DSP tile interface, section Ports, and the port budgets in the
+Spitfire-DSP tile specification, section Ports by edge.
 
-Figures marked planned or estimated here are measured by the runs that
-``doc/spec.rst`` names. The README states whether the views come from a
-signed-off run.
+Figures that rest on the fakeram macros' typical-only Liberty (SRAM timing,
+IR drop and power) are estimates and are marked as such.
 
 
-Hand-off views
---------------
+Outline
+-------
 
-``make handoff`` writes the views from the last routed database into
-``build/handoff/``.
+The outline was fixed with the RTL (Spitfire-DSP tile specification, section
+RTL freeze). Coordinates in this document are in um from the south-west
+corner of the die.
 
-=========== ========================== ======================================================
-View        File                       Contents
-=========== ========================== ======================================================
-GDS         ``dsp_tile.gds``           the layout, with the 14 macros as empty cells, since
-                                       the fakeram macros have no GDS
-LEF         ``dsp_tile.lef``           outline, signal pins, supply pins on M7, and
-                                       obstructions on M1 to M7 with an opening on M1 to M4
-                                       at the keep-out
-Liberty     ``dsp_tile_func_ss.lib``,  boundary timing of each mode at SS and FF, written one
-            ``dsp_tile_func_ff.lib``,  corner at a time. The bist boundary equals func.
-            ``dsp_tile_shift_ss.lib``,
-            ``dsp_tile_shift_ff.lib``
-netlist     ``dsp_tile.v``             final netlist with scan cells and stitched chains
-SPEF        ``dsp_tile_max.spef``,     parasitics extracted from the final layout at maximum
-            ``dsp_tile_min.spef``      and minimum RC
-SDC         ``dsp_tile_func.sdc``,     the tile's constraints in each mode, as signed off
-            ``dsp_tile_bist.sdc``,
-            ``dsp_tile_shift.sdc``
-scan chains ``dsp_tile_scan.txt``      order, length and polarity of each chain
-=========== ========================== ======================================================
-
-The fakeram macros have only abstract views, and the top's DRC and LVS must
-treat the 14 macro cells as black boxes. All boundary paths are registered at
-their pins and none passes through a macro. The Liberty views therefore do not
-rest on the macros' typical-only timing, while paths inside the tile that do
-are estimates.
+================ ==================================================
+Item             Value
+================ ==================================================
+die              162.00 x 125.28 um (20,295 um2), aspect 1.293:1
+core             157.68 x 120.96 um, 2.16 um inside the die
+core origin      (2.16, 2.16)
+signal routing   M2 to M7
+top layers       M8 and M9, which the tile leaves free
+================ ==================================================
 
 
 Pin map
 -------
 
-====== ====================== ===== ======= ====================================================
-Edge   Pins                   Count Layers  Position
-====== ====================== ===== ======= ====================================================
-north  ``fab_*``              149   M5, M7  from the east end westward, over the north-east row
-                                            end and the eastern macro pair as far as needed
-north  ``clk``, ``rst_n``     2     M5, M7  centre of the edge
-west   ``evt_*``              8     M4, M6  along the band
-south  ``scan_*``, ``bist_*`` 29    M5, M7  eastern part, next to ``u_mbist``
-east   none
-====== ====================== ===== ======= ====================================================
+The table below is generated from the abstract LEF of the final layout and
+gives the edge, layer and position range of each port. The fabric pins lie
+over the north-east row end, ``clk`` and ``rst_n`` at the centre of the north
+edge, the event pins on the west edge beside the band, and the scan and BIST
+pins in the south-east next to ``u_mbist``. The east edge carries no pin.
+Pins on the north and south edges are on M5 and M7, and pins on the west edge
+on M4 and M6.
 
-The fabric router abuts the north edge, so
-its pins should face the ``fab_*`` pins directly. The event controller sits
-across the die, and the 680 ps west budget leaves it the longer wire.
+.. include:: pin_map.rst
 
-No input reaches an output through logic alone, apart from ``scan_mode`` to
-``scan_out``. ``fab_wr_ready`` depends only on the tile's state.
+The fabric router abuts the north edge, so its pins should face the ``fab_*``
+pins directly. The event controller sits across the die and has the longer
+wire, which the 680 ps budget of the west edge allows for. The constraints
+assume ``clk`` and ``rst_n`` driven by BUFx4_ASAP7_75t_R and the other inputs
+by BUFx2_ASAP7_75t_R, with 4 fF on each output and 8 fF on ``evt_*``.
+
+All north and west inputs are registered next to their pins. All outputs
+leave from registers through at most one gate (the reset gate of
+``fab_wr_ready`` and ``fab_rd_valid``, the AND gate of ``scan_out``). The only
+combinational path from an input to an output is from ``scan_mode`` to
+``scan_out``. ``fab_wr_ready`` depends on internal
+state alone. No boundary path passes through a macro, so the timing model at
+the boundary does not rest on the macros' typical-only timing.
 
 
 Keep-out
 --------
 
-The keep-out is a 15 x 15 um square whose centre lies one third of the width
-from the west edge and halfway up. On the frozen outline of 162.00 x 125.28 um
-its centre is at (54.0, 62.6) um from the south-west corner of the die, and
-it spans x = 46.5 to 61.5 um and y = 55.1 to 70.1 um. The LEF gives the
-final position.
+The keep-out is a 15 x 15 um square centred one third of the width from the
+west edge and halfway up. It spans x = 46.50 to 61.50 um and y = 55.14 to
+70.14 um, with its centre at (54.00, 62.64).
 
-========= ================================================================
-Layer     Inside the keep-out
-========= ================================================================
-cells     none from the tile
-M1 to M4  free of tile wires and of the tile's power grid, for the monitor
-M5 to M7  tile signal wires and power straps may cross
-M8, M9    the top's
-========= ================================================================
+=============== ================================ ==============================
+Layer           In the layout                    In the abstract LEF
+=============== ================================ ==============================
+placement       no tile cells, rows cut at the   not applicable
+                edge of the square
+implants        none from the tile               open
+M1 to M4        no tile wires and no power grid  open
+M5 to M7        tile signal wires and power      obstructed, as over the whole
+                straps cross the square          die
+M8, M9          free for the top                 not obstructed
+=============== ================================ ==============================
 
-The tile's wires on M5 to M7 may run over the monitor. A connection from the
-top down to the monitor therefore needs free tracks on M5 to M7 at the square,
-which the tile does not reserve. The tile provides no supply inside the
-square.
+The tile provides no supply inside the square. It reserves no tracks on M5 to
+M7 for a connection from the top down to the monitor, and the abstract
+obstructs those layers over the square. Such a connection needs tracks kept
+free there in a later layout.
 
 
 Power
 -----
 
 The supplies are VDD and VSS. Their pins are the tile's M7 straps, which run
-north-south over the full height of the tile. The top brings power on M8 and
-M9 and connects its M8 straps to the tile's M7 straps with vias at each
-crossing.
+north-south over the core height.
 
-The IR analysis assumes that the top's M8 straps run east-west with one VDD
-and one VSS strap in each 20 um. VDD straps are taken at y = 10 + 20k um and
-VSS straps at y = 20 + 20k um from the tile's south edge. For the frozen
-height of 125.28 um that gives six VDD rows (y = 10 to 110 um) and six VSS
-rows (y = 20 to 120 um). A feed point is placed at each crossing of such a strap
-with a tile M7 strap of the same net, and the feed points are listed as power
-sources in ``signoff/dsp_tile.toml``. A top with a wider pitch or a different
-offset needs new feed points and a new IR run.
+===== ====== ============================ ======== ======== ===================
+Net   Straps x of the first centre, um    Pitch    Width    y extent, um
+===== ====== ============================ ======== ======== ===================
+VDD   15     4.184                        10.8 um  0.544 um 2.151 to 123.129
+VSS   15     3.160                        10.8 um  0.544 um 2.151 to 123.129
+===== ====== ============================ ======== ======== ===================
 
-The static drop inside the tile must stay within 3% per rail, counted from
-these feed points. The top's drop down to its M8 straps adds to it, and the
-chip's IR budget must therefore leave the tile its 3%. For the analysis the
-macros are taken at 42.7 mW together, an estimate derived in
-``doc/spec.rst``. The
-standard-cell power is measured by the sign-off power run on the FIR workload.
+The top brings power on M8 and M9 and connects its M8 straps to the tile's M7
+straps with vias at each crossing. The IR analysis assumes that the top's M8
+straps run east-west with one VDD and one VSS strap in each 20 um, VDD at
+y = 10 + 20k um and VSS at y = 20 + 20k um. On the frozen height this gives
+six VDD rows (y = 10 to 110 um) and six VSS rows (y = 20 to 120 um), and 90
+feed points for each net where such a strap crosses a tile M7 strap of the
+same net. The feed points are generated from the placed layout (``make
+power-sources``) and read by sign-off as the power sources. A top with a
+wider pitch or a different offset needs new feed points and a new IR run.
+
+The static drop inside the tile must stay within 3% of the supply on each
+rail, counted from these feed points, and sign-off holds the tile to that
+limit. The top's drop down to its M8 straps adds to it, so the chip's IR
+budget must leave the tile its 3%. The macro power in the analysis is an
+estimate derived in the Spitfire-DSP tile specification, section IR estimate
+inputs. The measured drop and power are given under Figures of layout run 8.
 
 
-Clock and reset
----------------
+Clock
+-----
 
 ``clk`` enters at the centre of the north edge. It runs at 1.25 ns in func and
 bist and at 10 ns in shift, and the fabric is synchronous to it. The tile
-builds a clock tree from the pin, with a planned insertion delay of about
-300 ps that the Liberty views carry. Port budgets count from the mean clock
-arrival at the tile's registers. The chip's clock tree must therefore bring
-the tile's registers, the fabric router's registers and the event controller's
-registers to the same arrival. The constraints assume ``clk`` and ``rst_n``
-driven by BUFx4_ASAP7_75t_R and the other inputs by BUFx2_ASAP7_75t_R, with
-4 fF on each output (8 fF on ``evt_*``).
+contains a clock tree from the pin, with the SRAM clock pins balanced on the
+same tree as the registers.
 
-``rst_n`` is asynchronous and active low. Two flip-flops synchronize it, so
-the reset acts on the second rising edge of ``clk`` after ``rst_n`` falls and
-ends on the second rising edge after it rises. ``rst_n`` must stay low for at
-least two clock cycles, and ``clk`` must run during reset. A reset acts on
-that tile alone.
+The hand-off timing models are written with the tile's clock tree
+propagated, so their setup, hold and clock-to-output values count from the
+``clk`` pin and include the insertion delay to the registers. Each model also
+carries the minimum and maximum clock-tree path of ``clk``, which the top's
+clock tree builder reads as the pin's insertion delay. The clock-to-output
+delays and the clock-tree paths carry no derate, so the top's derates apply to
+them once, while the setup and hold values already hold the tile's derates.
+The models give ``rst_n`` and ``bist_start`` no arc: their bound is a maximum
+delay that ignores clock latency, which a model could only turn into a setup
+check against the synchronizer's clock, about 200 ps optimistic at SS. The
+top must bound the wires to these two pins with its own maximum delay, as the
+hand-off SDC does inside the tile. Port budgets count from the mean clock arrival at the tile's
+registers, so the chip's clock tree must bring the tile's registers, the
+fabric router's registers and the event controller's registers to the same
+arrival. The insertion delay and skew that the layout reached are given
+under Figures of layout run 8.
 
 
-Reset at the ports
-------------------
+Figures of layout run 8
+-----------------------
 
-============================== ============================================== ==============================================
-Port                           While the reset acts                           After the reset ends
-============================== ============================================== ==============================================
-``fab_wr_ready``               low from the first cycle in which the reset    high while the queue has room, from the first
-                               acts                                           cycle
-``fab_rd_valid``               low, and reads not yet returned are dropped    high only for reads accepted after the reset
-``fab_rd_data``                no meaning                                     valid while ``fab_rd_valid`` is high
-``evt_halted``                 high                                           high until a RUN packet starts the core
-``evt_event``                  low                                            low until an EVENT instruction
-``bist_done``, ``bist_fail``   low                                            low until a BIST run ends
-``scan_out``                   low unless ``scan_mode`` is high               low unless ``scan_mode`` is high
-``fab_wr_valid``               no transfer is accepted                        a transfer in the first cycle is accepted
-``evt_irq``                    pending interrupts are cleared, and edges are  edges set pending bits
-                               lost
-``bist_start``                 no run starts                                  a rising edge starts a run while the core is
-                                                                              halted
-============================== ============================================== ==============================================
+These figures were measured by the whole sign-off run on layout run 8.
 
-Requests that were accepted but not yet performed are dropped, and a write
-that was performed stays in memory. DM, PM and the register files keep their
-contents. The fabric must not wait for read data that was outstanding when
-the reset began.
+======================================================== ==========================
+Figure                                                   Value
+======================================================== ==========================
+clock insertion delay, mean arrival at the registers, SS 247.6 ps
+clock insertion delay, TT                                177.6 ps
+clock insertion delay, FF                                138.5 ps
+clock skew                                               41.4 ps
+port registers against the mean arrival, worst           23.1 ps
+static IR drop, VDD                                      1.35% (9.43 mV), estimate
+static IR drop, VSS                                      1.35% (9.45 mV), estimate
+power on the FIR workload, TT                            52.9 mW, estimate
+part of that power in the macros                         42.6 mW, estimate
+======================================================== ==========================
+
+The worst IR drop of both rails lies at the cache tag macro
+(``u_icache.u_tag.u_sram``).
+
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. ``u_reset_sync`` synchronizes it
+with two flip-flops, so the reset acts on the second rising edge of ``clk``
+after ``rst_n`` falls and ends on the second rising edge after it rises.
+``rst_n`` must stay low for at least two clock cycles, and ``clk`` must run
+during reset. A reset acts on that tile alone. The wire from the pin to the
+first synchronizer flop is bounded at 1.25 ns, and no hold check applies.
+
+The state of each output during and after reset, and what a reset clears and
+keeps, are given in the Spitfire-DSP tile interface, section Reset. The
+fabric must not wait for read data that was outstanding when the reset began.
 
 
 Modes at the boundary
 ---------------------
 
-====== ======== ============== ======================== ================================================
-Mode   ``clk``  ``scan_mode``  ``scan_en``              Use
-====== ======== ============== ======================== ================================================
-func   1.25 ns  0              0                        normal operation, BIST started by packet or pin
-bist   1.25 ns  0              0                        a BIST run in progress
-shift  10 ns    1              1 to shift, 0 to capture scan test
-====== ======== ============== ======================== ================================================
+The tile has three timing modes. The shift mode covers both phases of scan
+test, scan shift and scan capture, at the same 10 ns clock.
 
-In func and bist, ``scan_in`` reaches only scan inputs and ``scan_out`` is
-low. ``bist_done`` and ``bist_fail`` change only when a run starts or ends,
-and are timed as four-cycle paths.
+=========================== ============== ============== ============== ==============
+Pin                         func           bist           scan shift     scan capture
+=========================== ============== ============== ============== ==============
+``clk`` period              1.25 ns        1.25 ns        10 ns          10 ns
+``scan_mode``               0              0              1              1
+``scan_en``                 0              0              1              0
+clock-gate test enable      0              0              1              0
+``bist_start``              0, or a rising as func        any            set by the
+                            edge to start                                pattern
+``rst_n``                   1, 0 to reset  1              any            set by the
+                                                                         pattern
+=========================== ============== ============== ============== ==============
+
+The bist mode is func with a BIST run in progress, and its pin settings are
+those of func. The test enable of the clock gates (``test_en`` in the RTL) is
+not a pin. It is driven from ``scan_en`` through a separate buffer tree, so the
+gates are forced open while shifting and follow their functional enables in
+capture. In func and bist, ``scan_in`` reaches only scan inputs and
+``scan_out`` is held low. ``rst_n`` and ``bist_start`` reach only the first
+flip-flops of their synchronizers, which lie on the scan chains, so in scan
+capture they are sampled like any other input.
 
 
 BIST pin map
 ------------
 
-============== ==== ==================================================== ==========================
-Pin            Dir  Function                                             Timing
-============== ==== ==================================================== ==========================
-``bist_start`` in   a rising edge starts a run while the core is halted  asynchronous in func and
-                    and no run is active, through                        bist, 4.0 ns in shift
-                    ``u_mbist.u_start_sync``
-``bist_done``  out  high when the last run has completed, cleared when a four-cycle path in func
-                    run starts                                           and bist, 4.0 ns in shift
-``bist_fail``  out  high when the last completed run found a fault       as ``bist_done``
-============== ==== ==================================================== ==========================
+The memory BIST runs March C- on all 14 macros with a solid and a
+checkerboard background. A run can be started from a pin or by a packet on
+the fabric port, and it can be read on the pins or in a status register.
 
-BIST can also be started by a BIST_START packet (0xF002), and its result read
-in BIST_STATUS (0xF005), where fail bit k of the table below lies in bit
-16 + k. A run from the pins goes as follows:
+============== ==== ================================================ ===============================
+Pin            Dir  Function                                         Timing
+============== ==== ================================================ ===============================
+``bist_start`` in   a rising edge starts a run while the core is     asynchronous, wire to
+                    halted and no run is active, through             ``u_mbist.u_start_sync``
+                    ``u_mbist.u_start_sync``. It must stay high for  bounded at 1.25 ns in every
+                    at least two clock cycles.                       mode
+``bist_done``  out  high when the last run has completed, cleared    four-cycle path in func and
+                    when a run starts                                bist, 4.0 ns of 10 ns in shift
+``bist_fail``  out  high when the last completed run found a fault   as ``bist_done``
+============== ==== ================================================ ===============================
+
+======= ============= ====== ======================================================
+Address Packet        Access Use for BIST
+======= ============= ====== ======================================================
+0xF001  HALT          W      halts the core before a run (any data)
+0xF002  BIST_START    W      starts a run (any data)
+0xF004  CORE_STATUS   R      bit 0 shows that the core is halted
+0xF005  BIST_STATUS   R      result of the last run, see below
+0xF006  ERROR         R/W    BISTBUSY (bit 3) records a refused start, BISTDMA
+                             (bit 0) a DM or PM transfer during a run
+0xF000  RUN           W      restarts the core at PM address data[9:0]
+======= ============= ====== ======================================================
+
+======== =============================== ===================================== ===========================
+Bits     Field                           Macro instance                        Place
+======== =============================== ===================================== ===========================
+0        done, cleared when a run starts
+1        running
+2        fail, any fail bit set
+21:16    fail, DM banks 0 to 5           ``u_dm.g_bank[b].u_wrap.u_sram``      south row, pairs from the
+                                                                               west
+23:22    fail, DM banks 6 and 7          ``u_dm.g_bank[b].u_wrap.u_sram``      north row, eastern pair
+27:24    fail, PM banks 0 to 3           ``u_pm.g_bank[b].u_wrap.u_sram``      north row, two western
+                                                                               pairs
+28       fail, cache data array          ``u_icache.u_data.u_sram``            band, under the second PM
+                                                                               pair
+29       fail, cache tag array           ``u_icache.u_tag.u_sram``             band, under the second PM
+                                                                               pair
+47:32    cycles taken by the last run
+======== =============================== ===================================== ===========================
+
+Here b is the bank number, and fail bit 16 + b belongs to DM bank b and
+24 + b to PM bank b. The fail bits are valid when done is set. The wrapper of
+each bank lies in the channel of its pair. A run from the pins goes as
+follows:
 
 1. halt the core with a HALT packet, or hold ``evt_halt`` high until
    ``evt_halted`` rises,
 2. raise ``bist_start``,
-3. wait for ``bist_done``, which rises fewer than 6,000 cycles after the
-   start,
-4. read ``bist_fail``, or BIST_STATUS for one fail bit per macro,
+3. wait for ``bist_done``,
+4. read ``bist_fail``, or BIST_STATUS for the failing macro,
 5. load PM and DM again, since the run overwrites them, and send RUN.
 
-======== =============== ================================== ================================
-Fail bit Macro           Instance                           Place
-======== =============== ================================== ================================
-0 to 5   DM banks 0 to 5 ``u_dm.g_bank[b].u_wrap.u_sram``   south row, pairs from the west
-6, 7     DM banks 6, 7   ``u_dm.g_bank[b].u_wrap.u_sram``   north row, eastern pair
-8 to 11  PM banks 0 to 3 ``u_pm.g_bank[b].u_wrap.u_sram``   north row, two western pairs
-12       cache words     ``u_icache.u_data.u_sram``         band, under the PM pairs
-13       cache tags      ``u_icache.u_tag.u_sram``          band, under the PM pairs
-======== =============== ================================== ================================
-
-Here b is the bank number. The wrapper of each bank lies in the channel of
-its pair.
+The bench run bist_pass measured 5,124 cycles from the BIST_START packet to
+``bist_done`` and 5,125 cycles from the rising edge on ``bist_start``, which
+includes the synchronizer. The limit on the length of a run is given in the
+Spitfire-DSP tile interface, section Memory BIST, and what becomes of a DM or
+PM transfer during a run in section Fabric transfers.
 
 
 Scan pin map
 ------------
 
-================ ==== ======================================================================
-Pin              Dir  Function
-================ ==== ======================================================================
-``scan_mode``    in   high for the whole scan test. Selects the wrappers' bypass registers
-                      in place of the macros' read data and enables ``scan_out``.
-``scan_en``      in   high to shift, low to capture. Also the test enable of all clock
-                      gates.
-``scan_in[i]``   in   input of chain i, for i = 0 to 11
-``scan_out[i]``  out  output of chain i, low while ``scan_mode`` is low
-================ ==== ======================================================================
+The design uses full scan with twelve chains, and every flip-flop is a scan
+cell. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Pin settings for
+shift and capture are given under Modes at the boundary.
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz,
-and capture uses the same 10 ns clock. Inputs and outputs have 4.0 ns, 40% of
-the period, counted from the mean clock arrival at the tile's registers. The
-twelve chains have lengths within 5% of each other, and ``dsp_tile_scan.txt``
-gives each length. The SDFH cells have only an inverted output, and each cell
-inverts the shifted data. The same file gives the resulting polarity of each
-chain.
+================ ==== ========================================================== ==================
+Pin              Dir  Function                                                   Timing, shift
+================ ==== ========================================================== ==================
+``scan_mode``    in   high for the whole test, capture included. It selects the  4.0 ns of 10 ns
+                      wrappers' bypass registers in place of the macros' read
+                      data and enables ``scan_out``.
+``scan_en``      in   high to shift, low to capture. It is also the test enable  4.0 ns of 10 ns
+                      of all clock gates.
+``scan_in[i]``   in   input of chain i                                           4.0 ns of 10 ns
+``scan_out[i]``  out  output of chain i, the AND of ``scan_mode`` and the last   4.0 ns of 10 ns
+                      cell, low while ``scan_mode`` is low
+================ ==== ========================================================== ==================
 
-``scan_mode`` must stay high for the whole test, including capture. The
-macros are then bypassed, and the logic around each of them is controllable
-and observable through the bypass registers. ``rst_n`` is sampled by its
-synchronizer in capture cycles like any other input, and no chain ends on the
-synchronizer's first flop.
+Budgets count from the mean clock arrival at the tile's registers. With
+``scan_mode`` high the macros are bypassed, and the logic around each of them
+is controllable and observable through the bypass registers.
+
+The chains below were read from the final netlist of layout run 8. The SDFH
+scan cells have only an inverted output, so each cell inverts the shifted
+data, and a chain of odd length delivers its input inverted at its output.
+The hand-off chain file gives the order of the flops and the polarity of each
+cell.
+
+===== ================ ================= ===== ==========================
+Chain Input            Output            Flops Output against input
+===== ================ ================= ===== ==========================
+0     ``scan_in[0]``   ``scan_out[0]``   453   inverted
+1     ``scan_in[1]``   ``scan_out[1]``   453   inverted
+2     ``scan_in[2]``   ``scan_out[2]``   453   inverted
+3     ``scan_in[3]``   ``scan_out[3]``   453   inverted
+4     ``scan_in[4]``   ``scan_out[4]``   453   inverted
+5     ``scan_in[5]``   ``scan_out[5]``   453   inverted
+6     ``scan_in[6]``   ``scan_out[6]``   453   inverted
+7     ``scan_in[7]``   ``scan_out[7]``   453   inverted
+8     ``scan_in[8]``   ``scan_out[8]``   453   inverted
+9     ``scan_in[9]``   ``scan_out[9]``   453   inverted
+10    ``scan_in[10]``  ``scan_out[10]``  453   inverted
+11    ``scan_in[11]``  ``scan_out[11]``  454   true
+===== ================ ================= ===== ==========================
+
+The first flops of both synchronizers lie inside chains, and no chain ends on
+one.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database of the layout.
+
+================= ==========================================================================
+View              Contents
+================= ==========================================================================
+GDS               the layout, with the 14 macros placed as empty cells of their masters,
+                  since the fakeram macros have no GDS, so the top's DRC and LVS must
+                  treat them as black boxes
+abstract LEF      outline, signal pins, VDD and VSS pins on M7, and obstructions over the
+                  die on M1 to M7 and the implants, open at the keep-out on M1 to M4 and
+                  the implants
+Liberty           timing models of func and of shift at SS and at FF, with the insertion
+                  delay in their arcs and no driving cells at the inputs (the boundary
+                  of bist equals that of func)
+netlist           final netlist with the scan cells and the stitched chains
+SPEF              parasitics of the final layout at maximum and minimum RC, which are the
+                  same extraction because the kit has one set of RC rules
+SDC               the constraints of func, bist and shift as signed off, self-contained,
+                  with the port budgets counted from the mean clock arrival at the
+                  registers through one register clock pin whose offset from the mean
+                  each file states (under 0.3 ps at both corners)
+scan chain file   for each chain its pins, the order of its flops, its length and the
+                  polarity of each cell and of the chain
+================= ==========================================================================
+
+``make handoff-check`` reads the views back as a top would. It checks the LEF
+outline, pins, supply pins and obstructions against the pin map, the GDS top
+cell, die box and macro cells, the chain file against the netlist, loads each
+SDC alone in a timing session, compares each timing model's port arcs with
+flat timing of the hand-off netlist and parasitics, and rebuilds sign-off's
+setup and hold slack of each mode and corner from the hand-off files alone.
+The kit's sequential Liberty gives the clock gates' CLK to GCLK arc a
+condition on ENA and SE, under which OpenSTA passes no rising edge through a
+gate whose enable is held high, so the registers behind the scan clock gates
+go untimed in shift mode. The read-back session, like sign-off, reads a copy
+of that Liberty without the condition, and a top that times the tile flat in
+OpenSTA needs the same.

@@ -300,7 +300,7 @@ Budgets count from the mean clock arrival at the tile's registers. With
 ``scan_mode`` high the macros are bypassed, and the logic around each of them
 is controllable and observable through the bypass registers.
 
-The chains below were read from the final netlist of layout run 8. The SDFH
+The chains below were read from the hand-off chain file of layout run 11. The SDFH
 scan cells have only an inverted output, so each cell inverts the shifted
 data, and a chain of odd length delivers its input inverted at its output.
 The hand-off chain file gives the order of the flops and the polarity of each
@@ -309,18 +309,18 @@ cell.
 ===== ================ ================= ===== ==========================
 Chain Input            Output            Flops Output against input
 ===== ================ ================= ===== ==========================
-0     ``scan_in[0]``   ``scan_out[0]``   453   inverted
-1     ``scan_in[1]``   ``scan_out[1]``   453   inverted
-2     ``scan_in[2]``   ``scan_out[2]``   453   inverted
-3     ``scan_in[3]``   ``scan_out[3]``   453   inverted
-4     ``scan_in[4]``   ``scan_out[4]``   453   inverted
-5     ``scan_in[5]``   ``scan_out[5]``   453   inverted
-6     ``scan_in[6]``   ``scan_out[6]``   453   inverted
-7     ``scan_in[7]``   ``scan_out[7]``   453   inverted
-8     ``scan_in[8]``   ``scan_out[8]``   453   inverted
-9     ``scan_in[9]``   ``scan_out[9]``   453   inverted
-10    ``scan_in[10]``  ``scan_out[10]``  453   inverted
-11    ``scan_in[11]``  ``scan_out[11]``  454   true
+0     ``scan_in[0]``   ``scan_out[0]``   454   true
+1     ``scan_in[1]``   ``scan_out[1]``   455   inverted
+2     ``scan_in[2]``   ``scan_out[2]``   454   true
+3     ``scan_in[3]``   ``scan_out[3]``   455   inverted
+4     ``scan_in[4]``   ``scan_out[4]``   454   true
+5     ``scan_in[5]``   ``scan_out[5]``   455   inverted
+6     ``scan_in[6]``   ``scan_out[6]``   454   true
+7     ``scan_in[7]``   ``scan_out[7]``   455   inverted
+8     ``scan_in[8]``   ``scan_out[8]``   454   true
+9     ``scan_in[9]``   ``scan_out[9]``   455   inverted
+10    ``scan_in[10]``  ``scan_out[10]``  454   true
+11    ``scan_in[11]``  ``scan_out[11]``  455   inverted
 ===== ================ ================= ===== ==========================
 
 The first flops of both synchronizers lie inside chains, and no chain ends on

@@ -13,3 +13,7 @@ route-delay-cells-for-hold,2026-12-20,finish,16,32836,39975,44.7,0,21.4,0,4,5781
 route-sram-taps-both-corners,2026-12-20,finish,16,32836,40282,63.3,0,18.3,0,4,5829,2026-12-20-first-signoff.rst
 route-sram-taps-best-round,2026-12-20,sign-off (pass),16,32836,40087,68.1,0,20.4,0,0,5773,2026-12-20-first-signoff.rst
 macro-pair-m4-spacing,2026-12-20,sign-off (stopped: electrical fail),16,32836,,39.4,0,20.2,0,1,,2026-12-20-macro-spacing.rst
+macro-spacing-released-repair,2026-12-20,quick sign-off,16,33061,40255,75.1,0,19.7,0,0,,2026-12-20-closure.rst
+keepout-via-spacing,2026-12-20,finish,16,33061,40114,64.7,0,21.2,0,0,,2026-12-20-closure.rst
+sram-clock-windows,2026-12-20,quick sign-off,16,33061,40006,49.2,0,19.5,0,0,,2026-12-20-closure.rst
+equivalence-replay-default,2026-12-20,synthesis,16,33111,,22,,,,,,2026-12-20-equivalence-replay.rst

@@ -1,0 +1,114 @@
+Closure: markers, constant nets, SRAM clocks and the release layout
+====================================================================
+
+Layout runs 9 to 11 rebuilt the tile after the SRAM wrappers' BIST comparator
+was moved behind the scan bypass (R18), with the fixes below. Run 11 is the
+layout that the whole sign-off run and the release run judge. Every run was
+made from the committed scripts with ``make finish`` in about six minutes.
+
+Router markers
+--------------
+
+Run 8 left four markers on M4 between back-to-back 256 x 64 macros. Their
+obstructions cover the whole macro, so they are wide metal, and the technology
+LEF's spacing table asks 0.072 um between a wide shape and its neighbour,
+three times the 0.024 um minimum that the first spacing attempt used. The
+floorplan now reads that spacing from the technology LEF for the macro's
+size, adds it to the pair pitch before rounding up to the 0.054 um site
+(0.074 um between pairs), and places the cache macros the spacing plus the
+rounding to the 0.048 um M4 track below the north row. The floorplan script
+refuses closer macros, and the floorplan check holds every pair of macros to
+the rule, with a bad case 0.020 um apart.
+
+Run 9 then had no counted marker, but the router still left four uncounted:
+
+.. code-block:: text
+
+   [WARNING DRT-9916] 4 violation(s) among cells, or of supplies at pads, fill and blockages, are not counted (first: Metal Spacing on M4); check_drc lists them.
+
+   violation type: Metal Spacing
+       srcs: net:VSS obstruction:
+       bbox = (51.0080, 55.0920) - (51.1120, 55.1400) on Layer M4
+
+The grid's M2-to-M5 via stacks on the rails along the keep-out's north and
+south edges landed on M4 right against the keep-out's M4 obstruction, which
+stands for the top's monitor metal. The floorplan now widens the keep-out's
+M3 and M4 obstructions by the same spacing while the grid is built, and takes
+the widening off again. From run 10 on the router reports no marker and
+leaves none uncounted, and ``drt::check_drc`` on the routed database finds
+none.
+
+Slew on constant nets
+---------------------
+
+The layout timer gives no transition on nets that case analysis holds
+constant. The inverted ``scan_mode`` tree is constant in every mode (0 in func
+and bist, 1 in shift), so repair sized its drivers for no load, and sign-off,
+which holds every net to the 320 ps limit, failed it in the spacing attempt.
+Run 8 itself showed the same nets over the limit once the test pins were
+released in the flow's timer:
+
+.. code-block:: text
+
+   rebuffer52/A                          320.00  330.77  -10.77 (VIOLATED)
+     <- rebuffer104/Y BUFx2_ASAP7_75t_R value 1 loads 11
+     <- _6248_/Y INVx1_ASAP7_75t_R value 1 loads 4
+   port scan_mode
+
+Electrical repair after placement, after the tree and at global route now
+releases ``scan_en`` and ``scan_mode`` in each mode, runs with a 10% slew
+margin and holds the pins again. Finishing reports slew and capacitance with
+the pins released, and runs 9 to 11 had none over. Sign-off's electrical
+check passed on runs 9 and 11 (19 of 19 items).
+
+SRAM clocks at FF
+-----------------
+
+Run 10 failed the project's skew check at FF:
+
+.. code-block:: text
+
+   FAIL clock_skew: at FF, 1 macro clock pins beyond 30 ps or unjudged, such as u_dm.g_bank[2].u_wrap.u_sram/clk is 31.0 ps from u_dm.g_bank[2].u_wrap.fail$_SDFFE_PP0P_/CLK
+
+Each SRAM clock buffer aimed at the mean arrival of all registers, while the
+check measures the farthest register on the macro's own paths. The tap is now
+chosen to put the macro between the earliest and the latest arrival of those
+registers at each corner, against 60 ps allowed at SS and 30 ps at FF. On run
+11 the worst macro lies 43.4 ps from its registers at SS and 24.3 ps at FF.
+
+Extraction
+----------
+
+The technology LEF gives the cuts no resistance, and the flow's extraction
+left them out, while sign-off sets the kit's via resistances. Finishing now
+sets them too. The hand-off parasitics are extracted by OpenROAD from the
+final DEF, since the read-back session on the layout tool's extraction gave
+func setup at SS 10.8 ps below sign-off's (``tools/README.rst``).
+
+Results
+-------
+
+Flow figures come from the flow's extraction (run 11 with via resistances),
+sign-off figures from ``--only electrical,slack,routing`` (run 9) and
+``--only electrical,slack,clocks`` (run 11).
+
+=================================== =========== =========== =========== ===========
+Figure                              run 8       run 9       run 10      run 11
+=================================== =========== =========== =========== ===========
+router markers, counted             4           0           0           0
+router markers, uncounted           885         4           0           0
+func setup at SS, flow              +61.0 ps    +62.0 ps    +64.7 ps    +31.2 ps
+func hold at FF, flow               +21.1 ps    +23.2 ps    +21.2 ps    +20.8 ps
+func setup at SS, sign-off          +68.1 ps    +75.1 ps    not run     +49.2 ps
+hold, worst, sign-off               +20.4 ps    +19.7 ps    not run     +19.5 ps
+slew over 320 ps, test pins free    12          0           0           0
+worst SRAM clock skew at FF         22.8 ps     not run     31.0 ps     24.3 ps
+=================================== =========== =========== =========== ===========
+
+Run 11's setup at SS is 26 ps below run 9's at sign-off. Its placement equals
+run 10's, the tree step differs only in the SRAM taps, and setup at global
+route fell from +48.6 ps (run 10) to +26.7 ps. The worst path runs inside PE
+Y's ALU (``u_pe_y.u_alu.word_e2[24]`` to ``u_pe_y.flags[1]``), not through an
+SRAM, so the change reached it through repair rather than through the SRAM
+clocks themselves; that was not traced further, since the path meets the
+period with the margin above.

@@ -112,7 +112,7 @@ rail, counted from these feed points, and sign-off holds the tile to that
 limit. The top's drop down to its M8 straps adds to it, so the chip's IR
 budget must leave the tile its 3%. The macro power in the analysis is an
 estimate derived in the Spitfire-DSP tile specification, section IR estimate
-inputs. The measured drop and power are given under Figures of layout run 8.
+inputs. The measured drop and power are given under Figures of the release run.
 
 
 Clock
@@ -138,31 +138,28 @@ hand-off SDC does inside the tile. Port budgets count from the mean clock arriva
 registers, so the chip's clock tree must bring the tile's registers, the
 fabric router's registers and the event controller's registers to the same
 arrival. The insertion delay and skew that the layout reached are given
-under Figures of layout run 8.
+under Figures of the release run.
 
 
-Figures of layout run 8
------------------------
+Figures of the release run
+--------------------------
 
-These figures were measured by the whole sign-off run on layout run 8.
+These figures were measured by the release sign-off run on layout run 11
+(commit c3d4f8a), and the SRAM clock figures by the project's clock-skew check
+on the same layout.
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 247.6 ps
-clock insertion delay, TT                                177.6 ps
-clock insertion delay, FF                                138.5 ps
-clock skew                                               41.4 ps
-port registers against the mean arrival, worst           23.1 ps
-static IR drop, VDD                                      1.35% (9.43 mV), estimate
-static IR drop, VSS                                      1.35% (9.45 mV), estimate
+clock insertion delay, mean arrival at the registers, SS 244.4 ps
+clock insertion delay, FF                                138.1 ps
+clock skew                                               52.0 ps
+port registers against the mean arrival, worst           37.0 ps
+SRAM clock pins against their registers, SS and FF       43.4 ps and 24.3 ps
+static IR drop, worst rail                               1.36% (9.49 mV), estimate
 power on the FIR workload, TT                            52.9 mW, estimate
-part of that power in the macros                         42.6 mW, estimate
+part of that power in the macros                         42.5 mW, estimate
 ======================================================== ==========================
-
-The worst IR drop of both rails lies at the cache tag macro
-(``u_icache.u_tag.u_sram``).
-
 
 Reset
 -----
@@ -271,7 +268,7 @@ follows:
 
 The bench run bist_pass measured 5,124 cycles from the BIST_START packet to
 ``bist_done`` and 5,125 cycles from the rising edge on ``bist_start``, which
-includes the synchronizer. The limit on the length of a run is given in the
+includes the synchronizer, on the RTL and on the final netlist alike. The limit on the length of a run is given in the
 Spitfire-DSP tile interface, section Memory BIST, and what becomes of a DM or
 PM transfer during a run in section Fabric transfers.
 

@@ -165,9 +165,10 @@ on a bad input, which is kept in ``tests/cases/``.
 Check             Reads                     Passes when                                          Key
 ================= ========================= ==================================================== =================
 scan shift        final netlist in the      a flush pattern passes each chain with the chain's   ``scan_shift``
-                  simulator, with the kit's length and polarity, and after one capture cycle a
-                  cell models               second load flushes the same way with no unknown
-                                            output
+                  simulator, with the kit's length and polarity, and in 32 captures, each with
+                  cell models               every macro word and read output unknown, no scan
+                                            flop captures an unknown; unloads and a second load
+                                            flush the same way
 reset, four-state final netlist from an     from the second cycle in which the reset acts until  ``xprop_reset``
                   unknown state in the      100 cycles after it ends, no control output is
                   four-state simulator      unknown
@@ -190,9 +191,19 @@ chain lengths     final netlist             twelve chains from ``scan_in[i]`` to
                                             ``scan_out[i]``, the longest at most 5% longer than
                                             the shortest, none ending on a synchronizer's first
                                             flop
+chain file        hand-off chain file and   order, length, inversion, ``scan_in`` and            ``chain_file``
+                  final netlist             ``scan_out`` of every chain agree
 FIR at 8 entries  RTL built with            the ``fir`` run reaches at least 1.9 MACs per cycle  ``fir_regs8``
                   REG_ENTRIES = 8
 ================= ========================= ==================================================== =================
+
+``make handoff-check`` reads the hand-off views back: the LEF against the
+generated pin map, the GDS cells and die, the chain file, each SDC alone in a
+timing session, every timing model's port arcs against flat timing within
+2 ps or 2%, and sign-off's slack of each mode and corner rebuilt from the
+hand-off files within 1 ps. ``make handoff-check-bad`` shows each of these
+failing on its bad input in ``tests/cases/handoff`` and
+``tests/cases/handoff_timing``.
 
 The control outputs of the four-state check are ``fab_wr_ready``,
 ``fab_rd_valid``, ``evt_halted``, ``evt_event``, ``bist_done``, ``bist_fail``

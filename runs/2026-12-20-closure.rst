@@ -112,3 +112,58 @@ Y's ALU (``u_pe_y.u_alu.word_e2[24]`` to ``u_pe_y.flags[1]``), not through an
 SRAM, so the change reached it through repair rather than through the SRAM
 clocks themselves; that was not traced further, since the path meets the
 period with the margin above.
+
+What limits the clock
+---------------------
+
+The whole sign-off run on commit 6044bbe (layout run 11) reports these paths
+in its timing reports. Func and bist share the constraints of the core clock,
+so their setup paths are the same. Launch is the clock arrival at the start
+register, and the data time runs from there to the end pin.
+
+=========================================== =========================================== ======== ======= ===========================================
+Start                                       End                                         Slack    Cells   Stage that dominates
+=========================================== =========================================== ======== ======= ===========================================
+``u_pe_y.u_alu.word_e2[24]``                ``u_pe_y.flags[1]``                         +49.2 ps 23      the flag logic after the ALU's stage 2
+                                                                                                         register, 1,119 ps of AND and AO32 gates;
+                                                                                                         the register's own clock-to-Q is 122 ps
+``u_pe_y.u_alu.word_e2[24]``                ``u_pe_y.flags[0]``                         +49.7 ps 24      the same flag logic, 1,109 ps
+``u_pe_x.u_mul.rows_e2[0][6]``              ``u_pe_x.u_mul.product_e3[52]``             +57.4 ps 21      the multiplier's carry-save tree, 1,097 ps,
+                                                                                                         its slowest full adder 157 ps
+``u_pe_x.u_mul.rows_e2[0][6]``              ``u_pe_x.u_mul.product_e3[53]``             +59.6 ps 20      the same tree, 1,096 ps
+``u_pe_x.u_mul.rows_e2[0][6]``              ``u_pe_x.u_mul.product_e3[62]``             +63.5 ps 22      the same tree, 1,092 ps
+=========================================== =========================================== ======== ======= ===========================================
+
+The SS clock reaches these start registers 259 to 263 ps after the ``clk``
+pin, against a mean of 244 ps at the registers. No path through an SRAM is
+among the five; the worst macro path keeps 90.7 ps against the 25 ps SRAM
+margin (``check-sram_margin``, an estimate on the macros' typical view).
+
+Hold at FF is worst on one scan link in every mode: ``u_pe_x.pm_data_w[30]``
+to the scan input of ``u_pm.core_rdata[26]``, +19.5 ps, a single SDFHx1
+clock-to-QN of 42 ps between registers whose clocks arrive 132.5 ps and later.
+The scan input is timed in func and bist too, because the kit's hold arc on
+SI does not depend on the scan enable. The worst hold at SS is +54.1 ps.
+
+=========== ============ ============ ===========================================
+Mode        Setup at SS  Hold at FF   Worst hold path at FF
+=========== ============ ============ ===========================================
+func        +49.2 ps     +19.5 ps     ``u_pe_x.pm_data_w[30]`` to
+                                      ``u_pm.core_rdata[26]``/SI
+bist        +49.2 ps     +19.5 ps     the same
+shift       +1,190.1 ps  +19.5 ps     the same
+=========== ============ ============ ===========================================
+
+Tests on the final netlist
+--------------------------
+
+Sign-off's gatesim check ran every one of the ten bench runs on the
+synthesized and on the final netlist, each from three random starts and from
+all ones, and all 80 passed. On the final netlist bist_pass measured 5,124
+cycles from the BIST_START packet to ``bist_done`` and 5,125 from the rising
+edge on ``bist_start`` in each of its four starts, and bist_fail reported a
+stuck bit in each of the 14 macros by its own fail bit, two macros at once and
+the transition faults. The project's scan shift check passed on the same
+netlist through all 12 chains (454 and 455 flops), with 32 captures each made
+with every macro word and read output unknown, and no scan flop captured an
+unknown.

@@ -17,3 +17,4 @@ macro-spacing-released-repair,2026-12-20,quick sign-off,16,33061,40255,75.1,0,19
 keepout-via-spacing,2026-12-20,finish,16,33061,40114,64.7,0,21.2,0,0,,2026-12-20-closure.rst
 sram-clock-windows,2026-12-20,quick sign-off,16,33061,40006,49.2,0,19.5,0,0,,2026-12-20-closure.rst
 equivalence-replay-default,2026-12-20,synthesis,16,33111,,22,,,,,,2026-12-20-equivalence-replay.rst
+release-1.0,2026-12-20,sign-off (pass) and release (pass),16,33047,40006,49.2,0,19.5,0,0,5658,2026-12-20-release.rst

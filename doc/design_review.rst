@@ -5,7 +5,8 @@ This table keeps the faults found in the Spitfire-DSP plan, each with the
 case that shows it. R1 to R13 were found in the plan before design work began.
 R14 was found later, in the instruction-cache fill and the ordering rules of
 program memory. R15 to R17 are cases that the plan left open and the interface
-settles, each checked by a directed test on the RTL as built. The fixes are carried by ``doc/spec.rst`` and
+settles, each checked by a directed test on the RTL as built. R19 was found in
+the RTL of release 1.0 after hand-off and is fixed in release 1.1 by an ECO. The fixes are carried by ``doc/spec.rst`` and
 ``doc/interface.rst``, and the last column names the testbench run, flow run
 or sign-off check that covers each finding. The bench runs are described in
 ``doc/verification.rst``.
@@ -217,3 +218,23 @@ or sign-off check that covers each finding. The bench runs are described in
      - scan shift check on the final netlist, with every macro word and read
        output unknown before each of 32 captures, and its bad case of the old
        comparator
+   * - R19
+     - A RUN packet and a ``bist_start`` edge that meet are not interlocked.
+       With the pin's synchronized edge in the cycle in which the RUN acts,
+       ``start_go`` in ``mbist`` and ``run_go`` in ``seq`` are both true, so
+       the core runs from PM while BIST owns the memories, and BIST still
+       reports a pass. With the edge one cycle earlier, ``run_req`` is set
+       from a ``run_allowed`` taken before BIST started, the sequencer then
+       refuses it, and the RUN is lost without RUNBUSY. The packet path is
+       safe because a request behind BIST_START waits a cycle.
+     - high
+     - A RUN that acts in a cycle refuses the BIST start of that cycle
+       (``start_go`` also needs ``run_req`` low), which sets BISTBUSY. A RUN
+       performed in the cycle in which BIST starts sets RUNBUSY
+       (``run_req & bist_running``). The outcome for each offset is given in
+       the interface's Requests on one address or resource. Release 1.1
+       carries the fix as an ECO on the routed 1.0 database.
+     - bench run ``start_meet`` on the patched RTL, which sweeps the pin edge
+       from four cycles before to four after the RUN packet and sends the two
+       packets back to back and one cycle apart; it fails on the 1.0 RTL
+       (``make eco-bench-release-1.0``)

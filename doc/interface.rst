@@ -171,9 +171,24 @@ BIST start while DMA transfers are queued          transfers queued before the s
                                                    not reached a bank complete as BISTDMA
 BIST start while the core runs                     ignored, BISTBUSY
 RUN while the core runs                            ignored, RUNBUSY
+RUN packet and a ``bist_start`` edge that is first the RUN acts, the BIST start is refused and
+sampled at the clock edge that accepts the packet  sets BISTBUSY
+or at any later edge
+RUN packet and a ``bist_start`` edge that is first BIST runs, the RUN is refused and sets
+sampled one or more edges before the edge that     RUNBUSY
+accepts the packet
+BIST_START packet and RUN packet, back to back or  the first accepted acts, the second is refused
+one cycle apart                                    and sets its own bit (BISTBUSY or RUNBUSY)
 reset during a transfer                            see Reset
 access to register n >= REG_ENTRIES                read returns 0, write is dropped
 ================================================== ================================================
+
+The core and BIST never run together. The write channel accepts one packet a
+cycle, so two packets never meet in one cycle. A RUN packet accepted at edge
+*E* starts the core at edge *E* + 2, and a ``bist_start`` edge first sampled at
+edge *P* starts BIST at edge *P* + 2, behind the synchronizer. An edge sampled
+at *E* therefore reaches BIST in the cycle in which the RUN acts, and the RUN
+has priority.
 
 Reset
 -----

@@ -609,6 +609,12 @@ scan bypass           read data equals the macro output, so functional and BIST
 (``rdata``), not the  results are unchanged. The compare path now passes the bypass
 macro output          multiplexer and is timed by the sign-off of the rebuilt
                       layout.
+RUN and BIST start    A ``bist_start`` edge that reached BIST in the cycle in which a
+interlocked, refused  RUN acted started both the core and BIST, and an edge one cycle
+request sets RUNBUSY  earlier dropped the RUN without an error (R19). A RUN that acts
+or BISTBUSY           refuses that cycle's BIST start with BISTBUSY, and a RUN that
+(release 1.1)         meets a starting BIST sets RUNBUSY. The change is made as an
+                      ECO on the routed 1.0 database, whose RTL stays as released.
 ===================== ==============================================================
 
 References

@@ -23,9 +23,11 @@ include tools/layout.mk
 -include checks.mk
 include verify.mk
 include handoff.mk
+include eco.mk
+include tools/eco.mk
 
 # the scan chain file of the hand-off, written from the final netlist
-CHAIN_FILE_RULE = python3 scripts/checks/chain_file.py write --netlist $(BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt
+CHAIN_FILE_RULE = python3 scripts/checks/chain_file.py write --netlist $(HANDOFF_BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt
 
 # each stage keeps the hash of its inputs and of the settings that make passes to it beside its
 # output, rewritten only when it changes, so that a stage reruns on new content and not on dates
@@ -132,9 +134,17 @@ timing-%: $(TIMING_DATABASE)
 # to runs/signoff.csv, against which later runs are compared
 RECORD ?= 0
 
-signoff: $(BUILD)/6_final.odb
+signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb eco-frozen
 	signoff run signoff/dsp_tile.toml -j 4 $(if $(filter 1,$(RECORD)),--record); status=$$?; \
-	  $(MAKE) checks BUILD=$(BUILD) || status=1; exit $$status
+	  $(MAKE) checks BUILD=$(BUILD) || status=1; \
+	  signoff run signoff/dsp_tile_eco.toml -j 4 $(if $(filter 1,$(RECORD)),--record) || status=1; \
+	  $(MAKE) checks $(ECO_CHECKS) || status=1; \
+	  $(MAKE) eco-equiv || status=1; exit $$status
+
+# the project's checks on the ECO layout; utilization is judged where 1.0 placed every cell, since
+# the ECO places only its own cells
+ECO_CHECKS = BUILD=$(ECO_BUILD) CHECKS_BUILD=build/checks-eco CHECKS_PLACED_DEF=$(BUILD)/3_place.def \
+  CHECKS_BIST_LOG=build/signoff/dsp_tile_eco/bench/run.test=bist_pass.log
 
 # the placed design against the floorplan and scan targets, and a bad case that must fail
 check-floorplan: $(BUILD)/3_place.odb
@@ -159,7 +169,7 @@ early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
 
 ci-flow: check-floorplan check-floorplan-bad equiv early
 
-ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow
+ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow eco-ci
 
 # IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
 power-sources: $(BUILD)/3_place.odb

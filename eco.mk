@@ -1,0 +1,116 @@
+# functional ECO on the routed release 1.0 database: the patch in eco/ applied to a copy of the
+# tree, the patched RTL synthesized, its changed cones brought into the 1.0 final database, routed
+# incrementally and finished as 1.0 was
+ECO_BUILD = build/eco
+ECO_TREE = $(ECO_BUILD)/tree
+ECO_PATCH = eco/run_bist_interlock.patch
+ECO_RTL = $(addprefix $(ECO_TREE)/,$(RTL))
+ECO_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv tb/pending model/*.py tests/cases/README.rst)) design.json
+
+.PHONY: eco-tree eco-synth eco-plan eco-layout eco-finish eco-equiv eco-bench eco-bench-release-1.0 eco-ci eco-frozen
+
+# the patched copy, with a design description whose paths lead into it. The bench reads its cases
+# from the project's tests/cases, which holds the new run's outcomes too, and the copy's cases are
+# only there for the patched generator's check.
+$(ECO_BUILD)/tree.inputs: $(ECO_PATCH) $(ECO_SOURCES) scripts/eco/design_json.py FORCE
+	$(hash_inputs)
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/tree.inputs
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r rtl tb model tests design.json $(ECO_TREE)/
+	patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH)
+	python3 scripts/eco/design_json.py --tree $(ECO_TREE) --out $@
+
+eco-tree: $(ECO_BUILD)/design.json
+
+# synthesis of the patched RTL by the release script and settings
+$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/design.json tools/synth.tcl $(CONSTRAINTS) FORCE
+	@mkdir -p $(@D)
+	@{ echo "REG_ENTRIES=$(REG_ENTRIES)"; sha256sum $(ECO_RTL) tools/synth.tcl $(CONSTRAINTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_OUT=$(@D) THREADS=4 REG_ENTRIES=$(REG_ENTRIES) SDC=constraints/func.sdc RTL="$(ECO_RTL)" \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+eco-synth: $(ECO_BUILD)/synth/synth.v
+
+# the points whose function the patch changes, found by comparing the two synthesized netlists
+# (ECO_POINTS in tools/eco.mk), and the cells, connections and dead logic of the change
+$(ECO_BUILD)/plan/edit.tcl: $(ECO_BUILD)/points/report.json $(BUILD)/6_final.odb scripts/eco/plan.py scripts/eco/netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/eco/plan.py --start $(BUILD)/6_final.v --new $(ECO_BUILD)/synth/synth.v \
+	  --points $(ECO_BUILD)/points/report.json --platform $(PLATFORM) \
+	  --tcl $@.new --plan $(@D)/plan.json --nets $(@D)/nets.txt
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-plan: $(ECO_BUILD)/plan/edit.tcl
+
+# the change on the routed 1.0 database: new cells in free sites with every start cell in place,
+# electrical repair on the new nets, and the touched nets routed again
+$(ECO_BUILD)/eco.inputs: $(ECO_BUILD)/plan/edit.tcl $(BUILD)/6_final.odb flow/settings.tcl flow/eco_patch.tcl $(MODE_CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/eco.inputs
+	BUILD=$(ECO_BUILD) START=$(BUILD)/6_final.odb EDIT=$(ECO_BUILD)/plan/edit.tcl REWIRED=$(ECO_BUILD)/plan/nets.txt \
+	  REPORT_DIR=$(ECO_BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	  $(LAYOUT) flow/eco_patch.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	grep -h "^eco:\|^timing\|^repair:" $(ECO_BUILD)/eco.log
+
+eco-layout: $(ECO_BUILD)/5_eco.odb
+
+# fill, final database, netlist, parasitics and GDS, by the release's finishing script
+$(ECO_BUILD)/finish.inputs: $(ECO_BUILD)/5_eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/finish.inputs
+	BUILD=$(ECO_BUILD) ROUTED=$(ECO_BUILD)/5_eco.odb SDC=constraints/func.sdc \
+	  $(LAYOUT) flow/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
+	grep -h "^timing\|^electrical:\|^merge:" $(ECO_BUILD)/finish.log
+
+eco-finish: $(ECO_BUILD)/6_final.odb
+
+# the frozen check's list of start cells that the ECO removes, from the plan
+signoff/dsp_tile_eco_frozen.toml: $(ECO_BUILD)/plan/edit.tcl scripts/eco/frozen_toml.py
+	python3 scripts/eco/frozen_toml.py --plan $(ECO_BUILD)/plan/plan.json --start $(BUILD)/6_final.def --out $@
+
+# the committed list against the one that the plan gives now
+eco-frozen: $(ECO_BUILD)/plan/edit.tcl
+	python3 scripts/eco/frozen_toml.py --plan $(ECO_BUILD)/plan/plan.json --start $(BUILD)/6_final.def \
+	  --out $(ECO_BUILD)/dsp_tile_eco_frozen.toml
+	diff signoff/dsp_tile_eco_frozen.toml $(ECO_BUILD)/dsp_tile_eco_frozen.toml
+
+# the patched bench runs from the patched copy, as sign-off's ECO configuration runs them
+eco-bench: $(ECO_BUILD)/design.json
+	signoff run signoff/dsp_tile_eco.toml --only lock,design,bench -j 4 --out build/signoff/eco-ci
+
+# the new run on the release 1.0 RTL must fail, at the offsets where 1.0 lets the core and BIST
+# start together or drops the RUN
+ECO_OLD = $(ECO_BUILD)/release-1.0
+eco-bench-release-1.0: $(ECO_BUILD)/design.json
+	@mkdir -p $(ECO_OLD)
+	python3 -c "import json; d = json.load(open('$(ECO_BUILD)/design.json')); \
+	  print('\n'.join([f.replace('$(ECO_TREE)/', '') for f in d['files']] + d['bench']['files']))" > $(ECO_OLD)/files.f
+	@if $(call BENCH_SIM,tb,$(ECO_OLD)/files.f) +test=start_meet +period_ns=1.25 > $(ECO_OLD)/start_meet.log 2>&1; then \
+	  echo "eco-bench-release-1.0: the new run passed on the release 1.0 RTL"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(ECO_OLD)/start_meet.log || \
+	    { echo "eco-bench-release-1.0: no line with '$$line' in $(ECO_OLD)/start_meet.log"; exit 1; }; \
+	done < tests/cases/start_meet_release_1.0/expected.txt
+	@echo "eco-bench-release-1.0: the new run fails on the release 1.0 RTL with $$(grep -c 'FAIL' $(ECO_OLD)/start_meet.log) FAIL lines"
+
+eco-ci: eco-bench eco-bench-release-1.0 eco-model-check
+
+# the reference model of the patched copy and its cases
+.PHONY: eco-model-check
+eco-model-check: $(ECO_BUILD)/design.json
+	cd $(ECO_TREE) && python3 -m pytest -p no:cacheprovider -q model
+	python3 $(ECO_TREE)/model/gen_cases.py --check
+
+# the list of what the ECO changed, for the run record
+ECO_CHANGES = runs/2026-12-21-eco-changes.txt
+.PHONY: eco-changes
+eco-changes: $(ECO_BUILD)/6_final.odb
+	python3 scripts/eco/changes.py --plan $(ECO_BUILD)/plan/plan.json --reports $(ECO_BUILD) --out $(ECO_CHANGES)

@@ -1,7 +1,9 @@
 # hand-off views for the chip top, from the final database, and their read-back
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF).work
-HANDOFF_DATABASE = $(BUILD)/6_final.odb
+# release 1.1 hands off the ECO's layout; HANDOFF_BUILD=build/flow gives release 1.0's
+HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_DATABASE = $(HANDOFF_BUILD)/6_final.odb
 HANDOFF_MODES = func bist shift
 HANDOFF_LIB_MODES = func shift
 HANDOFF_CASES = tests/cases/handoff
@@ -9,19 +11,19 @@ HANDOFF_PYTHON = timeout 600 python3
 HANDOFF_KLAYOUT = timeout 600 $(or $(PYTHON_EXE),python3)
 PIN_MAP = doc/pin_map.rst
 
-# a command that writes the scan chain file $(HANDOFF)/dsp_tile_scan.txt from $(BUILD)/6_final.v
+# a command that writes the scan chain file $(HANDOFF)/dsp_tile_scan.txt from $(HANDOFF_BUILD)/6_final.v
 CHAIN_FILE_RULE ?=
 
 .PHONY: handoff pin-map handoff-check handoff-check-bad handoff-check-views handoff-check-views-bad
 
 # one session a view, with its log kept beside the views
-VIEW_SESSION = BUILD=$(BUILD) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) SPEF=$(HANDOFF)/dsp_tile_max.spef $(LAYOUT) flow/views.tcl
+VIEW_SESSION = BUILD=$(HANDOFF_BUILD) HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) SPEF=$(HANDOFF)/dsp_tile_max.spef $(LAYOUT) flow/views.tcl
 
 # the parasitics come first, extracted from the final DEF as sign-off extracts them, and every
 # later session reads them; the Liberty sessions read the constraints that the first sessions write
 handoff: $(HANDOFF_DATABASE)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	BUILD=$(BUILD) DEF=$(BUILD)/6_final.def SPEF=$(HANDOFF)/dsp_tile_max.spef \
+	BUILD=$(HANDOFF_BUILD) DEF=$(HANDOFF_BUILD)/6_final.def SPEF=$(HANDOFF)/dsp_tile_max.spef \
 	  $(EXTRACT) flow/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
 	cp $(HANDOFF)/dsp_tile_max.spef $(HANDOFF)/dsp_tile_min.spef
 	for mode in $(HANDOFF_MODES); do \
@@ -35,8 +37,8 @@ handoff: $(HANDOFF_DATABASE)
 	done; done
 	VIEW=lef $(VIEW_SESSION) > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
 	grep -h "^views:" $(HANDOFF_WORK)/lef.log
-	cp $(BUILD)/6_final.gds $(HANDOFF)/dsp_tile.gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/dsp_tile.v
+	cp $(HANDOFF_BUILD)/6_final.gds $(HANDOFF)/dsp_tile.gds
+	cp $(HANDOFF_BUILD)/6_final.v $(HANDOFF)/dsp_tile.v
 	$(if $(strip $(CHAIN_FILE_RULE)),$(CHAIN_FILE_RULE),@echo "handoff: no scan chain file, CHAIN_FILE_RULE is empty")
 	ls $(HANDOFF)
 
@@ -51,12 +53,27 @@ handoff-check-views:
 	$(HANDOFF_PYTHON) scripts/handoff/check_files.py --dir $(HANDOFF) || status=1; \
 	$(HANDOFF_PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF)/dsp_tile.lef --pin-map $(PIN_MAP) || status=1; \
 	$(HANDOFF_KLAYOUT) scripts/handoff/check_gds.py --gds $(HANDOFF)/dsp_tile.gds || status=1; \
-	$(HANDOFF_PYTHON) scripts/checks/chain_file.py compare --netlist $(BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt || status=1; \
+	$(HANDOFF_PYTHON) scripts/checks/chain_file.py compare --netlist $(HANDOFF_BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  $(HANDOFF_PYTHON) scripts/handoff/check_sdc.py --sdc $(HANDOFF)/dsp_tile_$$mode.sdc --netlist $(HANDOFF)/dsp_tile.v \
 	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(HANDOFF_WORK)/check_sdc_$$mode || status=1; \
 	done; \
+	$(if $(filter $(BUILD),$(HANDOFF_BUILD)),,$(MAKE) handoff-compare-release || status=1;) \
 	exit $$status
+
+# the abstract against that of release 1.0, written from the rebuilt 1.0 database: outline and pins
+# must be equal, and obstructions that differ are listed
+RELEASE_HANDOFF = build/handoff-1.0
+RELEASE_LEF = $(RELEASE_HANDOFF)/dsp_tile.lef
+
+$(RELEASE_LEF): $(BUILD)/6_final.odb flow/views.tcl
+	rm -rf $(RELEASE_HANDOFF) $(RELEASE_HANDOFF).work && mkdir -p $(RELEASE_HANDOFF) $(RELEASE_HANDOFF).work
+	VIEW=lef BUILD=$(BUILD) HANDOFF=$(RELEASE_HANDOFF) WORK=$(RELEASE_HANDOFF).work SPEF=none \
+	  $(LAYOUT) flow/views.tcl > $(RELEASE_HANDOFF).work/lef.log 2>&1 || { tail -20 $(RELEASE_HANDOFF).work/lef.log; exit 1; }
+
+.PHONY: handoff-compare-release
+handoff-compare-release: $(RELEASE_LEF)
+	$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py --release $(RELEASE_LEF) --lef $(HANDOFF)/dsp_tile.lef
 
 # each check on a bad input must fail with the lines of the case's expected.txt
 define handoff_expect_failure
@@ -82,16 +99,20 @@ handoff-check-views-bad:
 	  --netlist $(HANDOFF_CASES)/sdc_pin/netlist.v --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(HANDOFF_WORK)/bad/sdc_pin)
 	$(call handoff_expect_failure,pin_map,$(HANDOFF_PYTHON) scripts/handoff/pin_map.py --lef $(HANDOFF_CASES)/lef/dsp_tile.lef \
 	  --out $(HANDOFF_WORK)/bad/pin_map.rst)
+	$(call handoff_expect_failure,lef_compare,$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py \
+	  --release $(HANDOFF_CASES)/lef_compare/release.lef --lef $(HANDOFF_CASES)/lef_compare/dsp_tile.lef)
 	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/check_files.py --dir $(HANDOFF_WORK)/none)
 	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/check_lef.py \
 	  --lef $(HANDOFF_WORK)/none.lef --pin-map $(HANDOFF_WORK)/none.rst)
 	$(call handoff_expect_failure,missing,$(HANDOFF_KLAYOUT) scripts/handoff/check_gds.py --gds $(HANDOFF_WORK)/none.gds)
+	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py \
+	  --release $(HANDOFF_WORK)/none.lef --lef $(HANDOFF_WORK)/none.lef)
 	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/check_sdc.py --sdc $(HANDOFF_WORK)/none.sdc \
 	  --netlist $(HANDOFF_WORK)/none.v --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(HANDOFF_WORK)/bad/none)
 
 # timing read-back: each timing model's port arcs against flat timing of the hand-off netlist, and a
 # session of each mode and corner from the hand-off files alone against the sign-off figures
-SIGNOFF_REPORT ?= build/signoff/dsp_tile/report.json
+SIGNOFF_REPORT ?= build/signoff/dsp_tile_eco/report.json
 HANDOFF_TIMING = $(HANDOFF_WORK)/timing
 HANDOFF_TIMING_CASES = tests/cases/handoff_timing
 HANDOFF_PARASITICS = SPEF=$(HANDOFF)/dsp_tile_max.spef SPEF_MIN=$(HANDOFF)/dsp_tile_min.spef

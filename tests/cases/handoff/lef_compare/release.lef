@@ -1,0 +1,42 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO dsp_tile
+  FOREIGN dsp_tile 0 0 ;
+  CLASS BLOCK ;
+  SIZE 162 BY 125.28 ;
+  PIN bist_done
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  144.768 0 144.792 0.084 ;
+    END
+  END bist_done
+  PIN bist_start
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  144.864 0 144.888 0.084 ;
+    END
+  END bist_start
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M7 ;
+        RECT  79.104 125.211 79.136 125.28 ;
+    END
+  END clk
+  OBS
+    LAYER M2 ;
+     RECT  0 0 162.0 125.28 ;
+  END
+END dsp_tile
+
+END LIBRARY

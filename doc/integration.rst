@@ -218,7 +218,11 @@ Pin            Dir  Function                                         Timing
 ``bist_start`` in   a rising edge starts a run while the core is     asynchronous, wire to
                     halted and no run is active, through             ``u_mbist.u_start_sync``
                     ``u_mbist.u_start_sync``. It must stay high for  bounded at 1.25 ns in every
-                    at least two clock cycles.                       mode
+                    at least two clock cycles. From release 1.1 an   mode
+                    edge that meets a RUN packet is refused with
+                    BISTBUSY, or refuses the RUN with RUNBUSY, as
+                    the interface's Requests on one address or
+                    resource gives.
 ``bist_done``  out  high when the last run has completed, cleared    four-cycle path in func and
                     when a run starts                                bist, 4.0 ns of 10 ns in shift
 ``bist_fail``  out  high when the last completed run found a fault   as ``bist_done``
@@ -232,7 +236,8 @@ Address Packet        Access Use for BIST
 0xF004  CORE_STATUS   R      bit 0 shows that the core is halted
 0xF005  BIST_STATUS   R      result of the last run, see below
 0xF006  ERROR         R/W    BISTBUSY (bit 3) records a refused start, BISTDMA
-                             (bit 0) a DM or PM transfer during a run
+                             (bit 0) a DM or PM transfer during a run, RUNBUSY
+                             (bit 2) a refused RUN
 0xF000  RUN           W      restarts the core at PM address data[9:0]
 ======= ============= ====== ======================================================
 

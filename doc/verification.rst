@@ -134,6 +134,12 @@ Run            Checks                                                           
                routine
 ``csr``        the ID register, CORE_STATUS and BIST_STATUS, the RUN, HALT and BIST         -
                packets, and the ERROR bits
+``start_meet`` release 1.1 only, in the patched copy: a RUN packet against a ``bist_start`` R19
+               edge from four cycles before to four after the edge that accepts it, and
+               against a BIST_START packet back to back and one cycle apart in both orders.
+               Each case checks which request acted, both ERROR bits, BIST_STATUS,
+               CORE_STATUS and ``evt_halted``, and that ``evt_halted`` and ``bist_done``
+               are never low together. The 13 outcomes come from the model.
 ============== ============================================================================ ========
 
 Two assertions are active in all runs. ``bist_done`` and ``bist_fail`` may
@@ -255,6 +261,31 @@ of that flow's last netlist against the RTL, ``signoff run --early`` on the
 placed DEF and the floorplan check. The flow fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply. CI aims at 20 minutes.
+
+
+Release 1.1
+-----------
+
+Release 1.1 carries the fix of R19 as an ECO on the routed 1.0 database. The
+patch in ``eco/`` holds the RTL fix, the ``start_meet`` run, the connection of
+the new BIST input in the memory unit bench, and the model's rule with its
+tests. ``make eco-tree`` applies it to a copy of the tree in
+``build/eco/tree``, and ``rtl/`` and ``tb/`` stay as released.
+
+``signoff/dsp_tile_eco.toml`` runs every sign-off check on the patched copy
+and the ECO layout: the bench with ``start_meet``, gate simulation on the
+patched synthesis and the ECO's final netlist, coverage and mutants on the
+patched RTL, and a frozen check against the rebuilt 1.0 final DEF. The frozen
+check holds pins, pin order, outline and every start cell's place, and lists
+the start cells that the ECO removes. Goals bound the cells added and removed,
+the cells moved (none) and the nets routed again. The project's own checks
+run on the ECO layout as on 1.0, and ``make eco-equiv`` proves the ECO's final
+netlist equal to the patched RTL with scan held off.
+
+CI adds the ECO configuration's lock, design and bench on the patched copy,
+the patched model's tests and case check, and ``make
+eco-bench-release-1.0``, which runs ``start_meet`` on the 1.0 RTL and passes
+only when it fails with the lines in ``tests/cases/start_meet_release_1.0``.
 
 
 Open items

@@ -101,7 +101,20 @@ eco-bench-release-1.0: $(ECO_BUILD)/design.json
 	done < tests/cases/start_meet_release_1.0/expected.txt
 	@echo "eco-bench-release-1.0: the new run fails on the release 1.0 RTL with $$(grep -c 'FAIL' $(ECO_OLD)/start_meet.log) FAIL lines"
 
-eco-ci: eco-bench eco-bench-release-1.0 eco-model-check
+eco-ci: eco-bench eco-bench-release-1.0 eco-model-check eco-unit-benches
+
+# the unit benches on the patched copy
+ECO_UNIT = $(ECO_BUILD)/unit
+.PHONY: eco-unit-benches
+eco-unit-benches: $(ECO_BUILD)/design.json
+	@mkdir -p $(ECO_UNIT)
+	@for unit in pe seq mem; do \
+	  case $$unit in pe) files="$(PE_UNIT)" ;; seq) files="$(SEQ_UNIT)" ;; mem) files="$(MEM_UNIT)" ;; esac; \
+	  printf '$(ECO_TREE)/%s\n' $$files > $(ECO_UNIT)/$$unit.f; \
+	  $(call BENCH_SIM,$${unit}_unit_tb,$(ECO_UNIT)/$$unit.f) > $(ECO_UNIT)/$$unit.log 2>&1 || \
+	    { tail -20 $(ECO_UNIT)/$$unit.log; exit 1; }; \
+	  echo "$$unit: $$(grep -i pass $(ECO_UNIT)/$$unit.log | tail -1)"; \
+	done
 
 # the reference model of the patched copy and its cases
 .PHONY: eco-model-check

@@ -101,7 +101,23 @@ eco-bench-release-1.0: $(ECO_BUILD)/design.json
 	done < tests/cases/start_meet_release_1.0/expected.txt
 	@echo "eco-bench-release-1.0: the new run fails on the release 1.0 RTL with $$(grep -c 'FAIL' $(ECO_OLD)/start_meet.log) FAIL lines"
 
-eco-ci: eco-bench eco-bench-release-1.0 eco-model-check eco-unit-benches
+eco-ci: eco-bench eco-bench-release-1.0 eco-model-check eco-unit-benches eco-mutants eco-mutants-bad
+
+# hand-made mutants of the new logic, each of which the new run must catch, and a change that no
+# test can catch, on which the check must fail
+ECO_MUTANTS = python3 scripts/eco/mutants.py --design $(ECO_BUILD)/design.json --tree $(ECO_TREE) \
+  --simulator '$(call BENCH_SIM,tb,FILES.f)'
+.PHONY: eco-mutants eco-mutants-bad
+eco-mutants: $(ECO_BUILD)/design.json
+	$(ECO_MUTANTS) --mutants tests/cases/eco_mutants/mutants.txt --out $(ECO_BUILD)/mutants
+
+eco-mutants-bad: $(ECO_BUILD)/design.json
+	@mkdir -p $(ECO_BUILD)/mutants_bad
+	@if $(ECO_MUTANTS) --mutants tests/cases/eco_mutants/harmless.txt --out $(ECO_BUILD)/mutants_bad \
+	  > $(ECO_BUILD)/mutants_bad/run.log 2>&1; then echo "eco-mutants-bad: the check passed on a harmless change"; exit 1; fi
+	@grep -qF -f tests/cases/eco_mutants/expected.txt $(ECO_BUILD)/mutants_bad/run.log || \
+	  { echo "eco-mutants-bad: no line of tests/cases/eco_mutants/expected.txt in $(ECO_BUILD)/mutants_bad/run.log"; exit 1; }
+	@echo "eco-mutants-bad: $$(grep -m1 '^FAIL' $(ECO_BUILD)/mutants_bad/run.log)"
 
 # the unit benches on the patched copy
 ECO_UNIT = $(ECO_BUILD)/unit

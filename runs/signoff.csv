@@ -14,3 +14,18 @@ dsp_tile,setup_slack_ns,0.04922
 dsp_tile,synth_cells,33047
 dsp_tile,timed_endpoints,36857
 dsp_tile,wire_length_um,387373
+dsp_tile_eco,bench_fir_macs_per_cycle,1.94
+dsp_tile_eco,cell_area_um2,5659.74
+dsp_tile_eco,core_area_um2,19073
+dsp_tile_eco,die_area_um2,20295.4
+dsp_tile_eco,excepted_endpoints,36
+dsp_tile_eco,exceptions,14
+dsp_tile_eco,hold_slack_ns,0.019685
+dsp_tile_eco,max_delays_ns,1.25
+dsp_tile_eco,multicycles,7
+dsp_tile_eco,period_ns,1.25
+dsp_tile_eco,power_mw,52.8711
+dsp_tile_eco,setup_slack_ns,0.049314
+dsp_tile_eco,synth_cells,33065
+dsp_tile_eco,timed_endpoints,36857
+dsp_tile_eco,wire_length_um,389968

@@ -22,9 +22,9 @@ include tools/tools.mk
 include tools/layout.mk
 -include checks.mk
 include verify.mk
-include handoff.mk
 include eco.mk
 include tools/eco.mk
+include handoff.mk
 
 # the scan chain file of the hand-off, written from the final netlist
 CHAIN_FILE_RULE = python3 scripts/checks/chain_file.py write --netlist $(HANDOFF_BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt

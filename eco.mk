@@ -39,12 +39,17 @@ eco-synth: $(ECO_BUILD)/synth/synth.v
 
 # the points whose function the patch changes, found by comparing the two synthesized netlists
 # (ECO_POINTS in tools/eco.mk), and the cells, connections and dead logic of the change
-$(ECO_BUILD)/plan/edit.tcl: $(ECO_BUILD)/points/report.json $(BUILD)/6_final.odb scripts/eco/plan.py scripts/eco/netlist.py
+$(ECO_BUILD)/plan.inputs: $(ECO_BUILD)/points/report.json $(BUILD)/6_final.odb scripts/eco/plan.py scripts/eco/netlist.py FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_BUILD)/points/report.json $(BUILD)/6_final.v $(ECO_BUILD)/synth/synth.v \
+	  scripts/eco/plan.py scripts/eco/netlist.py; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/plan/edit.tcl: $(ECO_BUILD)/plan.inputs
 	@mkdir -p $(@D)
 	python3 scripts/eco/plan.py --start $(BUILD)/6_final.v --new $(ECO_BUILD)/synth/synth.v \
 	  --points $(ECO_BUILD)/points/report.json --platform $(PLATFORM) \
-	  --tcl $@.new --plan $(@D)/plan.json --nets $(@D)/nets.txt
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  --tcl $@ --plan $(@D)/plan.json --nets $(@D)/nets.txt
 
 eco-plan: $(ECO_BUILD)/plan/edit.tcl
 

@@ -147,4 +147,12 @@ eco-model-check: $(ECO_BUILD)/design.json
 ECO_CHANGES = runs/2026-12-21-eco-changes.txt
 .PHONY: eco-changes
 eco-changes: $(ECO_BUILD)/6_final.odb
-	python3 scripts/eco/changes.py --plan $(ECO_BUILD)/plan/plan.json --reports $(ECO_BUILD) --out $(ECO_CHANGES)
+	python3 scripts/eco/changes.py --plan $(ECO_BUILD)/plan/plan.json --reports $(ECO_BUILD) \
+	  --start-def $(BUILD)/6_final.def --final-def $(ECO_BUILD)/6_final.def --out $(ECO_CHANGES)
+
+# picture of the ECO layout with the new cells marked
+.PHONY: image-eco
+image-eco: $(ECO_BUILD)/6_final.odb
+	mkdir -p doc/images
+	$(or $(PYTHON_EXE),python3) scripts/eco/picture_eco.py --gds $(ECO_BUILD)/6_final.gds --def $(ECO_BUILD)/6_final.def \
+	  --lef-dir $(PLATFORM)/lef --cells $(ECO_BUILD)/cells_added.txt --out doc/images/dsp_tile_eco.png

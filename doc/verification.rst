@@ -283,9 +283,15 @@ run on the ECO layout as on 1.0, and ``make eco-equiv`` proves the ECO's final
 netlist equal to the patched RTL with scan held off.
 
 CI adds the ECO configuration's lock, design and bench on the patched copy,
-the patched model's tests and case check, and ``make
-eco-bench-release-1.0``, which runs ``start_meet`` on the 1.0 RTL and passes
-only when it fails with the lines in ``tests/cases/start_meet_release_1.0``.
+the three unit benches and the patched model's tests and case check on the
+same copy, and ``make eco-bench-release-1.0``, which runs ``start_meet`` on the
+1.0 RTL and passes only when it fails with the lines in
+``tests/cases/start_meet_release_1.0``. The sign-off mutant draws did not land
+on the two new terms, so ``make eco-mutants`` runs ``start_meet`` on three
+hand-made mutants of them (``tests/cases/eco_mutants``): the ``run_req`` gate
+of the BIST start removed, the RUNBUSY term removed, and ``run_req`` tied low
+at the BIST engine. Each must fail the run, and a change to a comment must
+leave the check failing.
 
 
 Open items

@@ -144,18 +144,19 @@ under Figures of the release run.
 Figures of the release run
 --------------------------
 
-These figures were measured by the release sign-off run on layout run 11
-(commit c3d4f8a), and the SRAM clock figures by the project's clock-skew check
-on the same layout.
+These figures were measured by the release 1.1 sign-off run on the ECO layout
+(commit e40f423), and the SRAM clock figures by the project's clock-skew check
+on the same layout. Release 1.0's figures differ by at most 0.1 ps or 0.1%
+(``runs/2026-12-21-release-1.1.rst``).
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 244.4 ps
+clock insertion delay, mean arrival at the registers, SS 244.5 ps
 clock insertion delay, FF                                138.1 ps
 clock skew                                               52.0 ps
-port registers against the mean arrival, worst           37.0 ps
-SRAM clock pins against their registers, SS and FF       43.4 ps and 24.3 ps
+port registers against the mean arrival, worst           36.9 ps
+SRAM clock pins against their registers, SS and FF       43.4 ps and 24.4 ps
 static IR drop, worst rail                               1.36% (9.49 mV), estimate
 power on the FIR workload, TT                            52.9 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
@@ -302,7 +303,9 @@ Budgets count from the mean clock arrival at the tile's registers. With
 ``scan_mode`` high the macros are bypassed, and the logic around each of them
 is controllable and observable through the bypass registers.
 
-The chains below were read from the hand-off chain file of layout run 11. The SDFH
+The chains below were read from the hand-off chain file of release 1.1, which
+equals that of release 1.0 (layout run 11), since the ECO left every scan
+connection as it was. The SDFH
 scan cells have only an inverted output, so each cell inverts the shifted
 data, and a chain of odd length delivers its input inverted at its output.
 The hand-off chain file gives the order of the flops and the polarity of each
@@ -332,7 +335,10 @@ one.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database of the layout.
+``make handoff`` writes the views from the final database of the layout,
+which for release 1.1 is the ECO's. Its abstract equals release 1.0's line
+for line, outline, pins and obstructions alike, so a top built against the
+1.0 abstract needs no change.
 
 ================= ==========================================================================
 View              Contents

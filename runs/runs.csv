@@ -18,3 +18,6 @@ keepout-via-spacing,2026-12-20,finish,16,33061,40114,64.7,0,21.2,0,0,,2026-12-20
 sram-clock-windows,2026-12-20,quick sign-off,16,33061,40006,49.2,0,19.5,0,0,,2026-12-20-closure.rst
 equivalence-replay-default,2026-12-20,synthesis,16,33111,,22,,,,,,2026-12-20-equivalence-replay.rst
 release-1.0,2026-12-20,sign-off (pass) and release (pass),16,33047,40006,49.2,0,19.5,0,0,5658,2026-12-20-release.rst
+eco-trial-like-synthesis,2026-12-21,ECO finish (flow timing),16,33101,40014,31.3,0,20.9,0,0,,2026-12-21-release-1.1.rst
+eco-record,2026-12-21,sign-off (pass; record written),16,33065,40023,49.3,0,19.7,0,0,5660,2026-12-21-release-1.1.rst
+release-1.1,2026-12-21,sign-off (pass on both configurations) and release,16,33065,40023,49.3,0,19.7,0,0,5660,2026-12-21-release-1.1.rst

@@ -26,18 +26,16 @@ $(ECO_BUILD)/points/report.json: $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth
 	esac
 	cp $(ECO_POINTS_DIR)/points.json $@
 
-# the ECO's final netlist against the patched RTL, scan held off and the scan outputs taken off both
-# sides, with the stages of both syntheses as hints
-ECO_EQUIV_DIR = $(realpath $(ECO_BUILD))/equiv
-
-$(ECO_BUILD)/equiv/pass: $(ECO_BUILD)/6_final.odb $(BUILD)/synth/synth.v tools/eco.mk scripts/drop_port.py
-	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in/net
+# a final netlist against the patched RTL, scan held off and the scan outputs taken off both sides,
+# with the stages of both syntheses as hints: $(call eco_equiv_job,FOLDER,NETLIST)
+define eco_equiv_job
+	rm -rf $(1) && mkdir -p $(1)/in/net
 	gatesyn ref --top dsp_tile $(addprefix --lib ,$(EQUIV_LIBS)) -G REG_ENTRIES=$(REG_ENTRIES) \
-	  --remove-port scan_out --findings $(ECO_EQUIV_DIR)/in/findings.txt -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL) \
-	  > $(ECO_EQUIV_DIR)/ref.log 2>&1
-	python3 scripts/drop_port.py $(ECO_BUILD)/6_final.v scan_out $(ECO_EQUIV_DIR)/in/net/dsp_tile.v
-	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQUIV_DIR)/in/stages
-	cp -r $(BUILD)/synth/stages $(ECO_EQUIV_DIR)/in/stages_release
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(ECO_RTL) \
+	  > $(1)/ref.log 2>&1
+	python3 scripts/drop_port.py $(2) scan_out $(1)/in/net/dsp_tile.v
+	cp -r $(ECO_BUILD)/synth/stages $(1)/in/stages
+	cp -r $(BUILD)/synth/stages $(1)/in/stages_release
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net/dsp_tile.v', 'in/ref.v.boxes']"; \
@@ -53,8 +51,23 @@ $(ECO_BUILD)/equiv/pass: $(ECO_BUILD)/6_final.odb $(BUILD)/synth/synth.v tools/e
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(ECO_EQUIV_DIR)/job.yaml
-	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+endef
+
+# the ECO's final netlist (release 1.1) and the window's (release 1.2)
+ECO_EQUIV_DIR = $(realpath $(ECO_BUILD))/equiv
+
+$(ECO_BUILD)/equiv/pass: $(ECO_BUILD)/6_final.odb $(BUILD)/synth/synth.v tools/eco.mk scripts/drop_port.py
+	$(call eco_equiv_job,$(ECO_EQUIV_DIR),$(ECO_BUILD)/6_final.v)
 	grep Verdict $(ECO_EQUIV_DIR)/run.log | tee $@
 
 eco-equiv: $(ECO_BUILD)/equiv/pass
+
+WINDOW_EQUIV_DIR = $(realpath $(WINDOW_BUILD))/equiv
+
+$(WINDOW_BUILD)/equiv/pass: $(WINDOW_BUILD)/6_final.odb $(BUILD)/synth/synth.v tools/eco.mk scripts/drop_port.py
+	$(call eco_equiv_job,$(WINDOW_EQUIV_DIR),$(WINDOW_BUILD)/6_final.v)
+	grep Verdict $(WINDOW_EQUIV_DIR)/run.log | tee $@
+
+window-equiv: $(WINDOW_BUILD)/equiv/pass

@@ -14,7 +14,7 @@ comma = ,
 space = $(empty) $(empty)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish timing signoff check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image image-routed tool-versions FORCE
+.PHONY: all synth floorplan place cts route eco finish timing signoff signoff-1.0 signoff-1.1 release-defs release-defs-bad check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image image-routed tool-versions FORCE
 
 all: place
 
@@ -24,6 +24,7 @@ include tools/layout.mk
 include verify.mk
 include eco.mk
 include tools/eco.mk
+include window.mk
 include handoff.mk
 
 # the scan chain file of the hand-off, written from the final netlist
@@ -130,21 +131,46 @@ timing-%: $(TIMING_DATABASE)
 	  $(LAYOUT) flow/timing.tcl > $(BUILD)/timing_$*.log 2>&1 || { grep -h "^timing\|Error" $(BUILD)/timing_$*.log; exit 1; }
 	grep -h "^timing" $(BUILD)/timing_$*.log
 
-# every stage, the sign-off run and the project's own checks; RECORD=1 writes the run's figures
-# to runs/signoff.csv, against which later runs are compared
+# release 1.2 sign-off: releases 1.0 and 1.1 rebuilt and held to the DEFs that they were signed
+# off from, then sign-off, the project's own checks and the equivalence on the window's layout.
+# RECORD=1 writes the run's figures to runs/signoff.csv, against which later runs are compared.
 RECORD ?= 0
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
-signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb eco-frozen
-	signoff run signoff/dsp_tile.toml -j 4 $(if $(filter 1,$(RECORD)),--record); status=$$?; \
-	  $(MAKE) checks BUILD=$(BUILD) || status=1; \
-	  signoff run signoff/dsp_tile_eco.toml -j 4 $(if $(filter 1,$(RECORD)),--record) || status=1; \
+signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb eco-frozen release-defs
+	signoff run signoff/dsp_tile_window.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
+	  $(MAKE) checks $(WINDOW_CHECKS) || status=1; \
+	  $(MAKE) window-check window-changes window-skew || status=1; \
+	  $(MAKE) window-equiv || status=1; exit $$status
+
+# the sign-offs of the earlier releases, which release 1.2 does not run again
+signoff-1.0: $(BUILD)/6_final.odb
+	signoff run signoff/dsp_tile.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
+	  $(MAKE) checks BUILD=$(BUILD) || status=1; exit $$status
+
+signoff-1.1: $(ECO_BUILD)/6_final.odb eco-frozen
+	signoff run signoff/dsp_tile_eco.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
 	  $(MAKE) checks $(ECO_CHECKS) || status=1; \
 	  $(MAKE) eco-equiv || status=1; exit $$status
 
-# the project's checks on the ECO layout; utilization is judged where 1.0 placed every cell, since
-# the ECO places only its own cells
+# the rebuilt 1.0 and 1.1 final DEFs against the content hashes of their releases
+release-defs: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	grep -v '^#' runs/release-defs.sha256 | sha256sum --check --strict -
+
+release-defs-bad:
+	@mkdir -p build
+	@if grep -v '^#' tests/cases/release_defs/bad.sha256 | sha256sum --check --strict - > build/release_defs_bad.log 2>&1; then \
+	  echo "release-defs-bad: a wrong hash passed"; exit 1; fi
+	@grep -qF -f tests/cases/release_defs/expected.txt build/release_defs_bad.log || \
+	  { echo "release-defs-bad: no line of tests/cases/release_defs/expected.txt in build/release_defs_bad.log"; exit 1; }
+	@echo "release-defs-bad: $$(head -1 build/release_defs_bad.log)"
+
+# the project's checks on the ECO and window layouts; utilization is judged where 1.0 placed every
+# cell, since neither places cells of its own there
 ECO_CHECKS = BUILD=$(ECO_BUILD) CHECKS_BUILD=build/checks-eco CHECKS_PLACED_DEF=$(BUILD)/3_place.def \
   CHECKS_BIST_LOG=build/signoff/dsp_tile_eco/bench/run.test=bist_pass.log
+WINDOW_CHECKS = BUILD=$(WINDOW_BUILD) CHECKS_BUILD=build/checks-window CHECKS_PLACED_DEF=$(BUILD)/3_place.def \
+  CHECKS_BIST_LOG=build/signoff/dsp_tile_window/bench/run.test=bist_pass.log
 
 # the placed design against the floorplan and scan targets, and a bad case that must fail
 check-floorplan: $(BUILD)/3_place.odb
@@ -169,7 +195,7 @@ early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
 
 ci-flow: check-floorplan check-floorplan-bad equiv early
 
-ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow eco-ci
+ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow eco-ci window-ci release-defs-bad
 
 # IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
 power-sources: $(BUILD)/3_place.odb

@@ -1,0 +1,91 @@
+# release 1.2: the access window over the keep-out, a metal-only change on the routed 1.1 database,
+# judged against the same limits
+include = ["signoff/dsp_tile.limits.toml", "signoff/dsp_tile_sources.toml"]
+name = "dsp_tile_window"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/window/6_final.def"
+gds = "build/window/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/tree/tb/sram_fault_pkg.sv", "build/eco/tree/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/tree/tb/sram_fault_pkg.sv", "build/eco/tree/tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["build/eco/tree/tb/sram_fault_pkg.sv", "build/eco/tree/tb/models/fakeram7_64x21.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["bist", "shift"]
+reason = "test modes: scan shifts through the reset synchronizer, whose first stage feeds only its second stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by u_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "asynchronous BIST start pin, synchronized by u_mbist.u_start_sync"
+
+# IR estimate: each 256x64 macro at 3.0 mW accessed every cycle, its Liberty giving about 2.3 mW of it;
+# the small macros keep their Liberty figures, which lie above the 1 mW estimate
+[power]
+macro_mw.fakeram_256x64 = 0.7
+
+# nothing but metal may change: the 1.1 final DEF is the start, and its cells, fill, connections,
+# clock tree cells, pins and outline are kept
+[frozen]
+start = "build/eco/6_final.def"
+keep = ["pins", "pin_order", "outline", "netlist", "clock_tree", "base_layers"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the trial on a copy of the 1.1 database found 198 signal nets with a shape within 0.072 um of
+# the window, all routed again; the router may also move neighbours' wires (61 against 380 touched
+# nets in the 1.1 ECO), allowed here up to half as many again
+[[goal]]
+figure = "nets_rerouted"
+max = 300

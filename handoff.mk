@@ -1,8 +1,12 @@
 # hand-off views for the chip top, from the final database, and their read-back
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF).work
-# release 1.1 hands off the ECO's layout; HANDOFF_BUILD=build/flow gives release 1.0's
-HANDOFF_BUILD ?= $(ECO_BUILD)
+# release 1.2 hands off the window's layout, whose abstract opens the window on M5 to M7 but for
+# the straps, their vias and the held clock wires. HANDOFF_BUILD=build/eco HANDOFF_WINDOW= gives
+# release 1.1's views, and HANDOFF_BUILD=build/flow HANDOFF_WINDOW= those of release 1.0.
+HANDOFF_BUILD ?= $(WINDOW_BUILD)
+HANDOFF_WINDOW ?= flow/window.tcl
+HANDOFF_HELD ?= $(if $(HANDOFF_WINDOW),$(WINDOW_PLAN)/held.txt)
 HANDOFF_DATABASE = $(HANDOFF_BUILD)/6_final.odb
 HANDOFF_MODES = func bist shift
 HANDOFF_LIB_MODES = func shift
@@ -35,7 +39,7 @@ handoff: $(HANDOFF_DATABASE)
 	  log=$(HANDOFF_WORK)/lib_$${mode}_$$corner.log; \
 	  VIEW=lib MODE=$$mode CORNER=$$corner $(VIEW_SESSION) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done; done
-	VIEW=lef $(VIEW_SESSION) > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
+	VIEW=lef WINDOW=$(HANDOFF_WINDOW) WINDOW_HELD=$(HANDOFF_HELD) $(VIEW_SESSION) > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
 	grep -h "^views:" $(HANDOFF_WORK)/lef.log
 	cp $(HANDOFF_BUILD)/6_final.gds $(HANDOFF)/dsp_tile.gds
 	cp $(HANDOFF_BUILD)/6_final.v $(HANDOFF)/dsp_tile.v
@@ -51,7 +55,8 @@ pin-map:
 handoff-check-views:
 	@status=0; \
 	$(HANDOFF_PYTHON) scripts/handoff/check_files.py --dir $(HANDOFF) || status=1; \
-	$(HANDOFF_PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF)/dsp_tile.lef --pin-map $(PIN_MAP) || status=1; \
+	$(HANDOFF_PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF)/dsp_tile.lef --pin-map $(PIN_MAP) \
+	  $(if $(HANDOFF_WINDOW),--window $(HANDOFF_WINDOW)) || status=1; \
 	$(HANDOFF_KLAYOUT) scripts/handoff/check_gds.py --gds $(HANDOFF)/dsp_tile.gds || status=1; \
 	$(HANDOFF_PYTHON) scripts/checks/chain_file.py compare --netlist $(HANDOFF_BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt || status=1; \
 	for mode in $(HANDOFF_MODES); do \
@@ -59,25 +64,48 @@ handoff-check-views:
 	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(HANDOFF_WORK)/check_sdc_$$mode || status=1; \
 	done; \
 	$(if $(filter $(BUILD),$(HANDOFF_BUILD)),,$(MAKE) handoff-compare-release || status=1;) \
+	$(if $(HANDOFF_WINDOW),$(MAKE) handoff-check-top || status=1;) \
 	exit $$status
 
-# the abstract against that of release 1.0, written from the rebuilt 1.0 database: outline and pins
-# must be equal, and obstructions that differ are listed
-RELEASE_HANDOFF = build/handoff-1.0
+# the abstract against that of release 1.1, written from the rebuilt 1.1 database: outline and pins
+# must be equal, obstructions too but inside the window, where each difference is listed
+RELEASE_HANDOFF = build/handoff-1.1
 RELEASE_LEF = $(RELEASE_HANDOFF)/dsp_tile.lef
 
-$(RELEASE_LEF): $(BUILD)/6_final.odb flow/views.tcl
+$(RELEASE_LEF): $(ECO_BUILD)/6_final.odb flow/views.tcl
 	rm -rf $(RELEASE_HANDOFF) $(RELEASE_HANDOFF).work && mkdir -p $(RELEASE_HANDOFF) $(RELEASE_HANDOFF).work
-	VIEW=lef BUILD=$(BUILD) HANDOFF=$(RELEASE_HANDOFF) WORK=$(RELEASE_HANDOFF).work SPEF=none \
+	VIEW=lef BUILD=$(ECO_BUILD) HANDOFF=$(RELEASE_HANDOFF) WORK=$(RELEASE_HANDOFF).work SPEF=none \
 	  $(LAYOUT) flow/views.tcl > $(RELEASE_HANDOFF).work/lef.log 2>&1 || { tail -20 $(RELEASE_HANDOFF).work/lef.log; exit 1; }
 
-.PHONY: handoff-compare-release
+.PHONY: handoff-compare-release handoff-check-top
 handoff-compare-release: $(RELEASE_LEF)
-	$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py --release $(RELEASE_LEF) --lef $(HANDOFF)/dsp_tile.lef
+	$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py --release $(RELEASE_LEF) --lef $(HANDOFF)/dsp_tile.lef \
+	  $(if $(HANDOFF_WINDOW),--window $(HANDOFF_WINDOW))
+
+# a scratch top reads the abstract and a stand-in monitor in the keep-out, and routes the monitor's
+# signals and supplies from M8; its wires are then checked against the tile's own shapes in the
+# DEF. The same route on release 1.1's abstract must fail.
+SCRATCH_TOP = $(HANDOFF_WORK)/scratch_top
+SCRATCH_CASES = $(HANDOFF_CASES)/scratch_top
+SCRATCH_ROUTE = timeout 1800 $(LAYOUT) scripts/window/scratch_top.tcl
+
+handoff-check-top: $(RELEASE_LEF)
+	@mkdir -p $(SCRATCH_TOP)
+	BUILD=$(HANDOFF_BUILD) TILE_LEF=$(HANDOFF)/dsp_tile.lef OUT_DEF=$(SCRATCH_TOP)/top.def \
+	  $(SCRATCH_ROUTE) > $(SCRATCH_TOP)/top.log 2>&1 || { grep -h "FAIL\|rror" $(SCRATCH_TOP)/top.log; exit 1; }
+	grep -h "^scratch_top:" $(SCRATCH_TOP)/top.log
+	$(HANDOFF_PYTHON) scripts/window/top_shorts.py --top $(SCRATCH_TOP)/top.def --tile $(HANDOFF_BUILD)/6_final.def --tech-lef $(TECH_LEF)
+	@if BUILD=$(HANDOFF_BUILD) TILE_LEF=$(RELEASE_LEF) OUT_DEF=$(SCRATCH_TOP)/release_1.1.def \
+	  $(SCRATCH_ROUTE) > $(SCRATCH_TOP)/release_1.1.log 2>&1; then \
+	  echo "handoff-check-top: the monitor routes on release 1.1's abstract"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(SCRATCH_TOP)/release_1.1.log || \
+	  { echo "handoff-check-top: no line with '$$line' in $(SCRATCH_TOP)/release_1.1.log"; exit 1; }; \
+	done < $(SCRATCH_CASES)/release_1.1/expected.txt
+	@echo "handoff-check-top: release 1.1's abstract fails: $$(grep -h '^FAIL' $(SCRATCH_TOP)/release_1.1.log | head -3 | tr '\n' ' ')"
 
 # each check on a bad input must fail with the lines of the case's expected.txt
 define handoff_expect_failure
-	@mkdir -p $(HANDOFF_WORK)/bad
+	@mkdir -p $(dir $(HANDOFF_WORK)/bad/$(1))
 	@if $(2) > $(HANDOFF_WORK)/bad/$(1).log 2>&1; then \
 	  echo "handoff-check-bad: $(1) passed on a bad input"; exit 1; fi; \
 	test -s $(HANDOFF_CASES)/$(1)/expected.txt || { echo "handoff-check-bad: $(HANDOFF_CASES)/$(1)/expected.txt is empty"; exit 1; }; \
@@ -101,6 +129,17 @@ handoff-check-views-bad:
 	  --out $(HANDOFF_WORK)/bad/pin_map.rst)
 	$(call handoff_expect_failure,lef_compare,$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py \
 	  --release $(HANDOFF_CASES)/lef_compare/release.lef --lef $(HANDOFF_CASES)/lef_compare/dsp_tile.lef)
+	$(call handoff_expect_failure,lef_window,$(HANDOFF_PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_CASES)/lef_window/dsp_tile.lef \
+	  --pin-map $(HANDOFF_CASES)/lef_window/pin_map.rst --window $(HANDOFF_CASES)/lef_window/window.tcl)
+	$(call handoff_expect_failure,lef_compare_window,$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py \
+	  --release $(HANDOFF_CASES)/lef_compare_window/release.lef --lef $(HANDOFF_CASES)/lef_compare_window/dsp_tile.lef \
+	  --window $(HANDOFF_CASES)/lef_compare_window/window.tcl)
+	$(call handoff_expect_failure,scratch_top/release_1.1,BUILD=$(ECO_BUILD) TILE_LEF=$(SCRATCH_CASES)/release_1.1/dsp_tile.lef \
+	  OUT_DEF=$(HANDOFF_WORK)/bad/scratch_top.def $(SCRATCH_ROUTE))
+	$(call handoff_expect_failure,scratch_top/shorts,$(HANDOFF_PYTHON) scripts/window/top_shorts.py \
+	  --top $(SCRATCH_CASES)/shorts/top.def --tile $(SCRATCH_CASES)/shorts/tile.def --tech-lef $(TECH_LEF))
+	$(call handoff_expect_failure,scratch_top/missing,$(HANDOFF_PYTHON) scripts/window/top_shorts.py \
+	  --top $(SCRATCH_CASES)/missing/top.def --tile $(SCRATCH_CASES)/shorts/tile.def --tech-lef $(TECH_LEF))
 	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/check_files.py --dir $(HANDOFF_WORK)/none)
 	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/check_lef.py \
 	  --lef $(HANDOFF_WORK)/none.lef --pin-map $(HANDOFF_WORK)/none.rst)
@@ -112,7 +151,7 @@ handoff-check-views-bad:
 
 # timing read-back: each timing model's port arcs against flat timing of the hand-off netlist, and a
 # session of each mode and corner from the hand-off files alone against the sign-off figures
-SIGNOFF_REPORT ?= build/signoff/dsp_tile_eco/report.json
+SIGNOFF_REPORT ?= build/signoff/dsp_tile_window/report.json
 HANDOFF_TIMING = $(HANDOFF_WORK)/timing
 HANDOFF_TIMING_CASES = tests/cases/handoff_timing
 HANDOFF_PARASITICS = SPEF=$(HANDOFF)/dsp_tile_max.spef SPEF_MIN=$(HANDOFF)/dsp_tile_min.spef

@@ -126,8 +126,132 @@ if {$view eq "lef"} {
     lappend opened $layer
   }
   if {![llength $opened]} { error "views: the abstract has no whole-die obstruction to open at the keep-out" }
+
+  # access window: the die less the window on each window layer, and inside it the shapes that
+  # stay there, written at their own size because the kit's USEMINSPACING OBS OFF already makes
+  # the top's router keep the wide-metal spacing from them
+  if {[info exists ::env(WINDOW)] && $::env(WINDOW) ne ""} {
+    source $::env(WINDOW)
+    lassign [lmap value $window_box { expr {round($value * $dbu)} }] wx0 wy0 wx1 wy1
+    lassign [lmap value [list $wx0 $wy0 $wx1 $wy1] { expr {$value / $dbu} }] ux0 uy0 ux1 uy1
+
+    # held clock nets
+    set held {}
+    set held_only [expr {[info exists ::env(WINDOW_HELD)] && $::env(WINDOW_HELD) ne ""}]
+    if {$held_only} {
+      set file [open $::env(WINDOW_HELD)]
+      set held [lsearch -all -inline -not [split [read $file] \n] {}]
+      close $file
+      foreach name $held {
+        if {[$block findNet $name] eq "NULL"} { error "views: held net $name is not in the database" }
+      }
+    }
+
+    # window layers, and the cut layers that the abstract obstructs over the whole die
+    set window_opened {}
+    foreach layer [concat $window_layers $window_cut_layers] {
+      set whole "LAYER $layer ;\n     RECT  0 0 [format %g $width] [format %g $height] ;"
+      if {[string first $whole $text] >= 0} {
+        lappend window_opened $layer
+      } elseif {$layer in $window_layers} {
+        error "views: $layer has no whole-die obstruction to open at the window"
+      }
+    }
+
+    # only wires and vias are read, which holds while the keep-out keeps every instance out
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] > $wx0 && [$box xMin] < $wx1 && [$box yMax] > $wy0 && [$box yMin] < $wy1} {
+        error "views: instance [$inst getName] lies over the window, whose abstract leaves its shapes out"
+      }
+    }
+
+    # shapes inside the window: special wires and via arrays, then the regular nets' wires and vias
+    set found {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1 || [$box yMax] <= $wy0 || [$box yMin] >= $wy1} continue
+          foreach shape [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+            lappend found [list {} [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net isSpecial] || $wire eq "NULL"} continue
+      set box [$wire getBBox]
+      if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1 || [$box yMax] <= $wy0 || [$box yMin] >= $wy1} continue
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {![$shape isVia]} {
+          lappend found [list [$net getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          lappend found [list [$net getName] [[$box getTechLayer] getName] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+
+    # clipped to the window; with a held list any other net's shape there is an error, since the
+    # abstract would show the top open metal over it
+    set kept [dict create]
+    set left_shapes 0
+    set left_nets {}
+    foreach entry $found {
+      lassign $entry name layer sx0 sy0 sx1 sy1
+      if {$layer ni $window_opened || $sx1 <= $wx0 || $sx0 >= $wx1 || $sy1 <= $wy0 || $sy0 >= $wy1} continue
+      if {$held_only && $name ne "" && $name ni $held} {
+        incr left_shapes
+        if {$name ni $left_nets} { lappend left_nets $name }
+        continue
+      }
+      dict lappend kept $layer [list [expr {max($sx0, $wx0)}] [expr {max($sy0, $wy0)}] [expr {min($sx1, $wx1)}] [expr {min($sy1, $wy1)}]]
+    }
+
+    # shapes that another kept shape contains are dropped, mostly via enclosures on their strap
+    set counts {}
+    foreach layer $window_opened {
+      set boxes [lsort -unique [expr {[dict exists $kept $layer] ? [dict get $kept $layer] : {}}]]
+      set written {}
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set inside 0
+        foreach other $boxes {
+          lassign $other ox0 oy0 ox1 oy1
+          if {$other ne $box && $ox0 <= $bx0 && $oy0 <= $by0 && $bx1 <= $ox1 && $by1 <= $oy1} { set inside 1; break }
+        }
+        if {!$inside} { lappend written $box }
+      }
+      set lines [list "LAYER $layer ;" \
+        "     RECT  0 0 $width $uy0 ;" "     RECT  0 $uy1 $width $height ;" \
+        "     RECT  0 $uy0 $ux0 $uy1 ;" "     RECT  $ux1 $uy0 $width $uy1 ;"]
+      foreach box [lsort -index 1 -integer [lsort -index 0 -integer $written]] {
+        lappend lines "     RECT  [join [lmap value $box { expr {$value / $dbu} }]] ;"
+      }
+      set whole "LAYER $layer ;\n     RECT  0 0 [format %g $width] [format %g $height] ;"
+      set text [string map [list $whole [join $lines \n]] $text]
+      lappend counts "$layer [llength $written]"
+    }
+  }
+
   set file [open $handoff/$design.lef w]
   puts -nonewline $file $text
   close $file
   puts "views: keep-out ($x0, $y0) to ($x1, $y1) open on [join $opened {, }]"
+  if {[info exists window_opened]} {
+    puts "views: window ($ux0, $uy0) to ($ux1, $uy1) open but for kept shapes, [join $counts {, }]"
+    set regular [expr {$held_only ? "[llength $held] held clock nets" : "every regular net"}]
+    puts "views: window shapes kept of the supplies and $regular, $left_shapes shapes of [llength $left_nets] other nets left out"
+    if {$left_shapes} { error "views: [llength $left_nets] nets that are not held have shapes in the window, such as [lindex $left_nets 0]" }
+  }
 }

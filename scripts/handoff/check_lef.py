@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import os
+import re
 import sys
 
 from views import Abstract, ViewError, edge_of, read_pin_map, span_along
@@ -8,6 +10,9 @@ TOLERANCE = 0.0005
 BLOCKED = [f"M{index}" for index in range(1, 8)]
 OPEN_AT_KEEPOUT = ["M1", "M2", "M3", "M4"]
 TOP_LAYERS = ["M8", "M9"]
+# share of the window that kept shapes may cover on one layer, where the straps alone take about
+# 11% on M6 and M7
+KEPT_SHARE = 0.25
 
 
 def area(box):
@@ -19,17 +24,94 @@ def clip(box, region):
 
 
 def union_area(boxes, region):
-    # area of the union of the boxes inside the region, on the grid of their edges
+    # area of the union of the boxes inside the region, slab by slab between their x edges
     boxes = [clip(box, region) for box in boxes]
     boxes = [box for box in boxes if area(box) > 0]
     xs = sorted({value for box in boxes for value in (box[0], box[2])})
-    ys = sorted({value for box in boxes for value in (box[1], box[3])})
     total = 0.0
     for x0, x1 in zip(xs, xs[1:]):
-        for y0, y1 in zip(ys, ys[1:]):
-            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes):
-                total += (x1 - x0) * (y1 - y0)
+        covered = 0.0
+        top = float("-inf")
+        for y0, y1 in sorted((box[1], box[3]) for box in boxes if box[0] <= x0 and x1 <= box[2]):
+            if y1 > top:
+                covered += y1 - max(y0, top)
+                top = y1
+        total += covered * (x1 - x0)
     return total
+
+
+def read_window(path):
+    # window box in um and its metal and cut layers, from the Tcl settings of the window
+    if not os.path.isfile(path):
+        raise ViewError(f"{path} does not exist")
+    text = open(path).read()
+    values = {}
+    for name in ("window_box", "window_layers", "window_cut_layers"):
+        match = re.search(rf"^set {name} \{{?([^}}\n]*)\}}?\s*$", text, re.M)
+        if not match:
+            raise ViewError(f"{path} sets no {name}")
+        values[name] = match.group(1).split()
+    box = tuple(float(value) for value in values["window_box"])
+    if len(box) != 4 or box[0] >= box[2] or box[1] >= box[3]:
+        raise ViewError(f"{path}: window_box is not x0 y0 x1 y1")
+    return box, values["window_layers"], values["window_cut_layers"]
+
+
+def read_strap_widths(path):
+    # widest power strap of each layer in the power grid script
+    if not os.path.isfile(path):
+        raise ViewError(f"{path} does not exist")
+    widths = {}
+    for match in re.finditer(r"add_pdn_stripe\b[^\n]*?-layer\s+(\S+)[^\n]*?-width\s+([0-9.]+)", open(path).read()):
+        widths[match.group(1)] = max(widths.get(match.group(1), 0.0), float(match.group(2)))
+    if not widths:
+        raise ViewError(f"{path} gives no strap widths")
+    return widths
+
+
+def overlaps(box, region):
+    return box[0] < region[2] and region[0] < box[2] and box[1] < region[3] and region[1] < box[3]
+
+
+def within(box, region):
+    return (box[0] >= region[0] - TOLERANCE and box[1] >= region[1] - TOLERANCE
+            and box[2] <= region[2] + TOLERANCE and box[3] <= region[3] + TOLERANCE)
+
+
+def rect_text(box):
+    return "(" + ", ".join(f"{value:g}" for value in box) + ")"
+
+
+def window_faults(abstract, die, window, layers, cuts, strap_widths):
+    # a window layer is obstructed all over the die but the window, inside which only the kept
+    # shapes may lie: narrow ones, each no wider than the layer's strap, together under KEPT_SHARE
+    faults = []
+    shares = {}
+    window_area = area(window)
+    for layer in layers + cuts:
+        boxes = abstract.obstructions.get(layer, [])
+        if layer in layers:
+            open_area = area(die) - window_area - union_area(boxes, die) + union_area(boxes, window)
+            if open_area > 0.01:
+                faults.append(f"{layer} leaves {open_area:.2f} um2 open outside the window")
+        inside = []
+        for box in boxes:
+            if not overlaps(box, window):
+                continue
+            if not within(box, window):
+                faults.append(f"{layer} obstruction {rect_text(box)} runs into the window from outside it")
+                continue
+            inside.append(box)
+            limit = strap_widths.get(layer) if layer in layers else None
+            narrow = min(box[2] - box[0], box[3] - box[1])
+            if limit is not None and narrow > limit + TOLERANCE:
+                faults.append(f"{layer} obstruction {rect_text(box)} in the window is {narrow:.3f} um wide, "
+                              f"wider than the {limit:g} um strap")
+        share = union_area(inside, window) / window_area
+        if share > KEPT_SHARE:
+            faults.append(f"{layer} obstructs {100 * share:.1f}% of the window, above {100 * KEPT_SHARE:.0f}%")
+        shares[layer] = (len(inside), share)
+    return faults, shares
 
 
 def main():
@@ -39,11 +121,20 @@ def main():
     parser.add_argument("--width", type=float, default=162.00)
     parser.add_argument("--height", type=float, default=125.28)
     parser.add_argument("--keepout-size", type=float, default=15.0)
+    parser.add_argument("--window", help="window settings: the window layers are open over the window but for kept shapes")
+    parser.add_argument("--pdn", default="flow/pdn.tcl", help="power grid script, for the strap widths (with --window)")
     arguments = parser.parse_args()
 
     try:
         abstract = Abstract(arguments.lef)
         pin_map = read_pin_map(arguments.pin_map)
+        window = window_layers = cut_layers = None
+        if arguments.window:
+            window, window_layers, cut_layers = read_window(arguments.window)
+            strap_widths = read_strap_widths(arguments.pdn)
+            for layer in window_layers:
+                if layer not in strap_widths:
+                    raise ViewError(f"{arguments.pdn} gives no strap on {layer}")
     except (ViewError, OSError, ValueError) as error:
         print(f"FAIL lef: {error}")
         return 1
@@ -96,6 +187,8 @@ def main():
         if not boxes:
             faults.append(f"no obstruction on {layer}")
             continue
+        if window and layer in window_layers:
+            continue
         covered = union_area(boxes, die)
         inside = union_area(boxes, keepout)
         if layer in OPEN_AT_KEEPOUT:
@@ -112,6 +205,12 @@ def main():
         if layer in abstract.obstructions or any(layer in pin.layers() for pin in abstract.pins.values()):
             faults.append(f"the abstract has shapes on {layer}, which the top keeps")
 
+    # window layers, and the window's cut layers where the abstract obstructs them
+    if window:
+        cuts = [layer for layer in cut_layers if layer in abstract.obstructions]
+        found, shares = window_faults(abstract, die, window, window_layers, cuts, strap_widths)
+        faults += found
+
     for fault in faults:
         print(f"FAIL lef: {fault}")
     if faults:
@@ -119,6 +218,10 @@ def main():
     print(f"PASS lef: {width:.2f} x {height:.2f} um, {len(signals)} signal pins as in the pin map, "
           f"VDD and VSS on M7, M1 to M7 obstructed, keep-out ({keepout[0]:g}, {keepout[1]:g}) to "
           f"({keepout[2]:g}, {keepout[3]:g}) open on M1 to M4")
+    if window:
+        kept = ", ".join(f"{layer} {count} ({100 * share:.1f}%)" for layer, (count, share) in shares.items())
+        print(f"PASS lef: window ({window[0]:g}, {window[1]:g}) to ({window[2]:g}, {window[3]:g}) open but for "
+              f"kept shapes, {kept}, cut layers obstructed: {', '.join(cuts) or 'none'}")
     return 0
 
 

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 """Compares a block's abstract with that of an earlier release: outline, class and every pin must
-be equal; obstructions may differ and are listed by layer."""
+be equal; obstructions may differ and are listed by layer. With --window, obstructions must be equal
+too, but for those inside the window box on the window's layers, whose differences are listed."""
 
 import argparse
 import os
 import re
 import sys
+
+from check_lef import area, clip, overlaps, read_window, union_area, within
+from views import ViewError
 
 
 def parse(path):
@@ -68,11 +72,63 @@ def parse(path):
     return macro
 
 
+def rect_text(box):
+    return '(' + ', '.join(f'{value:g}' for value in box) + ')'
+
+
+def outside_difference(old, new, window):
+    # area and first cell where exactly one of the two covers the die outside the window; shapes
+    # that lie inside the window cannot reach it and are left out of the grid
+    old = [box for box in old if not within(box, window)]
+    new = [box for box in new if not within(box, window)]
+    boxes = old + new
+    xs = sorted({value for box in boxes for value in (box[0], box[2])} | {window[0], window[2]})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])} | {window[1], window[3]})
+    total = 0.0
+    first = None
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            cell = (x0, y0, x1, y1)
+            if within(cell, window):
+                continue
+            covered = [any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes)
+                       for boxes in (old, new)]
+            if covered[0] != covered[1]:
+                total += area(cell)
+                first = first or cell
+    return total, first
+
+
+def window_notes(layer, old, new, window):
+    # differences inside the window, each listed, then summed up
+    old_in = {clip(box, window) for box in old if overlaps(box, window)}
+    new_in = {clip(box, window) for box in new if overlaps(box, window)}
+    notes = [f'{layer} in the window: {"removed" if box in old_in else "added"} {rect_text(box)}'
+             for box in sorted(old_in ^ new_in)]
+    share = [100 * union_area(boxes, window) / area(window) for boxes in (old, new)]
+    if window in old_in and window not in new_in:
+        shapes = 'kept shape' if len(new_in) == 1 else 'kept shapes'
+        notes.append(f'{layer} in the window: the release\'s whole-window obstruction replaced by {len(new_in)} '
+                     f'{shapes} over {share[1]:.1f}% of it')
+    else:
+        notes.append(f'{layer} in the window: {len(old_in - new_in)} rectangles removed, {len(new_in - old_in)} added, '
+                     f'{share[1]:.1f}% of it obstructed, was {share[0]:.1f}%')
+    return notes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--release', required=True, help='abstract of the earlier release')
     parser.add_argument('--lef', required=True, help='abstract to hand off')
+    parser.add_argument('--window', help='window settings: obstructions may differ only inside the window box')
     args = parser.parse_args()
+
+    window = None
+    if args.window:
+        try:
+            window, window_layers, cut_layers = read_window(args.window)
+        except (ViewError, ValueError) as error:
+            raise SystemExit(f'FAIL compare_lef: {error}')
 
     before = parse(args.release)
     after = parse(args.lef)
@@ -97,7 +153,16 @@ def main():
     for layer in sorted(set(before['obstructions']) | set(after['obstructions'])):
         old = before['obstructions'].get(layer, set())
         new = after['obstructions'].get(layer, set())
-        if old != new:
+        if window and layer in window_layers + cut_layers:
+            difference, cell = outside_difference(old, new, window)
+            if difference > 1e-6:
+                failures.append(f'obstruction on {layer} differs outside the window over {difference:.3f} um2, '
+                                f'first at {rect_text(cell)}')
+            if old != new:
+                notes += window_notes(layer, old, new, window)
+        elif old != new and window:
+            failures.append(f'obstruction on {layer} differs: {len(new - old)} rectangles added, {len(old - new)} removed')
+        elif old != new:
             notes.append(f'obstruction on {layer}: {len(new - old)} rectangles added, {len(old - new)} removed')
     if before['comments'] != after['comments']:
         notes.append('comment lines differ')

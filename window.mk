@@ -132,5 +132,29 @@ window-check-bad:
 	  --before tests/cases/window_skew/before --after tests/cases/window_skew/after,tests/cases/window_skew/expected.txt)
 
 # the 1.2 configuration's lock, design and bench, and the checks on bad inputs
-window-ci: window-check-bad $(ECO_BUILD)/design.json
+window-ci: window-check-bad hotspot-bad $(ECO_BUILD)/design.json
 	signoff run signoff/dsp_tile_window.toml --only lock,design,bench -j 4 --out build/signoff/window-ci
+
+# standard-cell power density of the FIR workload on the window's layout, from the per-instance
+# power of sign-off's power check, and the picture of it
+HOTSPOT_POWER = build/signoff/dsp_tile_window/power/instances.tsv
+
+.PHONY: hotspot hotspot-bad
+hotspot: $(WINDOW_BUILD)/6_final.odb
+	@mkdir -p $(WINDOW_BUILD)/hotspot doc/images
+	$(WINDOW_PYTHON) scripts/hotspot/power_map.py --power $(HOTSPOT_POWER) --def $(WINDOW_BUILD)/6_final.def \
+	  --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef --out $(WINDOW_BUILD)/hotspot/power_map.txt \
+	  --image doc/images/dsp_tile_hotspot.png
+
+hotspot-bad:
+	$(call window_expect_failure,hotspot-bad,$(WINDOW_PYTHON) scripts/hotspot/power_map.py \
+	  --power tests/cases/hotspot/instances.tsv --def tests/cases/hotspot/placed.def --settings flow/settings.tcl \
+	  --lef-dir $(PLATFORM)/lef --out $(WINDOW_BUILD)/bad/hotspot.txt --image $(WINDOW_BUILD)/bad/hotspot.png,\
+	  tests/cases/hotspot/expected.txt)
+
+# the record's table of the nets routed again
+WINDOW_NETS_RECORD = runs/2026-12-21-window-nets.tsv
+.PHONY: window-record
+window-record: window-changes window-slack
+	$(WINDOW_PYTHON) scripts/window/record.py --changes $(WINDOW_BUILD)/changes.tsv --before $(WINDOW_BUILD)/trial/slack_before.tsv \
+	  --trial $(WINDOW_BUILD)/trial/slack_global.tsv --after $(WINDOW_BUILD)/slack_after.tsv --out $(WINDOW_NETS_RECORD)

@@ -18,6 +18,6 @@ foreach name [split [string trim [read [open $::env(NETS)]]] \n] {
     set value [get_property [lindex $driver 0] $side]
     lappend figures [expr {[string is double -strict $value] ? [format %.1f $value] : "none"}]
   }
-  puts $out [join [concat $name $figures] \t]
+  puts $out "$name\t[join $figures \t]"
 }
 close $out

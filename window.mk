@@ -33,16 +33,20 @@ window-trial: $(WINDOW_PLAN)/blockages.tcl
 	grep -h "^window:\|^timing\|GRT-9010" $(WINDOW_BUILD)/trial/run.log
 
 # the change: the planned nets routed in a scratch design in which every other net is special
-# wiring, since the router otherwise moves neighbours and clock nets far from the window, then
-# their wiring put into the 1.1 DEF and the database read from it
+# wiring, since the router otherwise moves neighbours and clock nets far from the window, and in
+# which guards on the tracks beside the clock wires that 1.1 leaves empty keep new wires from
+# coupling to the clock; then their wiring put into the 1.1 DEF and the database read from it
 $(WINDOW_BUILD)/route.inputs: $(WINDOW_PLAN)/blockages.tcl $(WINDOW_START)/6_final.odb flow/settings.tcl flow/window.tcl \
-  flow/window_route.tcl flow/window_db.tcl scripts/window/hold_def.py scripts/window/splice_def.py FORCE
+  flow/window_route.tcl flow/window_db.tcl scripts/window/hold_def.py scripts/window/splice_def.py scripts/window/clock_guard.py FORCE
 	$(hash_inputs)
 
 $(WINDOW_BUILD)/5_window.odb: $(WINDOW_BUILD)/route.inputs
 	$(WINDOW_PYTHON) scripts/window/hold_def.py --def $(WINDOW_START)/6_final.def --tech-lef $(TECH_LEF) \
 	  --route $(WINDOW_PLAN)/reroute.txt --out $(WINDOW_BUILD)/scratch.def
+	$(WINDOW_PYTHON) scripts/window/clock_guard.py --def $(WINDOW_START)/6_final.def --tech-lef $(TECH_LEF) \
+	  --out $(WINDOW_BUILD)/guards.tcl
 	BUILD=$(WINDOW_BUILD) REPORT_DIR=$(WINDOW_BUILD) SCRATCH_DEF=$(WINDOW_BUILD)/scratch.def BLOCKAGES=$(WINDOW_PLAN)/blockages.tcl \
+	  GUARDS=$(WINDOW_BUILD)/guards.tcl \
 	  ROUTED_DEF=$(WINDOW_BUILD)/scratch_routed.def \
 	  $(LAYOUT) flow/window_route.tcl > $(WINDOW_BUILD)/route.log 2>&1 || { tail -20 $(WINDOW_BUILD)/route.log; exit 1; }
 	grep -h "^window:\|GRT-9010\|Number of violations" $(WINDOW_BUILD)/route.log | tail -6

@@ -23,6 +23,16 @@ foreach blockage $window_blockages {
 }
 puts "window: [llength $obstructions] blockage rectangles on $window_layers"
 
+# guards on the empty tracks beside the clock wires keep the new wires from coupling to them
+if {[info exists ::env(GUARDS)] && $::env(GUARDS) ne ""} {
+  source $::env(GUARDS)
+  foreach guard $clock_guards {
+    lassign $guard layer x0 y0 x1 y1
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  puts "window: [llength $clock_guards] guards beside the clock wires"
+}
+
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $::env(REPORT_DIR)/window_congestion.rpt -verbose

@@ -4,8 +4,10 @@ import csv
 import sys
 from pathlib import Path
 
-# extraction of the same clock wires with other neighbours moves an arrival by a few tenths of a ps
-NOISE_PS = 1.0
+# the two extractions of the same 1.1 layout, the layout tool's and OpenROAD's, put the SRAM clock
+# pins up to 4.9 ps apart, so a change under 2 ps is within what extraction can tell, while new
+# wires beside the clock wires moved them by 5.6 ps in the first window route
+NOISE_PS = 2.0
 
 
 def read(folder, corner):

@@ -6,7 +6,9 @@ case that shows it. R1 to R13 were found in the plan before design work began.
 R14 was found later, in the instruction-cache fill and the ordering rules of
 program memory. R15 to R17 are cases that the plan left open and the interface
 settles, each checked by a directed test on the RTL as built. R19 was found in
-the RTL of release 1.0 after hand-off and is fixed in release 1.1 by an ECO. The fixes are carried by ``doc/spec.rst`` and
+the RTL of release 1.0 after hand-off and is fixed in release 1.1 by an ECO.
+R20 to R24 were found in the plan of release 1.2, which opens an access
+window over the keep-out for the top's monitor, and in its first layout run. The fixes are carried by ``doc/spec.rst`` and
 ``doc/interface.rst``, and the last column names the testbench run, flow run
 or sign-off check that covers each finding. The bench runs are described in
 ``doc/verification.rst``.
@@ -238,3 +240,86 @@ or sign-off check that covers each finding. The bench runs are described in
        from four cycles before to four after the RUN packet and sends the two
        packets back to back and one cycle apart; it fails on the 1.0 RTL
        (``make eco-bench-release-1.0``)
+   * - R20
+     - A routing blockage over the whole window overlaps the straps and via
+       arrays that stay in it, and counts as wide metal, so the router
+       reports spacing against it. Wires that pass within 0.072 um of the
+       window without entering it are not routed again and become markers.
+     - high
+     - Each window layer's blockage is the window less every shape that
+       stays (straps, their vias and the held clock wires of R22), each
+       grown by the wide-metal spacing of 0.072 um. Every signal net with a
+       shape within 0.072 um of the window is routed again, 198 nets on the
+       1.1 layout. The blockages serve the route only and are removed before
+       the final database is written.
+     - the window stage, which fails on any router marker; sign-off's
+       routing and drc checks on the 1.2 layout; the window check
+       (``make window-check``), which fails on the 1.1 layout
+   * - R21
+     - The abstract writer opened the whole placement blockage on every
+       obstructed layer, so the straps and vias inside the window would
+       vanish from the abstract and a top could route over them, while a
+       route on the abstract alone reports no marker. The abstract check
+       still expected the keep-out closed on M5 to M7.
+     - high
+     - The abstract opens each window layer over the window box only and
+       writes every shape that stays inside it as an obstruction of its own
+       size. Its check takes the window and allows only obstructions inside
+       it no wider than a strap and covering at most a quarter of it. The
+       comparison with release 1.1's abstract allows differences only inside
+       the window and lists them. A scratch top routes a stand-in monitor's
+       16 signals and two supplies from M8, and its wires are checked for
+       shorts and spacing against the tile's own shapes in the DEF.
+     - ``make handoff-check`` (abstract check, comparison with release 1.1,
+       scratch-top route and DEF check on 1.2, the same route failing on
+       release 1.1's abstract), and the bad cases of ``make
+       handoff-check-bad``
+   * - R22
+     - A detour adds delay that a metal-only change cannot repair with
+       cells. A clock net in the window would move the SRAM clock pins
+       against the registers (24.4 ps of the 30 ps limit at FF) and the
+       insertion delay that the top balances to, and the frozen clock-tree
+       kind compares cells, not wires. On the 1.1 layout 14 clock nets cross
+       the square, the root net ``clknet_0_clk`` east to west across all of
+       it, so no window of 10 x 10 um avoids the clock wires. An incremental
+       route on the 1.1 database rewired 29 clock nets and 602 other nets
+       far from the window.
+     - high
+     - The 14 clock nets are held like the straps: their wires stay, the
+       blockages leave them out, and the abstract writes them as
+       obstructions. The planned nets are routed in a scratch design in which
+       every other net is special wiring that the router cannot move, and
+       only their wiring is put into the 1.1 DEF. New wires couple to the
+       clock wires that they pass, which moved the SRAM clock arrivals by up to
+       5.6 ps in a first run with nothing else changed, so the route keeps
+       them off every track beside a clock wire on M4 to M7 that 1.1 leaves
+       empty. A trial on a copy lists the planned nets with their slack before
+       and at global route.
+     - ``make window-changes``, which fails if any clock or held net has new
+       wiring (none, and 198 nets rewired); ``make window-skew``, SRAM clock
+       arrival and skew at SS and FF against 1.1 within 1 ps; the change's
+       record with each net's length and slack before and after
+   * - R23
+     - The map of power density would name a macro, not the PEs. The
+       standard cells draw about 10 mW over about 10,000 um2, about 0.03 mW
+       a 5 um bin, while a macro's Liberty figure of about 2.3 mW over its
+       area exceeds that many times, from a typical-only estimate.
+     - medium
+     - The map spreads each standard cell's power over its own box in 5 um
+       bins, with the activity of sign-off's power check on the FIR
+       workload, gives the peaks of PE X and PE Y and their distances from
+       the square's centre, and lists macro power apart as an estimate.
+     - ``make hotspot`` and its figures in the integration notes, section
+       Hot spot
+   * - R24
+     - A fixed 10 x 10 um window gives back too little of the square, and a
+       window sized without counts can overflow the strips beside it.
+     - medium
+     - The window is sized before the layout run from the 1.1 routed DEF:
+       the nets that cross it on M5, M6 and M7 against the tracks beside it
+       that are clear over its span, then a global route of the planned nets
+       around the blockages on a copy. It takes the whole square but the
+       0.30 um strip west of the M7 VSS strap's gap, 14.70 x 15.00 um.
+     - the counts and the choice in the change's record (``make
+       window-plan``), the trial's global route (``make window-trial``) and
+       the window stage's routes without overflow

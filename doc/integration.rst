@@ -64,7 +64,10 @@ Keep-out
 
 The keep-out is a 15 x 15 um square centred one third of the width from the
 west edge and halfway up. It spans x = 46.50 to 61.50 um and y = 55.14 to
-70.14 um, with its centre at (54.00, 62.64).
+70.14 um, with its centre at (54.00, 62.64). The top places the chip's
+thermal and process monitor in it. From release 1.2 an access window inside
+the square carries no tile signal wire and no signal via on M5, M6 and M7, so
+the top can reach the monitor from M8.
 
 =============== ================================ ==============================
 Layer           In the layout                    In the abstract LEF
@@ -73,15 +76,115 @@ placement       no tile cells, rows cut at the   not applicable
                 edge of the square
 implants        none from the tile               open
 M1 to M4        no tile wires and no power grid  open
-M5 to M7        tile signal wires and power      obstructed, as over the whole
-                straps cross the square          die
+M5 to M7        in the window only straps, their open over the window but for
+                vias and 14 clock wires; signal  those shapes, each written as
+                wires elsewhere in the square    an obstruction of its own size
 M8, M9          free for the top                 not obstructed
 =============== ================================ ==============================
 
-The tile provides no supply inside the square. It reserves no tracks on M5 to
-M7 for a connection from the top down to the monitor, and the abstract
-obstructs those layers over the square. Such a connection needs tracks kept
-free there in a later layout.
+The monitor as the tile assumes it has up to 16 signal pins and VDD and VSS,
+all on M4 or below and inside the square. Its signals and its supplies come
+from the top's own M8 down through the window, so the tile provides no supply
+pin in the square. The straps inside the window carry the tile's current and
+stay obstructions, and the abstract's supply pins are the M7 straps as in
+release 1.1.
+
+Access window
+~~~~~~~~~~~~~
+
+The window spans x = 46.80 to 61.50 um and y = 55.14 to 70.14 um
+(14.70 x 15.00 um). Its west edge lies in the gap between the M7 VSS strap
+that straddles the square's west edge and the M7 VDD strap east of it, and
+its other edges lie on the square's, in gaps of the straps. Inside it the
+tile keeps these shapes on M5 to M7:
+
+=========== ===================================================================
+Layer       Shapes kept in the window
+=========== ===================================================================
+M5          VSS and VDD straps at x = 51.00 to 51.31 um and 56.40 to 56.71 um,
+            0.12 um wide, and the clock wires below
+M6          VSS and VDD straps at y = 56.53 to 57.20, 61.93 to 62.60 and
+            67.33 to 68.00 um, 0.288 um wide, and the clock wires below
+M7          a VDD strap at x = 47.11 to 47.66 um and a VSS and VDD pair at
+            56.89 to 58.46 um, 0.544 um wide, and the clock wires below
+V5, V6      the straps' via arrays where M5 meets M6 and M6 meets M7, and the
+            clock nets' own vias
+=========== ===================================================================
+
+The clock wires are those of 14 nets of the tile's clock tree, held exactly
+as in release 1.1 so that no clock arrival changes: ``clknet_0_clk`` (the
+root, east to west across the whole window on M6 at y = 63.87 um),
+``clknet_3_1__f_clk``, ``clknet_leaf_2_clk``, ``clknet_leaf_16_clk``,
+``clknet_0_u_seq__0223_``, ``clknet_0_u_pe_x__0247_``,
+``clknet_0_u_pe_x__0248_``, ``clknet_leaf_0_u_pe_y__0248_`` and six leaf nets
+of PE Y's register file. No window of 10 x 10 um in the square avoids them.
+The abstract gives every kept shape, and the top must keep the layer's
+spacing from it (0.072 um from the straps, which are wide metal).
+
+=========== ============================== ================================
+Layer       Open to the top in the window  Tracks clear across the window
+=========== ============================== ================================
+M5          202.8 um2                      258 of 306 (vertical, 0.048 um)
+M6          169.7 um2                      150 of 234 (horizontal, 0.064 um)
+M7          186.4 um2                      179 of 229 (vertical, 0.064 um)
+M5 to M7    131.0 um2 open on all three    not applicable
+=========== ============================== ================================
+
+The open area counts the window less each kept shape grown by 0.072 um. A via
+stack from M8 down to the monitor's M4 pins may stand anywhere in the area
+open on all three layers. Its rectangles are written by ``make window-plan``
+to ``build/window/plan/open.txt``, and the abstract's obstructions give the
+same area. The scratch-top check of the hand-off routes a stand-in monitor of
+8 x 8 um at (49.5, 55.5) um, with 16 signal pins and VDD and VSS on M4, from
+M8 ports above its pins, with no router marker, no short and no spacing
+violation against the tile's real shapes.
+
+Hot spot
+~~~~~~~~
+
+The monitor is meant to sit over the PE hot spot. The map below spreads each
+standard cell's power on the FIR workload over the cell's own box, in 5 um
+bins from the die's south-west corner, with the activity that sign-off's power
+check reads (``make hotspot``, run on the 1.2 sign-off's power of each
+instance). Macro power is left out of the map, because its figures are
+estimates on typical-only views and a macro's 2.3 mW would outweigh any bin
+of standard cells.
+
+.. image:: images/dsp_tile_hotspot.png
+   :width: 700
+   :alt: standard-cell power per 5 um bin, with PE X, PE Y, the macros and
+         the keep-out outlined
+
+================================================ =========================
+Figure                                           Value
+================================================ =========================
+standard-cell power, FIR workload, TT            10.43 mW
+PE X and PE Y                                    5.57 mW (53% of it)
+PE X peak bin, centre                            (32.5, 72.5) um, 0.050 mW
+PE X peak from the square's centre               23.7 um
+PE Y peak bin, centre                            (22.5, 42.5) um, 0.051 mW
+PE Y peak from the square's centre               37.4 um
+PE power within 10 um of the square's centre     0.069 mW, 1.2% of PE power
+                                                 (PE X 0.7%, PE Y 1.7%)
+highest bin of all standard cells                (57.5, 72.5) um, 0.095 mW,
+                                                 10.5 um from the centre,
+                                                 about half of it clock
+                                                 buffers at the top level
+macros, Liberty figures (estimate)               34.1 mW, 2.28 mW each but
+                                                 the cache data macro at
+                                                 4.44 mW
+================================================ =========================
+
+The PEs' power does not peak over the square. The placer spread both PEs
+through the band and into the macro channels, PE X mostly east of the
+keep-out and PE Y south and south-west of it, rather than PE X west and PE Y
+east as the floorplan intends, and no region holds them. A monitor in the
+square therefore reads the band's temperature about 24 um from PE X's peak
+and 37 um from PE Y's. Placement is frozen in a metal-only release. A
+derivative that wants the monitor over a PE would fence each PE beside the
+square (or move the square to a PE's peak), which changes placement, the
+clock tree and every routed layer, and so needs a full layout and a new
+sign-off.
 
 
 Power

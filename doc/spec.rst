@@ -388,7 +388,9 @@ The keep-out is a 15 x 15 um square, centred vertically, with its centre one
 third of the width from the west edge. It holds the chip's thermal and process
 monitor, which the top places over the PE hot spot. It has a hard placement
 blockage and routing blockages on M1 to M4, and the power grid's lower layers
-stop at its edge. M5 to M7 may cross it.
+stop at its edge. M5 to M7 may cross it, and from release 1.2 an access
+window inside it is kept free of tile signal wires on those layers (see
+Changes after freeze).
 
 Signal routing uses M2 to M7, inside the M1 to M7 that the requirements
 allow, and leaves M1 to the cells' pins. The power grid has M1 and M2 rails along the
@@ -615,6 +617,16 @@ request sets RUNBUSY  earlier dropped the RUN without an error (R19). A RUN that
 or BISTBUSY           refuses that cycle's BIST start with BISTBUSY, and a RUN that
 (release 1.1)         meets a starting BIST sets RUNBUSY. The change is made as an
                       ECO on the routed 1.0 database, whose RTL stays as released.
+Access window over    The top could not reach the monitor in the keep-out, because
+the keep-out, M5 to   the tile's signal wires crossed the square on M5 to M7 and the
+M7 free of tile       abstract closed those layers over the whole die. Inside
+signal wires in x =   the window the power straps, their vias and 14 clock wires of
+46.80 to 61.50 um,    the tree stay, and the abstract writes them as obstructions.
+y = 55.14 to 70.14 um The monitor takes its signals and supplies from the top's M8
+(release 1.2)         through the window. The change is metal only, on the routed
+                      1.1 database: 198 nets are routed again and no cell changes.
+                      The window and its figures are given in the integration
+                      notes, section Keep-out.
 ===================== ==============================================================
 
 References

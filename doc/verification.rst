@@ -294,6 +294,51 @@ at the BIST engine. Each must fail the run, and a change to a comment must
 leave the check failing.
 
 
+Release 1.2
+-----------
+
+Release 1.2 opens an access window over the keep-out in metal alone, on the
+routed 1.1 database (R20 to R24 in the design review). Its RTL, netlist and
+cells are those of release 1.1, so the bench, gate simulation, coverage and
+mutant runs of ``signoff/dsp_tile_window.toml`` repeat those of 1.1 on the
+patched copy, and the checks that judge the change are on the layout:
+
+================== ===========================================================
+Check              What it reads and what fails it
+================== ===========================================================
+frozen (sign-off)  the rebuilt 1.1 final DEF as the start, keeping pins, pin
+                   order, outline, netlist, clock-tree cells and base layers
+                   (cells and fill in their places); goals of no cell added,
+                   removed, moved or resized and at most 300 nets routed again
+window check       the final DEF and GDS: any signal shape of the tile on M5
+                   to M7 or V4 to V7 inside the window, other than the held
+                   clock shapes equal to 1.1's, fails
+wiring changes     the 1.1 and 1.2 DEFs: a clock or held net with new wiring,
+                   or a net added or removed, fails
+SRAM clock pins    the skew check's tables of 1.1 and 1.2 at SS and FF: an
+                   arrival or skew that moves by more than 1 ps fails
+scratch top        the 1.2 abstract with a stand-in monitor, routed from M8;
+                   a router marker, an unjoined pin, or a short or spacing
+                   violation against the tile's DEF shapes fails, and the
+                   same route must fail on release 1.1's abstract
+abstract           the window open but for obstructions no wider than a strap
+                   over at most a quarter of it, and every difference from
+                   release 1.1's abstract inside the window
+================== ===========================================================
+
+``make signoff`` rebuilds releases 1.0, 1.1 and 1.2, compares the rebuilt 1.0
+and 1.1 final DEFs with the content hashes in ``runs/release-defs.sha256``,
+and then runs sign-off, the project's own checks, the window check, the
+wiring and SRAM clock comparisons and the equivalence of the 1.2 netlist. The
+sign-offs of 1.0 and 1.1 are ``make signoff-1.0`` and ``make signoff-1.1``.
+
+CI adds the 1.2 configuration's lock, design and bench, the window check on
+its small cases (``tests/cases/window``), the wiring and SRAM clock
+comparisons on bad inputs, the hot-spot map on a bad input, the abstract's
+window cases and the scratch-top route on release 1.1's abstract
+(``tests/cases/handoff``), and a wrong release hash.
+
+
 Open items
 ----------
 

@@ -23,8 +23,8 @@ include tools/layout.mk
 -include checks.mk
 include verify.mk
 include eco.mk
-include tools/eco.mk
 include window.mk
+include tools/eco.mk
 include handoff.mk
 
 # the scan chain file of the hand-off, written from the final netlist
@@ -140,7 +140,7 @@ SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb eco-frozen release-defs
 	signoff run signoff/dsp_tile_window.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
 	  $(MAKE) checks $(WINDOW_CHECKS) || status=1; \
-	  $(MAKE) window-check window-changes window-skew || status=1; \
+	  $(MAKE) window-check window-check-release-1.1 window-changes window-skew || status=1; \
 	  $(MAKE) window-equiv || status=1; exit $$status
 
 # the sign-offs of the earlier releases, which release 1.2 does not run again

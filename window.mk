@@ -162,3 +162,10 @@ WINDOW_NETS_RECORD = runs/2026-12-21-window-nets.tsv
 window-record: window-changes window-slack
 	$(WINDOW_PYTHON) scripts/window/record.py --changes $(WINDOW_BUILD)/changes.tsv --before $(WINDOW_BUILD)/trial/slack_before.tsv \
 	  --trial $(WINDOW_BUILD)/trial/slack_global.tsv --after $(WINDOW_BUILD)/slack_after.tsv --out $(WINDOW_NETS_RECORD)
+
+# M5 to M7 around the keep-out, release 1.1 beside release 1.2, with the window outlined
+.PHONY: image-window
+image-window: $(WINDOW_BUILD)/6_final.odb
+	mkdir -p doc/images
+	$(WINDOW_KLAYOUT) scripts/window/picture_window.py --before $(WINDOW_START)/6_final.gds --after $(WINDOW_BUILD)/6_final.gds \
+	  --window flow/window.tcl --out doc/images/dsp_tile_window.png

@@ -29,3 +29,18 @@ dsp_tile_eco,setup_slack_ns,0.049314
 dsp_tile_eco,synth_cells,33065
 dsp_tile_eco,timed_endpoints,36857
 dsp_tile_eco,wire_length_um,389968
+dsp_tile_window,bench_fir_macs_per_cycle,1.94
+dsp_tile_window,cell_area_um2,5659.74
+dsp_tile_window,core_area_um2,19073
+dsp_tile_window,die_area_um2,20295.4
+dsp_tile_window,excepted_endpoints,36
+dsp_tile_window,exceptions,14
+dsp_tile_window,hold_slack_ns,0.019502
+dsp_tile_window,max_delays_ns,1.25
+dsp_tile_window,multicycles,7
+dsp_tile_window,period_ns,1.25
+dsp_tile_window,power_mw,52.9379
+dsp_tile_window,setup_slack_ns,0.034109
+dsp_tile_window,synth_cells,33065
+dsp_tile_window,timed_endpoints,36857
+dsp_tile_window,wire_length_um,393230

@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--before', required=True)
     parser.add_argument('--after', required=True)
+    parser.add_argument('--labels', nargs=2, default=['Release 1.0', 'Release 1.1'])
     args = parser.parse_args()
 
     reports = []
@@ -43,10 +44,11 @@ def main():
                 values.append(f'{value:,.0f}')
         table.append((label + (f' ({unit})' if unit else ''), values[0], values[1]))
 
-    widths = [max(len(row[i]) for row in table + [('Figure', 'Release 1.0', 'Release 1.1')]) for i in range(3)]
+    heading = ('Figure', *args.labels)
+    widths = [max(len(row[i]) for row in table + [heading]) for i in range(3)]
     rule = ' '.join('=' * width for width in widths)
     print(rule)
-    print(' '.join(text.ljust(width) for text, width in zip(('Figure', 'Release 1.0', 'Release 1.1'), widths)).rstrip())
+    print(' '.join(text.ljust(width) for text, width in zip(heading, widths)).rstrip())
     print(rule)
     for row in table:
         print(' '.join(text.ljust(width) for text, width in zip(row, widths)).rstrip())

@@ -85,9 +85,13 @@ M8, M9          free for the top                 not obstructed
 The monitor as the tile assumes it has up to 16 signal pins and VDD and VSS,
 all on M4 or below and inside the square. Its signals and its supplies come
 from the top's own M8 down through the window, so the tile provides no supply
-pin in the square. The straps inside the window carry the tile's current and
-stay obstructions, and the abstract's supply pins are the M7 straps as in
-release 1.1.
+pin in the square. The straps inside the window are the tile's own M5 to M7
+grid, which carries the PEs' current and noise, and a monitor fed from them
+would draw through the tile's grid behind the top's feed points, while the
+top's M8 straps run directly above the window. The straps there stay
+obstructions, the abstract's supply pins are the M7 straps as in release 1.1,
+and the tile's IR drop was run again on the 1.2 layout (1.36% on VDD and 1.35%
+on VSS, estimates, as in 1.1).
 
 Access window
 ~~~~~~~~~~~~~
@@ -247,19 +251,20 @@ under Figures of the release run.
 Figures of the release run
 --------------------------
 
-These figures were measured by the release 1.1 sign-off run on the ECO layout
-(commit e40f423), and the SRAM clock figures by the project's clock-skew check
-on the same layout. Release 1.0's figures differ by at most 0.1 ps or 0.1%
-(``runs/2026-12-21-release-1.1.rst``).
+These figures were measured by the release 1.2 sign-off run on the window's
+layout (commit c5be03e), and the SRAM clock figures by the project's clock-skew
+check on the same layout. Release 1.1's are in
+``runs/2026-12-21-release-1.1.rst``, and the two are compared in
+``runs/2026-12-21-release-1.2.rst``.
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 244.5 ps
-clock insertion delay, FF                                138.1 ps
-clock skew                                               52.0 ps
-port registers against the mean arrival, worst           36.9 ps
-SRAM clock pins against their registers, SS and FF       43.4 ps and 24.4 ps
+clock insertion delay, mean arrival at the registers, SS 244.7 ps
+clock insertion delay, FF                                138.2 ps
+clock skew                                               53.4 ps
+port registers against the mean arrival, worst           38.0 ps
+SRAM clock pins against their registers, SS and FF       43.6 ps and 24.4 ps
 static IR drop, worst rail                               1.36% (9.49 mV), estimate
 power on the FIR workload, TT                            52.9 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
@@ -406,9 +411,9 @@ Budgets count from the mean clock arrival at the tile's registers. With
 ``scan_mode`` high the macros are bypassed, and the logic around each of them
 is controllable and observable through the bypass registers.
 
-The chains below were read from the hand-off chain file of release 1.1, which
-equals that of release 1.0 (layout run 11), since the ECO left every scan
-connection as it was. The SDFH
+The chains below were read from the hand-off chain file of release 1.2, which
+equals those of releases 1.1 and 1.0 (layout run 11), since neither the ECO
+nor the window changed a scan connection. The SDFH
 scan cells have only an inverted output, so each cell inverts the shifted
 data, and a chain of odd length delivers its input inverted at its output.
 The hand-off chain file gives the order of the flops and the polarity of each
@@ -439,9 +444,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the layout,
-which for release 1.1 is the ECO's. Its abstract equals release 1.0's line
-for line, outline, pins and obstructions alike, so a top built against the
-1.0 abstract needs no change.
+which for release 1.2 is the window's. Its abstract equals release 1.1's in
+outline, pins and every obstruction outside the window, and inside the
+window it replaces the closed M5 to M7 by the shapes that stay there, so a
+top built against the 1.1 abstract needs no change beyond the monitor's
+connections. ``make handoff-check`` lists each difference.
 
 ================= ==========================================================================
 View              Contents
@@ -451,7 +458,8 @@ GDS               the layout, with the 14 macros placed as empty cells of their 
                   treat them as black boxes
 abstract LEF      outline, signal pins, VDD and VSS pins on M7, and obstructions over the
                   die on M1 to M7 and the implants, open at the keep-out on M1 to M4 and
-                  the implants
+                  the implants, and open at the window on M5 to M7 but for the straps,
+                  their vias and the held clock wires, each an obstruction
 Liberty           timing models of func and of shift at SS and at FF, with the insertion
                   delay in their arcs and no driving cells at the inputs (the boundary
                   of bist equals that of func)
@@ -467,7 +475,9 @@ scan chain file   for each chain its pins, the order of its flops, its length an
 ================= ==========================================================================
 
 ``make handoff-check`` reads the views back as a top would. It checks the LEF
-outline, pins, supply pins and obstructions against the pin map, the GDS top
+outline, pins, supply pins and obstructions against the pin map, the window
+against its rule and against release 1.1's abstract, routes the stand-in
+monitor from a scratch top and checks those wires against the tile's DEF, the GDS top
 cell, die box and macro cells, the chain file against the netlist, loads each
 SDC alone in a timing session, compares each timing model's port arcs with
 flat timing of the hand-off netlist and parasitics, and rebuilds sign-off's

@@ -153,8 +153,8 @@ signoff-1.1: $(ECO_BUILD)/6_final.odb eco-frozen
 	  $(MAKE) checks $(ECO_CHECKS) || status=1; \
 	  $(MAKE) eco-equiv || status=1; exit $$status
 
-# the rebuilt 1.0 and 1.1 final DEFs against the content hashes of their releases
-release-defs: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+# the rebuilt 1.0, 1.1 and 1.2 final DEFs against the content hashes of their releases
+release-defs: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb
 	grep -v '^#' runs/release-defs.sha256 | sha256sum --check --strict -
 
 release-defs-bad:
@@ -164,6 +164,13 @@ release-defs-bad:
 	@grep -qF -f tests/cases/release_defs/expected.txt build/release_defs_bad.log || \
 	  { echo "release-defs-bad: no line of tests/cases/release_defs/expected.txt in build/release_defs_bad.log"; exit 1; }
 	@echo "release-defs-bad: $$(head -1 build/release_defs_bad.log)"
+	@test "$$(cmp -l tests/cases/hotspot/placed.def tests/cases/release_defs/changed_byte.def | wc -l)" = 1 || \
+	  { echo "release-defs-bad: changed_byte.def does not differ from its original in exactly one byte"; exit 1; }
+	@if grep -v '^#' tests/cases/release_defs/changed_byte.sha256 | sha256sum --check --strict - > build/release_defs_byte.log 2>&1; then \
+	  echo "release-defs-bad: a DEF with one changed byte passed"; exit 1; fi
+	@grep -qxF "tests/cases/release_defs/changed_byte.def: FAILED" build/release_defs_byte.log || \
+	  { echo "release-defs-bad: no FAILED line for changed_byte.def in build/release_defs_byte.log"; exit 1; }
+	@echo "release-defs-bad: $$(head -1 build/release_defs_byte.log)"
 
 # the project's checks on the ECO and window layouts; utilization is judged where 1.0 placed every
 # cell, since neither places cells of its own there

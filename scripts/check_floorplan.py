@@ -19,7 +19,9 @@ PIN_SIDES = [
 SOUTH_ROW = ["u_dm.g_bank[0]", "u_dm.g_bank[1]", "u_dm.g_bank[2]", "u_dm.g_bank[3]", "u_dm.g_bank[4]", "u_dm.g_bank[5]"]
 NORTH_ROW = ["u_pm.g_bank[0]", "u_pm.g_bank[1]", "u_pm.g_bank[2]", "u_pm.g_bank[3]", "u_dm.g_bank[6]", "u_dm.g_bank[7]"]
 CACHE = ["u_icache.u_data.u_sram", "u_icache.u_tag.u_sram"]
+CACHE_TAG, CACHE_DATA = CACHE[1], CACHE[0]
 BIN = 10.0
+ROW_HEIGHT = 0.27
 CHAIN_SPREAD = 0.05
 
 
@@ -255,13 +257,54 @@ def check_macros(design, settings, core, sizes, spacing, failures):
     return band
 
 
-def check_density(design, core, band, keepout, sizes, limit, failures):
+def macro_gap(a, b):
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+
+def check_cache_pair(design, settings, core, band, keepout, sizes, spacing, pair, failures):
+    boxes = {}
+    for name in (CACHE_TAG, CACHE_DATA, NORTH_ROW[2 * pair] + ".u_wrap.u_sram", NORTH_ROW[2 * pair + 1] + ".u_wrap.u_sram"):
+        master, location = design["components"].get(name, (None, None))
+        if not location or master not in sizes:
+            failures.check(False, f"{name} is missing or not placed")
+            return
+        boxes[name] = (box_of(location, sizes[master], location[2]), location[2])
+    (tag, tag_orient), (data, data_orient) = boxes[CACHE_TAG], boxes[CACHE_DATA]
+    channel = float(settings["macro_channel"])
+    gap = data[0] - tag[2]
+    failures.check(tag_orient == "FN" and data_orient == "N" and gap > 0,
+                   f"cache pair: {CACHE_TAG} {tag_orient}, {CACHE_DATA} {data_orient} to its east, MY and R0 expected")
+    failures.check(channel - 1e-6 <= gap <= channel + 0.1, f"cache pair: channel {gap:.3f} um against {channel}")
+
+    west, east = (boxes[NORTH_ROW[2 * pair + side] + ".u_wrap.u_sram"][0] for side in (0, 1))
+    span = (min(tag[0], data[0]), max(tag[2], data[2]))
+    failures.check(west[0] - 1e-6 <= span[0] and span[1] <= east[2] + 1e-6,
+                   f"cache pair from x = {span[0]:.3f} to {span[1]:.3f} um, under north pair {pair} ({west[0]:.3f} to {east[2]:.3f})")
+
+    # the macros may sit up to a row lower, where their y is snapped to a grid
+    tops = [band[1] - box[3] for box in (tag, data)]
+    failures.check(all(spacing - 1e-6 <= top <= spacing + ROW_HEIGHT + 1e-6 for top in tops),
+                   f"cache tops {tops[0]:.3f} and {tops[1]:.3f} um below the north row, {spacing:.3f} to "
+                   f"{spacing + ROW_HEIGHT:.3f} um expected")
+    failures.check(all(core[0] - 1e-6 <= box[0] and box[2] <= core[2] + 1e-6 and core[1] - 1e-6 <= box[1] and box[3] <= core[3] + 1e-6
+                       for box in (tag, data)), "cache pair within the core")
+    if keepout:
+        distance = min(macro_gap(tag, keepout), macro_gap(data, keepout))
+        failures.check(distance >= spacing - 1e-6, f"cache pair {distance:.3f} um from the keep-out, {spacing:.3f} um needed")
+
+
+def check_density(design, core, band, keepout, sizes, limit, failures, whole_band=False):
     columns = int((core[2] - core[0]) // BIN)
     rows = int((band[1] - band[0]) // BIN)
+    if whole_band:
+        # partial bins against the east core edge and the north row
+        columns += core[0] + columns * BIN < core[2] - 1e-6
+        rows += band[0] + rows * BIN < band[1] - 1e-6
     blocked = [[0.0] * columns for _ in range(rows)]
     cells = [[0.0] * columns for _ in range(rows)]
-    bins = [[[core[0] + c * BIN, band[0] + r * BIN, core[0] + (c + 1) * BIN, band[0] + (r + 1) * BIN] for c in range(columns)]
-            for r in range(rows)]
+    bins = [[[core[0] + c * BIN, band[0] + r * BIN, min(core[0] + (c + 1) * BIN, core[2]), min(band[0] + (r + 1) * BIN, band[1])]
+             for c in range(columns)] for r in range(rows)]
+    areas = [[(box[2] - box[0]) * (box[3] - box[1]) if whole_band else BIN * BIN for box in line] for line in bins]
     for name, (master, location) in design["components"].items():
         if not location or master not in sizes:
             continue
@@ -277,13 +320,177 @@ def check_density(design, core, band, keepout, sizes, limit, failures):
     worst = (0.0, None)
     for r in range(rows):
         for c in range(columns):
-            free = BIN * BIN - blocked[r][c] - (overlap(keepout, bins[r][c]) if keepout else 0.0)
-            if free > 0.25 * BIN * BIN and cells[r][c] / free > worst[0]:
+            free = areas[r][c] - blocked[r][c] - (overlap(keepout, bins[r][c]) if keepout else 0.0)
+            if free > 0.25 * areas[r][c] and cells[r][c] / free > worst[0]:
                 worst = (cells[r][c] / free, bins[r][c])
-    total_free = sum(BIN * BIN - blocked[r][c] for r in range(rows) for c in range(columns)) - (overlap(keepout, [core[0], band[0], core[2], band[1]]) if keepout else 0)
+    total_free = sum(areas[r][c] - blocked[r][c] for r in range(rows) for c in range(columns)) - (overlap(keepout, [core[0], band[0], core[2], band[1]]) if keepout else 0)
     total_cells = sum(map(sum, cells))
+    if whole_band:
+        if worst[1] is None:
+            failures.check(False, "band density: no bin of the band has a quarter of its area free")
+            return
+        box = worst[1]
+        failures.check(worst[0] <= limit, f"band density {100 * total_cells / total_free:.1f}% from the south row to the north row, "
+                       f"{100 * worst[0]:.1f}% in the fullest bin ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}), "
+                       f"limit {100 * limit:.0f}%")
+        return
     failures.check(worst[0] <= limit, f"band density {100 * total_cells / total_free:.1f}% over the band, "
                    f"{100 * worst[0]:.1f}% in the fullest {BIN:.0f} um bin at ({worst[1][0]:.0f}, {worst[1][1]:.0f}), limit {100 * limit:.0f}%")
+
+
+def read_regions(path):
+    with open(path) as source:
+        text = source.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    regions, groups, unparsed = {}, {}, []
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if not section:
+        return None, None, []
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        points = re.findall(r"\( (-?\d+) (-?\d+) \)", entry)
+        kind = re.search(r"\+ TYPE (\S+)", entry)
+        if words[0] != "-" or len(words) < 2 or not points or len(points) % 2:
+            unparsed.append(" ".join(words))
+            continue
+        corners = [(int(x) / units, int(y) / units) for x, y in points]
+        boxes = [[min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])] for a, b in zip(corners[::2], corners[1::2])]
+        regions[unescape(words[1])] = {"boxes": boxes, "type": kind.group(1) if kind else "none"}
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.M | re.S)
+    for entry in section.group(1).split(";") if section else []:
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            unparsed.append(" ".join(words))
+            continue
+        patterns = []
+        for word in words[2:]:
+            if word == "+":
+                break
+            patterns.append(unescape(word))
+        region = re.search(r"\+ REGION (\S+)", entry)
+        groups[unescape(words[1])] = {"patterns": patterns, "region": unescape(region.group(1)) if region else None}
+    return regions, groups, unparsed
+
+
+def covered_area(boxes, holes=()):
+    # area inside the boxes and outside the holes, on the grid of all their edges
+    xs = sorted({value for box in boxes for value in (box[0], box[2])} | {value for hole in holes for value in (hole[0], hole[2])})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])} | {value for hole in holes for value in (hole[1], hole[3])})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if any(b[0] < x < b[2] and b[1] < y < b[3] for b in boxes) and not any(h[0] < x < h[2] and h[1] < y < h[3] for h in holes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def area_in(box, region_boxes):
+    if any(b[0] <= box[0] and box[2] <= b[2] and b[1] <= box[1] and box[3] <= b[3] for b in region_boxes):
+        return (box[2] - box[0]) * (box[3] - box[1])
+    clipped = [[max(box[0], b[0]), max(box[1], b[1]), min(box[2], b[2]), min(box[3], b[3])] for b in region_boxes]
+    return covered_area([b for b in clipped if b[0] < b[2] and b[1] < b[3]])
+
+
+def members_of(patterns, names):
+    members = set()
+    for pattern in patterns:
+        if "*" in pattern or "%" in pattern:
+            expression = re.compile("".join(".*" if char == "*" else "." if char == "%" else re.escape(char) for char in pattern))
+            members.update(name for name in names if expression.fullmatch(name))
+        elif pattern in names:
+            members.add(pattern)
+    return members
+
+
+def check_regions(design, path, keepout, sizes, limit, failures):
+    regions, groups, unparsed = read_regions(path)
+    if regions is None:
+        failures.check(False, f"no REGIONS section in {path}")
+        return
+    for text in unparsed:
+        failures.check(False, f"regions: unparsed entry '{text[:80]}'")
+    failures.check(bool(groups), f"{len(regions)} regions and {len(groups)} groups in {path}")
+    components = design["components"]
+    macros = [box_of(location, sizes[master], location[2]) for master, location in components.values()
+              if location and master.startswith("fake") and master in sizes]
+    holes = macros + ([keepout] if keepout else [box for layer, box in design["blockages"] if layer == "placement"])
+    placed = {name: box_of(location, sizes[master], location[2]) for name, (master, location) in components.items()
+              if location and master in sizes and not master.startswith("fake")}
+    unknown = sorted(name for name, (master, _) in components.items() if master not in sizes)
+    failures.check(not unknown, f"{len(unknown)} components of a master without a LEF size" + (f", such as {unknown[0]}" if unknown else ""))
+
+    members = {}
+    for group, entry in sorted(groups.items()):
+        found = members_of(entry["patterns"], components)
+        if entry["region"] is None:
+            failures.check(False, f"group {group}: no REGION")
+        else:
+            failures.check(entry["region"] in regions, f"group {group}: region {entry['region']}"
+                           + ("" if entry["region"] in regions else ", not in the REGIONS section"))
+        failures.check(bool(found), f"group {group}: {len(found)} components for {len(entry['patterns'])} names")
+        if entry["region"] in regions:
+            members.setdefault(entry["region"], set()).update(found)
+
+    print(f"      {'region':<12} {'type':<6} {'boxes':>5}  {'area um2':>9}  {'placeable um2':>13}  {'members':>7}  "
+          f"{'member um2':>10}  {'density':>7}  {'outside':>7}  {'non-member um2':>14}")
+    results = []
+    for region, entry in sorted(regions.items()):
+        boxes = entry["boxes"]
+        inside = members.get(region, set())
+        area = covered_area(boxes)
+        placeable = covered_area(boxes, holes)
+        member_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in inside if components[name][0] in sizes)
+        outside = sorted(name for name in inside
+                         if name not in placed or area_in(placed[name], boxes) < (placed[name][2] - placed[name][0]) * (placed[name][3] - placed[name][1]) - 1e-6)
+        bounds = [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
+        others = sum(area_in(box, boxes) for name, box in placed.items()
+                     if name not in inside and overlap(box, bounds) > 0)
+        density = member_area / placeable if placeable > 0 else float("inf")
+        print(f"      {region:<12} {entry['type']:<6} {len(boxes):>5}  {area:>9.2f}  {placeable:>13.2f}  {len(inside):>7}  "
+              f"{member_area:>10.2f}  {100 * density:>6.1f}%  {len(outside):>7}  {others:>14.2f}")
+        results.append((region, boxes, inside, outside, density))
+    for region, boxes, inside, outside, density in results:
+        for box in boxes:
+            print(f"      {region} box ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})")
+    for region, boxes, inside, outside, density in results:
+        failures.check(bool(inside), f"region {region}: {len(inside)} members")
+        failures.check(not outside, f"region {region}: {len(inside) - len(outside)} of {len(inside)} members inside"
+                       + (f", {outside[0]} outside" if outside else ""))
+        failures.check(density <= limit, f"region {region}: density {100 * density:.1f}%, limit {100 * limit:.0f}%")
+
+
+def report_cache_channel(design, sizes, failures):
+    boxes = []
+    for name in (CACHE_TAG, CACHE_DATA):
+        master, location = design["components"].get(name, (None, None))
+        if not location or master not in sizes:
+            failures.check(False, f"cache channel: {name} is missing or not placed")
+            return
+        boxes.append(box_of(location, sizes[master], location[2]))
+    west, east = sorted(boxes)
+    channel = [west[2], max(west[1], east[1]), east[0], min(west[3], east[3])]
+    if channel[0] >= channel[2] or channel[1] >= channel[3]:
+        failures.check(False, "cache channel: the cache macros do not face each other")
+        return
+    count = area = cache_count = cache_area = 0
+    for name, (master, location) in design["components"].items():
+        if not location or master not in sizes or master.startswith(("fake", "TAPCELL")):
+            continue
+        box = box_of(location, sizes[master], location[2])
+        if channel[0] <= (box[0] + box[2]) / 2 < channel[2] and channel[1] <= (box[1] + box[3]) / 2 < channel[3]:
+            count += 1
+            area += sizes[master][0] * sizes[master][1]
+            if name.startswith("u_icache."):
+                cache_count += 1
+                cache_area += sizes[master][0] * sizes[master][1]
+    share = f"{cache_count} ({100 * cache_count / count:.0f}%, {cache_area:.2f} um2)" if count else "0"
+    print(f"      cache channel ({channel[0]:.3f}, {channel[1]:.3f}) to ({channel[2]:.3f}, {channel[3]:.3f}): "
+          f"{count} cells other than taps, {area:.2f} um2, {share} of them under u_icache")
 
 
 def check_utilization(design, core, keepout, sizes, target, failures):
@@ -372,6 +579,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--whole-band", action="store_true",
+                        help="density bins up to the north row and the east core edge, partial bins at both")
+    parser.add_argument("--cache-under-pair", type=int, choices=range(3), metavar="PAIR",
+                        help="the cache pair face to face under this pair of the north row, tag MY on the west")
+    parser.add_argument("--regions", action="store_true",
+                        help="report and check the placed design's REGIONS and GROUPS and the cells in the cache channel")
     args = parser.parse_args()
     settings = read_settings(args.settings)
     with open(args.limits, "rb") as source:
@@ -382,12 +595,23 @@ def main():
     core = check_outline(design, settings, failures)
     keepout = check_keepout(design, settings, core, sizes, failures)
     check_pins(design, failures)
-    band = check_macros(design, settings, core, sizes, read_wide_spacing(args.lef, "M4"), failures)
+    spacing = read_wide_spacing(args.lef, "M4")
+    band = check_macros(design, settings, core, sizes, spacing, failures)
+    if args.cache_under_pair is not None:
+        if band:
+            check_cache_pair(design, settings, core, band, keepout, sizes, spacing, args.cache_under_pair, failures)
+        else:
+            failures.check(False, "cache pair: no macro rows to place it against")
     if keepout:
         check_utilization(design, core, keepout, sizes, float(settings["utilization"]), failures)
     if band:
         spread = read_def(args.global_def) if args.global_def else design
-        check_density(spread, core, band, keepout, sizes, float(settings["band_density_limit"]), failures)
+        check_density(spread, core, band, keepout, sizes, float(settings["band_density_limit"]), failures, args.whole_band)
+    elif args.whole_band:
+        failures.check(False, "band density: no macro rows to bound the band")
+    if args.regions:
+        check_regions(design, args.def_file, keepout, sizes, float(settings["band_density_limit"]), failures)
+        report_cache_channel(design, sizes, failures)
     check_chains(design, settings, failures)
     check_layers(settings, limits, failures)
     print(f"{len(failures.items)} failed")

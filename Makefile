@@ -14,7 +14,7 @@ comma = ,
 space = $(empty) $(empty)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish timing signoff signoff-1.0 signoff-1.1 release-defs release-defs-bad check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image image-routed tool-versions FORCE
+.PHONY: all synth floorplan place cts route eco finish timing signoff signoff-1.0 signoff-1.1 signoff-1.2 release-defs release-defs-bad check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image image-routed tool-versions FORCE
 
 all: place
 
@@ -24,8 +24,12 @@ include tools/layout.mk
 include verify.mk
 include eco.mk
 include window.mk
+include v2.mk
 include tools/eco.mk
 include handoff.mk
+include hotspot.mk
+include floorplan_v2.mk
+include trialpower.mk
 
 # the scan chain file of the hand-off, written from the final netlist
 CHAIN_FILE_RULE = python3 scripts/checks/chain_file.py write --netlist $(HANDOFF_BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt
@@ -131,19 +135,26 @@ timing-%: $(TIMING_DATABASE)
 	  $(LAYOUT) flow/timing.tcl > $(BUILD)/timing_$*.log 2>&1 || { grep -h "^timing\|Error" $(BUILD)/timing_$*.log; exit 1; }
 	grep -h "^timing" $(BUILD)/timing_$*.log
 
-# release 1.2 sign-off: releases 1.0 and 1.1 rebuilt and held to the DEFs that they were signed
-# off from, then sign-off, the project's own checks and the equivalence on the window's layout.
-# RECORD=1 writes the run's figures to runs/signoff.csv, against which later runs are compared.
+# release 2.0 sign-off: releases 1.0, 1.1 and 1.2 rebuilt and held to the DEFs that they were
+# signed off from, then sign-off, the project's own checks, the window and hot-spot checks and the
+# equivalence on the 2.0 layout. RECORD=1 writes the run's figures to runs/signoff.csv, against
+# which later runs are compared.
 RECORD ?= 0
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
-signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb eco-frozen release-defs
+signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb eco-frozen release-defs
+	signoff run signoff/dsp_tile_v2.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
+	  $(MAKE) checks $(V2_CHECKS) || status=1; \
+	  $(MAKE) v2-window-check v2-window-check-release-1.1 hotspot-bars || status=1; \
+	  $(MAKE) v2-equiv || status=1; exit $$status
+
+# the sign-offs of the earlier releases, which release 2.0 does not run again
+signoff-1.2: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb eco-frozen release-defs
 	signoff run signoff/dsp_tile_window.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
 	  $(MAKE) checks $(WINDOW_CHECKS) || status=1; \
 	  $(MAKE) window-check window-check-release-1.1 window-changes window-skew || status=1; \
 	  $(MAKE) window-equiv || status=1; exit $$status
 
-# the sign-offs of the earlier releases, which release 1.2 does not run again
 signoff-1.0: $(BUILD)/6_final.odb
 	signoff run signoff/dsp_tile.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
 	  $(MAKE) checks BUILD=$(BUILD) || status=1; exit $$status
@@ -202,7 +213,7 @@ early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
 
 ci-flow: check-floorplan check-floorplan-bad equiv early
 
-ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow eco-ci window-ci release-defs-bad
+ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow eco-ci window-ci v2-ci release-defs-bad
 
 # IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
 power-sources: $(BUILD)/3_place.odb

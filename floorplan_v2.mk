@@ -1,7 +1,7 @@
 # release 2.0 floorplan check: the band density up to the north row, the cache pair under the third
 # north pair and the hot-set regions, on top of the 1.0 targets
 V2_BUILD ?= build/v2
-V2_FLOORPLAN_LOGS = build/floorplan-dev
+V2_FLOORPLAN_LOGS = build/floorplan-v2
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --limits signoff/dsp_tile.limits.toml \
   --lef $(PLATFORM)/lef
 V2_FLOORPLAN_OPTIONS = --whole-band --cache-under-pair 2 --regions

@@ -6,7 +6,7 @@ HOTSPOT_BARS ?= flow/v2/hotspot.tcl
 HOTSPOT_TRIAL_POWER ?= $(V2_BUILD)/trial_power/instances.tsv
 HOTSPOT_REL12_DEF ?= build/window/6_final.def
 HOTSPOT_REL12_POWER ?= build/signoff/dsp_tile_window/power/instances.tsv
-HOTSPOT_DEV ?= build/hotspot-dev
+HOTSPOT_DEV ?= build/hotspot-checks
 HOTSPOT_CASES = tests/cases/hotspot_bars
 HOTSPOT_BARS_RUN = $(WINDOW_PYTHON) scripts/hotspot/bars.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef
 

@@ -71,3 +71,12 @@ $(WINDOW_BUILD)/equiv/pass: $(WINDOW_BUILD)/6_final.odb $(BUILD)/synth/synth.v t
 	grep Verdict $(WINDOW_EQUIV_DIR)/run.log | tee $@
 
 window-equiv: $(WINDOW_BUILD)/equiv/pass
+
+# release 2.0's final netlist, a new synthesis of the patched RTL laid out again
+V2_EQUIV_DIR = $(realpath $(V2_BUILD))/equiv
+
+$(V2_BUILD)/equiv/pass: $(V2_BUILD)/6_final.odb $(BUILD)/synth/synth.v tools/eco.mk scripts/drop_port.py
+	$(call eco_equiv_job,$(V2_EQUIV_DIR),$(V2_BUILD)/6_final.v)
+	grep Verdict $(V2_EQUIV_DIR)/run.log | tee $@
+
+v2-equiv: $(V2_BUILD)/equiv/pass

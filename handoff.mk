@@ -1,13 +1,18 @@
 # hand-off views for the chip top, from the final database, and their read-back
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF).work
-# release 1.2 hands off the window's layout, whose abstract opens the window on M5 to M7 but for
-# the straps, their vias and the held clock wires. HANDOFF_BUILD=build/eco HANDOFF_WINDOW= gives
-# release 1.1's views, and HANDOFF_BUILD=build/flow HANDOFF_WINDOW= those of release 1.0.
-HANDOFF_BUILD ?= $(WINDOW_BUILD)
-HANDOFF_WINDOW ?= flow/window.tcl
-HANDOFF_HELD ?= $(if $(HANDOFF_WINDOW),$(WINDOW_PLAN)/held.txt)
+# release 2.0 hands off its own layout, whose abstract opens the whole keep-out square on M5 to M7
+# but for the straps and their vias, with no clock net held there. The earlier releases' views
+# come from their own databases:
+#   1.2  HANDOFF_BUILD=build/window HANDOFF_WINDOW=flow/window.tcl (held clock nets from its plan)
+#   1.1  HANDOFF_BUILD=build/eco HANDOFF_WINDOW=
+#   1.0  HANDOFF_BUILD=build/flow HANDOFF_WINDOW=
+HANDOFF_BUILD ?= $(V2_BUILD)
+HANDOFF_WINDOW ?= flow/v2/window.tcl
+HANDOFF_HELD ?= $(if $(filter $(WINDOW_BUILD),$(HANDOFF_BUILD)),$(WINDOW_PLAN)/held.txt)
 HANDOFF_DATABASE = $(HANDOFF_BUILD)/6_final.odb
+# the release whose abstract the hand-off is compared with
+HANDOFF_RELEASE ?= $(if $(filter $(V2_BUILD),$(HANDOFF_BUILD)),1.2,1.1)
 HANDOFF_MODES = func bist shift
 HANDOFF_LIB_MODES = func shift
 HANDOFF_CASES = tests/cases/handoff
@@ -56,7 +61,8 @@ handoff-check-views:
 	@status=0; \
 	$(HANDOFF_PYTHON) scripts/handoff/check_files.py --dir $(HANDOFF) || status=1; \
 	$(HANDOFF_PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF)/dsp_tile.lef --pin-map $(PIN_MAP) \
-	  $(if $(HANDOFF_WINDOW),--window $(HANDOFF_WINDOW)) || status=1; \
+	  $(if $(HANDOFF_WINDOW),--window $(HANDOFF_WINDOW) --def $(HANDOFF_BUILD)/6_final.def --tech-lef $(TECH_LEF)) \
+	  $(if $(HANDOFF_HELD),--held $(HANDOFF_HELD)) || status=1; \
 	$(HANDOFF_KLAYOUT) scripts/handoff/check_gds.py --gds $(HANDOFF)/dsp_tile.gds || status=1; \
 	$(HANDOFF_PYTHON) scripts/checks/chain_file.py compare --netlist $(HANDOFF_BUILD)/6_final.v --chains $(HANDOFF)/dsp_tile_scan.txt || status=1; \
 	for mode in $(HANDOFF_MODES); do \
@@ -67,18 +73,27 @@ handoff-check-views:
 	$(if $(HANDOFF_WINDOW),$(MAKE) handoff-check-top || status=1;) \
 	exit $$status
 
-# the abstract against that of release 1.1, written from the rebuilt 1.1 database: outline and pins
-# must be equal, obstructions too but inside the window, where each difference is listed
-RELEASE_HANDOFF = build/handoff-1.1
-RELEASE_LEF = $(RELEASE_HANDOFF)/dsp_tile.lef
+# the abstract against that of an earlier release, written again from that release's rebuilt
+# database as its own hand-off wrote it: outline and pins must be equal, obstructions too but
+# inside the window, where each difference is listed
+RELEASE_1.1_LEF = build/handoff-1.1/dsp_tile.lef
+RELEASE_1.2_LEF = build/handoff-1.2/dsp_tile.lef
+RELEASE_LEF = build/handoff-$(HANDOFF_RELEASE)/dsp_tile.lef
 
-$(RELEASE_LEF): $(ECO_BUILD)/6_final.odb flow/views.tcl
-	rm -rf $(RELEASE_HANDOFF) $(RELEASE_HANDOFF).work && mkdir -p $(RELEASE_HANDOFF) $(RELEASE_HANDOFF).work
-	VIEW=lef BUILD=$(ECO_BUILD) HANDOFF=$(RELEASE_HANDOFF) WORK=$(RELEASE_HANDOFF).work SPEF=none \
-	  $(LAYOUT) flow/views.tcl > $(RELEASE_HANDOFF).work/lef.log 2>&1 || { tail -20 $(RELEASE_HANDOFF).work/lef.log; exit 1; }
+$(RELEASE_1.1_LEF): $(ECO_BUILD)/6_final.odb flow/views.tcl
+$(RELEASE_1.2_LEF): $(WINDOW_BUILD)/6_final.odb flow/views.tcl
+$(RELEASE_1.2_LEF): RELEASE_WINDOW = flow/window.tcl
+$(RELEASE_1.2_LEF): RELEASE_HELD = $(WINDOW_PLAN)/held.txt
+
+$(RELEASE_1.1_LEF) $(RELEASE_1.2_LEF):
+	rm -rf $(@D) $(@D).work && mkdir -p $(@D) $(@D).work
+	VIEW=lef BUILD=$(<D) WINDOW=$(RELEASE_WINDOW) WINDOW_HELD=$(RELEASE_HELD) HANDOFF=$(@D) WORK=$(@D).work SPEF=none \
+	  $(LAYOUT) flow/views.tcl > $(@D).work/lef.log 2>&1 || { tail -20 $(@D).work/lef.log; exit 1; }
+	grep -h "^views:" $(@D).work/lef.log
 
 .PHONY: handoff-compare-release handoff-check-top
 handoff-compare-release: $(RELEASE_LEF)
+	@echo "handoff-compare-release: against release $(HANDOFF_RELEASE)'s abstract $(RELEASE_LEF)"
 	$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py --release $(RELEASE_LEF) --lef $(HANDOFF)/dsp_tile.lef \
 	  $(if $(HANDOFF_WINDOW),--window $(HANDOFF_WINDOW))
 
@@ -89,13 +104,13 @@ SCRATCH_TOP = $(HANDOFF_WORK)/scratch_top
 SCRATCH_CASES = $(HANDOFF_CASES)/scratch_top
 SCRATCH_ROUTE = timeout 1800 $(LAYOUT) scripts/window/scratch_top.tcl
 
-handoff-check-top: $(RELEASE_LEF)
+handoff-check-top: $(RELEASE_1.1_LEF)
 	@mkdir -p $(SCRATCH_TOP)
-	BUILD=$(HANDOFF_BUILD) TILE_LEF=$(HANDOFF)/dsp_tile.lef OUT_DEF=$(SCRATCH_TOP)/top.def \
+	BUILD=$(HANDOFF_BUILD) WINDOW=$(HANDOFF_WINDOW) TILE_LEF=$(HANDOFF)/dsp_tile.lef OUT_DEF=$(SCRATCH_TOP)/top.def \
 	  $(SCRATCH_ROUTE) > $(SCRATCH_TOP)/top.log 2>&1 || { grep -h "FAIL\|rror" $(SCRATCH_TOP)/top.log; exit 1; }
 	grep -h "^scratch_top:" $(SCRATCH_TOP)/top.log
 	$(HANDOFF_PYTHON) scripts/window/top_shorts.py --top $(SCRATCH_TOP)/top.def --tile $(HANDOFF_BUILD)/6_final.def --tech-lef $(TECH_LEF)
-	@if BUILD=$(HANDOFF_BUILD) TILE_LEF=$(RELEASE_LEF) OUT_DEF=$(SCRATCH_TOP)/release_1.1.def \
+	@if BUILD=$(HANDOFF_BUILD) WINDOW=$(HANDOFF_WINDOW) TILE_LEF=$(RELEASE_1.1_LEF) OUT_DEF=$(SCRATCH_TOP)/release_1.1.def \
 	  $(SCRATCH_ROUTE) > $(SCRATCH_TOP)/release_1.1.log 2>&1; then \
 	  echo "handoff-check-top: the monitor routes on release 1.1's abstract"; exit 1; fi
 	@while read -r line; do grep -qF -- "$$line" $(SCRATCH_TOP)/release_1.1.log || \
@@ -130,7 +145,15 @@ handoff-check-views-bad:
 	$(call handoff_expect_failure,lef_compare,$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py \
 	  --release $(HANDOFF_CASES)/lef_compare/release.lef --lef $(HANDOFF_CASES)/lef_compare/dsp_tile.lef)
 	$(call handoff_expect_failure,lef_window,$(HANDOFF_PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_CASES)/lef_window/dsp_tile.lef \
-	  --pin-map $(HANDOFF_CASES)/lef_window/pin_map.rst --window $(HANDOFF_CASES)/lef_window/window.tcl)
+	  --pin-map $(HANDOFF_CASES)/lef_window/pin_map.rst --window $(HANDOFF_CASES)/lef_window/window.tcl \
+	  --def $(HANDOFF_CASES)/lef_window/tile.def --tech-lef $(TECH_LEF))
+	$(call handoff_expect_failure,lef_window_clock,$(HANDOFF_PYTHON) scripts/handoff/check_lef.py \
+	  --lef $(HANDOFF_CASES)/lef_window_clock/dsp_tile.lef --pin-map $(HANDOFF_CASES)/lef_window_clock/pin_map.rst \
+	  --window $(HANDOFF_CASES)/lef_window_clock/window.tcl --def $(HANDOFF_CASES)/lef_window_clock/tile.def --tech-lef $(TECH_LEF))
+	$(call handoff_expect_failure,lef_window_held,$(HANDOFF_PYTHON) scripts/handoff/check_lef.py \
+	  --lef $(HANDOFF_CASES)/lef_window_held/dsp_tile.lef --pin-map $(HANDOFF_CASES)/lef_window_held/pin_map.rst \
+	  --window $(HANDOFF_CASES)/lef_window_held/window.tcl --def $(HANDOFF_CASES)/lef_window_held/tile.def --tech-lef $(TECH_LEF) \
+	  --held $(HANDOFF_CASES)/lef_window_held/held.txt)
 	$(call handoff_expect_failure,lef_compare_window,$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py \
 	  --release $(HANDOFF_CASES)/lef_compare_window/release.lef --lef $(HANDOFF_CASES)/lef_compare_window/dsp_tile.lef \
 	  --window $(HANDOFF_CASES)/lef_compare_window/window.tcl)
@@ -143,6 +166,9 @@ handoff-check-views-bad:
 	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/check_files.py --dir $(HANDOFF_WORK)/none)
 	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/check_lef.py \
 	  --lef $(HANDOFF_WORK)/none.lef --pin-map $(HANDOFF_WORK)/none.rst)
+	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/check_lef.py --lef $(HANDOFF_CASES)/lef_window_clock/dsp_tile.lef \
+	  --pin-map $(HANDOFF_CASES)/lef_window_clock/pin_map.rst --window $(HANDOFF_CASES)/lef_window_clock/window.tcl \
+	  --def $(HANDOFF_WORK)/none.def --tech-lef $(TECH_LEF))
 	$(call handoff_expect_failure,missing,$(HANDOFF_KLAYOUT) scripts/handoff/check_gds.py --gds $(HANDOFF_WORK)/none.gds)
 	$(call handoff_expect_failure,missing,$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py \
 	  --release $(HANDOFF_WORK)/none.lef --lef $(HANDOFF_WORK)/none.lef)
@@ -151,7 +177,7 @@ handoff-check-views-bad:
 
 # timing read-back: each timing model's port arcs against flat timing of the hand-off netlist, and a
 # session of each mode and corner from the hand-off files alone against the sign-off figures
-SIGNOFF_REPORT ?= build/signoff/dsp_tile_window/report.json
+SIGNOFF_REPORT ?= build/signoff/$(if $(filter $(V2_BUILD),$(HANDOFF_BUILD)),dsp_tile_v2,dsp_tile_window)/report.json
 HANDOFF_TIMING = $(HANDOFF_WORK)/timing
 HANDOFF_TIMING_CASES = tests/cases/handoff_timing
 HANDOFF_PARASITICS = SPEF=$(HANDOFF)/dsp_tile_max.spef SPEF_MIN=$(HANDOFF)/dsp_tile_min.spef

@@ -103,8 +103,15 @@ if {$view eq "lef"} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set keepout [[lindex [$block getBlockages] 0] getBBox]
   lassign [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] { expr {$value / $dbu} }] x0 y0 x1 y1
+  # the window's blockages of release 2.0 are obstructions too, but each covers only part of the
+  # square, so only a layer blocked over the whole keep-out is opened here
   set layers {}
-  foreach obstruction [$block getObstructions] { lappend layers [[$obstruction getBBox] getTechLayer] }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin] && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+      lappend layers [$box getTechLayer]
+    }
+  }
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "IMPLANT"} { lappend layers $layer }
   }
@@ -135,10 +142,9 @@ if {$view eq "lef"} {
     lassign [lmap value $window_box { expr {round($value * $dbu)} }] wx0 wy0 wx1 wy1
     lassign [lmap value [list $wx0 $wy0 $wx1 $wy1] { expr {$value / $dbu} }] ux0 uy0 ux1 uy1
 
-    # held clock nets
+    # held clock nets; without a list no regular net may have a shape in the window
     set held {}
-    set held_only [expr {[info exists ::env(WINDOW_HELD)] && $::env(WINDOW_HELD) ne ""}]
-    if {$held_only} {
+    if {[info exists ::env(WINDOW_HELD)] && $::env(WINDOW_HELD) ne ""} {
       set file [open $::env(WINDOW_HELD)]
       set held [lsearch -all -inline -not [split [read $file] \n] {}]
       close $file
@@ -202,15 +208,15 @@ if {$view eq "lef"} {
       }
     }
 
-    # clipped to the window; with a held list any other net's shape there is an error, since the
-    # abstract would show the top open metal over it
+    # clipped to the window; a shape of a net that is not held is an error, since the abstract
+    # would show the top open metal over it
     set kept [dict create]
     set left_shapes 0
     set left_nets {}
     foreach entry $found {
       lassign $entry name layer sx0 sy0 sx1 sy1
       if {$layer ni $window_opened || $sx1 <= $wx0 || $sx0 >= $wx1 || $sy1 <= $wy0 || $sy0 >= $wy1} continue
-      if {$held_only && $name ne "" && $name ni $held} {
+      if {$name ne "" && $name ni $held} {
         incr left_shapes
         if {$name ni $left_nets} { lappend left_nets $name }
         continue
@@ -250,8 +256,8 @@ if {$view eq "lef"} {
   puts "views: keep-out ($x0, $y0) to ($x1, $y1) open on [join $opened {, }]"
   if {[info exists window_opened]} {
     puts "views: window ($ux0, $uy0) to ($ux1, $uy1) open but for kept shapes, [join $counts {, }]"
-    set regular [expr {$held_only ? "[llength $held] held clock nets" : "every regular net"}]
-    puts "views: window shapes kept of the supplies and $regular, $left_shapes shapes of [llength $left_nets] other nets left out"
+    set kept_nets [expr {[llength $held] ? "the supplies and [llength $held] held clock nets" : "the supplies alone"}]
+    puts "views: window shapes kept of $kept_nets, $left_shapes shapes of [llength $left_nets] other nets left out"
     if {$left_shapes} { error "views: [llength $left_nets] nets that are not held have shapes in the window, such as [lindex $left_nets 0]" }
   }
 }

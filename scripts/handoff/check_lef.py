@@ -6,6 +6,9 @@ import sys
 
 from views import Abstract, ViewError, edge_of, read_pin_map, span_along
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "window"))
+from defshapes import Def  # noqa: E402
+
 TOLERANCE = 0.0005
 BLOCKED = [f"M{index}" for index in range(1, 8)]
 OPEN_AT_KEEPOUT = ["M1", "M2", "M3", "M4"]
@@ -13,6 +16,9 @@ TOP_LAYERS = ["M8", "M9"]
 # share of the window that kept shapes may cover on one layer, where the straps alone take about
 # 11% on M6 and M7
 KEPT_SHARE = 0.25
+# uncovered area below which a kept shape counts as covered, in um2
+SLIVER = 1e-6
+DEFAULT_TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/asap7_tech_1x_201209.lef")
 
 
 def area(box):
@@ -114,6 +120,81 @@ def window_faults(abstract, die, window, layers, cuts, strap_widths):
     return faults, shares
 
 
+def read_held(path):
+    if not os.path.isfile(path):
+        raise ViewError(f"{path} does not exist")
+    names = [line.strip() for line in open(path) if line.strip()]
+    if not names:
+        raise ViewError(f"{path} lists no net")
+    return names
+
+
+def layout_window_shapes(def_path, tech_lef, window, layers):
+    # routed shapes of the DEF on the given layers that reach into the window, in um, as
+    # (net, special, layer, box), and the names of every routed regular net
+    if not os.path.isfile(def_path):
+        raise ViewError(f"{def_path} does not exist")
+    if not os.path.isfile(tech_lef):
+        raise ViewError(f"{tech_lef} does not exist")
+    layout = Def(def_path, tech_lef)
+    shapes = []
+    nets = set()
+    counts = {"SPECIALNETS": 0, "NETS": 0}
+    for net, _, special, layer, x0, y0, x1, y1 in layout.shapes():
+        counts["SPECIALNETS" if special else "NETS"] += 1
+        if not special:
+            nets.add(net)
+        box = (x0 / layout.dbu, y0 / layout.dbu, x1 / layout.dbu, y1 / layout.dbu)
+        if layer in layers and overlaps(box, window):
+            shapes.append((net, special, layer, box))
+    for section, count in counts.items():
+        if count == 0:
+            raise ViewError(f"{def_path} has no shape in its {section} section")
+    return shapes, nets
+
+
+def uncovered(box, boxes):
+    return area(box) - union_area([other for other in boxes if overlaps(other, box)], box)
+
+
+def layout_faults(abstract, window, layers, cuts, shapes, nets, held, def_name):
+    # inside the window the abstract keeps exactly the supplies' straps and vias and the held
+    # nets' wires, and the layout has no other net's shape there
+    faults = []
+    allowed = {}
+    others = {}
+    for net, special, layer, box in shapes:
+        if special or net in held:
+            allowed.setdefault(layer, []).append((net, clip(box, window)))
+        else:
+            others.setdefault(net, []).append((layer, box))
+    for name in held:
+        if name not in nets:
+            faults.append(f"held net {name} is not routed in {def_name}")
+    for net in sorted(others):
+        found = sorted({layer for layer, _ in others[net]})
+        count = len(others[net])
+        faults.append(f"{def_name} has {count} shape{'' if count == 1 else 's'} of {net} on {', '.join(found)} in the window, "
+                      f"a net that is not held")
+    if not any(special for _, special, layer, _ in shapes if layer in layers):
+        faults.append(f"{def_name} has no strap on {', '.join(layers)} in the window")
+
+    for layer in layers + cuts:
+        inside = [box for box in abstract.obstructions.get(layer, []) if within(box, window) and area(box) > 0]
+        boxes = [box for _, box in allowed.get(layer, [])]
+        for box in inside:
+            if uncovered(box, boxes) > SLIVER:
+                crossed = sorted({net for net, shapes in others.items()
+                                  for other_layer, other in shapes if other_layer == layer and overlaps(other, box)})
+                what = "strap, strap via or held clock wire" if held else "strap or strap via"
+                faults.append(f"{layer} obstruction {rect_text(box)} in the window is no {what} of {def_name}"
+                              + (f", it lies on {', '.join(crossed)}" if crossed else ""))
+        for net, box in allowed.get(layer, []):
+            if area(box) > 0 and uncovered(box, inside) > SLIVER:
+                faults.append(f"{layer} shape {rect_text(box)} of {net} in the window is not obstructed in the abstract")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="abstract of the tile against the frozen outline and the pin map")
     parser.add_argument("--lef", required=True)
@@ -123,19 +204,31 @@ def main():
     parser.add_argument("--keepout-size", type=float, default=15.0)
     parser.add_argument("--window", help="window settings: the window layers are open over the window but for kept shapes")
     parser.add_argument("--pdn", default="flow/pdn.tcl", help="power grid script, for the strap widths (with --window)")
+    parser.add_argument("--def", dest="layout", help="final DEF of the layout, whose straps and vias the window keeps "
+                        "(with --window)")
+    parser.add_argument("--tech-lef", default=DEFAULT_TECH_LEF)
+    parser.add_argument("--held", help="clock nets held in the window, one a line, whose wires it keeps too")
     arguments = parser.parse_args()
 
     try:
         abstract = Abstract(arguments.lef)
         pin_map = read_pin_map(arguments.pin_map)
         window = window_layers = cut_layers = None
+        held = []
+        if arguments.held and not arguments.window:
+            raise ViewError("--held needs --window")
         if arguments.window:
             window, window_layers, cut_layers = read_window(arguments.window)
             strap_widths = read_strap_widths(arguments.pdn)
             for layer in window_layers:
                 if layer not in strap_widths:
                     raise ViewError(f"{arguments.pdn} gives no strap on {layer}")
-    except (ViewError, OSError, ValueError) as error:
+            if not arguments.layout:
+                raise ViewError("--window needs --def, the layout whose straps and vias the window keeps")
+            if arguments.held:
+                held = read_held(arguments.held)
+            shapes, nets = layout_window_shapes(arguments.layout, arguments.tech_lef, window, window_layers + cut_layers)
+    except (ViewError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL lef: {error}")
         return 1
 
@@ -206,23 +299,27 @@ def main():
             faults.append(f"the abstract has shapes on {layer}, which the top keeps")
 
     # window layers, and the window's cut layers where the abstract obstructs them
+    window_found = []
     if window:
         cuts = [layer for layer in cut_layers if layer in abstract.obstructions]
-        found, shares = window_faults(abstract, die, window, window_layers, cuts, strap_widths)
-        faults += found
+        window_found, shares = window_faults(abstract, die, window, window_layers, cuts, strap_widths)
+        def_name = os.path.basename(arguments.layout)
+        window_found += layout_faults(abstract, window, window_layers, cuts, shapes, nets, held, def_name)
 
-    for fault in faults:
+    for fault in faults + window_found:
         print(f"FAIL lef: {fault}")
-    if faults:
-        return 1
-    print(f"PASS lef: {width:.2f} x {height:.2f} um, {len(signals)} signal pins as in the pin map, "
-          f"VDD and VSS on M7, M1 to M7 obstructed, keep-out ({keepout[0]:g}, {keepout[1]:g}) to "
-          f"({keepout[2]:g}, {keepout[3]:g}) open on M1 to M4")
-    if window:
+    if not faults:
+        print(f"PASS lef: {width:.2f} x {height:.2f} um, {len(signals)} signal pins as in the pin map, "
+              f"VDD and VSS on M7, M1 to M7 obstructed, keep-out ({keepout[0]:g}, {keepout[1]:g}) to "
+              f"({keepout[2]:g}, {keepout[3]:g}) open on M1 to M4")
+    if window and not window_found:
         kept = ", ".join(f"{layer} {count} ({100 * share:.1f}%)" for layer, (count, share) in shares.items())
         print(f"PASS lef: window ({window[0]:g}, {window[1]:g}) to ({window[2]:g}, {window[3]:g}) open but for "
               f"kept shapes, {kept}, cut layers obstructed: {', '.join(cuts) or 'none'}")
-    return 0
+        nets_kept = f"and the wires of {len(held)} held net{'' if len(held) == 1 else 's'}" if held else "alone, no held net"
+        print(f"PASS lef: window against {def_name}: the supplies' straps and vias {nets_kept}, each kept shape "
+              f"on them and each of them obstructed, no other net in the window")
+    return 1 if faults or window_found else 0
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 # settings.tcl reads BUILD, which this session does not use
 if {![info exists ::env(BUILD)]} { set ::env(BUILD) build/eco }
 source flow/settings.tcl
-source flow/window.tcl
+source [expr {[info exists ::env(WINDOW)] && $::env(WINDOW) ne "" ? $::env(WINDOW) : "flow/window.tcl"}]
 set_thread_count 4
 
 proc fail {message} {
@@ -45,8 +45,8 @@ $tile setOrigin 0 0
 $tile setPlacementStatus FIRM
 
 # the origin lies on the M4 and M5 tracks, and the pins (x 52.5 um, y 57.66 to 61.74 um) fall
-# between release 1.1's straps in the window, M5 at 51.0 and 56.4 um, M6 at 56.5 and 61.9 um and
-# M7 at 47.1 and 56.9 um
+# between the straps in the window, M5 at 51.0 and 56.4 um, M6 at 56.5 and 61.9 um and M7 at
+# 47.1 and 56.9 um, where every release has them
 set monitor_x 49.5
 set monitor_y 55.5
 lassign $window_box window_x0 window_y0 window_x1 window_y1

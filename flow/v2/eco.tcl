@@ -78,7 +78,8 @@ foreach cell [get_cells * -filter "is_memory == 1"] {
 }
 
 # an early SRAM clock pin gets a second SRAM clock buffer in front of it, about 12 ps at FF and
-# 25 ps at SS into the macro's 25 fF clock pin; then setup and hold repair on the extracted wires
+# 25 ps at SS into the macro's 25 fF clock pin; then electrical, setup and hold repair on the
+# extracted wires
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -91,6 +92,7 @@ foreach clock_pin $early {
   puts "eco: [get_full_name $clock_pin] delayed by a $sram_clock_buffer"
   incr count
 }
+repair_design_released {func shift}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

@@ -145,7 +145,7 @@ SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb eco-frozen release-defs
 	signoff run signoff/dsp_tile_v2.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
 	  $(MAKE) checks $(V2_CHECKS) || status=1; \
-	  $(MAKE) v2-window-check v2-window-check-release-1.1 hotspot-bars || status=1; \
+	  $(MAKE) v2-window-check v2-window-check-release-1.1 v2-ir-square hotspot-bars || status=1; \
 	  $(MAKE) v2-equiv || status=1; exit $$status
 
 # the sign-offs of the earlier releases, which release 2.0 does not run again

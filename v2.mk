@@ -109,7 +109,7 @@ v2-checks: $(V2_BUILD)/6_final.odb
 	$(MAKE) checks $(V2_CHECKS)
 
 # the 2.0 configuration's lock, design and bench, and the 2.0 checks on bad inputs
-v2-ci: hotspot-bars-bad v2-check-floorplan-bad $(ECO_BUILD)/design.json
+v2-ci: hotspot-bars-bad v2-check-floorplan-bad v2-ir-square-bad $(ECO_BUILD)/design.json
 	signoff run signoff/dsp_tile_v2.toml --only lock,design,bench -j 4 --out build/signoff/v2-ci
 
 # the ranked list of each hot set's hottest cells: a trial placed without it, its FIR power, and
@@ -126,3 +126,14 @@ v2-hot-core:
 .PHONY: v2-pins
 v2-pins: $(WINDOW_BUILD)/6_final.odb
 	python3 scripts/v2/pins.py --def $(WINDOW_BUILD)/6_final.def --out flow/v2/pins.tcl
+
+# static IR drop of each rail from sign-off's voltages, with the worst cell beside the square
+V2_IR = build/signoff/dsp_tile_v2/ir
+
+.PHONY: v2-ir-square v2-ir-square-bad
+v2-ir-square:
+	python3 scripts/v2/ir_square.py --ir-dir $(V2_IR)
+
+v2-ir-square-bad:
+	$(call window_expect_failure,v2-ir-square-bad,python3 scripts/v2/ir_square.py --ir-dir tests/cases/ir_square,\
+	  tests/cases/ir_square/expected.txt)

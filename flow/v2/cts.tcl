@@ -27,25 +27,6 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_net
   }
 }
-
-# an input that placement repair already buffered beside its far loads, as a scan input whose
-# chain starts across the die, gets that buffer moved to its pin, so that the top drives a buffer
-# and not a long wire
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
-  set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1} continue
-  set buffer [[lindex $loads 0] getInst]
-  if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
-  set pin [$bterm getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  if {abs($buffer_x - $x) + abs($buffer_y - $y) < 10 * [$block getDbUnitsPerMicron]} continue
-  $buffer setLocation $x $y
-  puts "cts: [$buffer getName] moved beside port [$bterm getName]"
-}
 detailed_placement
 
 # the SRAM clock pins leave the clock net, so that the tree builder does not give them a

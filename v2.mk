@@ -137,3 +137,10 @@ v2-ir-square:
 v2-ir-square-bad:
 	$(call window_expect_failure,v2-ir-square-bad,python3 scripts/v2/ir_square.py --ir-dir tests/cases/ir_square,\
 	  tests/cases/ir_square/expected.txt)
+
+# the routed 2.0 layout with the macros and the keep-out named
+.PHONY: image-v2
+image-v2: $(V2_BUILD)/6_final.odb
+	mkdir -p doc/images
+	python3 flow/picture_routed.py --gds $(V2_BUILD)/6_final.gds --def $(V2_BUILD)/6_final.def \
+	  --lef-dir $(PLATFORM)/lef --out doc/images/dsp_tile_v2_routed.png

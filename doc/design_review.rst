@@ -8,7 +8,9 @@ program memory. R15 to R17 are cases that the plan left open and the interface
 settles, each checked by a directed test on the RTL as built. R19 was found in
 the RTL of release 1.0 after hand-off and is fixed in release 1.1 by an ECO.
 R20 to R24 were found in the plan of release 1.2, which opens an access
-window over the keep-out for the top's monitor, and in its first layout run. The fixes are carried by ``doc/spec.rst`` and
+window over the keep-out for the top's monitor, and in its first layout run.
+R25 to R29 were found in the plan of release 2.0, which lays the tile out
+again with the PE hot spot under the monitor. The fixes are carried by ``doc/spec.rst`` and
 ``doc/interface.rst``, and the last column names the testbench run, flow run
 or sign-off check that covers each finding. The bench runs are described in
 ``doc/verification.rst``.
@@ -323,3 +325,76 @@ or sign-off check that covers each finding. The bench runs are described in
      - the counts and the choice in the change's record (``make
        window-plan``), the trial's global route (``make window-trial``) and
        the window stage's routes without overflow
+   * - R25
+     - The hot-spot bins started at the die's corner, so the bins over the
+       square's west edge kept 1.5 um of placeable width and a full bin
+       further west won. Of the forty bins of a 1,000 um2 region about seven
+       lie within 15 um of the square's centre, and the bin beside the
+       north-west corner lies 15.15 um from it, so a bar on distance passes
+       or fails by chance.
+     - high
+     - The bins are registered to the square's edges and each bin's power is
+       divided by its placeable area (inside the core, less macros and the
+       square); a bin with under 5 um2 placeable takes no part in the peak
+       search. The bar is that each PE's peak bin shares an edge or a corner
+       with the square, and each PE's share of power within 20 um of the
+       centre is held to at least 25%, a bar set from the placed trial.
+     - ``make hotspot-bars`` on the 2.0 layout with sign-off's power table
+       (in ``make signoff``); its cases in CI (``make hotspot-bars-bad``: a
+       cluster at the north-west corner passes, 10 um further west fails);
+       ``make hotspot-bars-release-1.2``, which fails on release 1.2
+   * - R26
+     - The first placement gave 56.7% over the band and 61.8% in its fullest
+       10 um bin, 1.09 times the average, so a region sized at 65% would
+       show about 71%. The floorplan check's density rows stopped at y 74.16
+       um, 7 um short of the north macro row, so the band's top was never
+       measured.
+     - high
+     - Each region is sized for 59% of its free area and the placer aims at
+       0.59. The floorplan check measures the band up to the north row and
+       the east core edge, and reports each region's area, members, density
+       and intruders.
+     - ``make v2-check-floorplan`` on the 2.0 placement (band 54.7%, fullest
+       bin 64.2%, regions 55.6% to 59.2%); ``make v2-check-floorplan-bad`` in
+       CI, whose case packed at y 76 to 81 um fails and passes the old
+       measure
+   * - R27
+     - East of the square the band held about 950 um2 before the cache data
+       macro, 390 um2 of it the cache channel, so a hot set of about 960 um2
+       at 59% (about 1,630 um2) did not fit beside PE Y's side of the square.
+     - high
+     - The cache pair moves under the third north pair, its channel below
+       that pair's, which frees the band from the square to x 104.7 um. PE Y
+       on the square's south side alone was not taken, since that strip is
+       11 um tall.
+     - the floorplan trial's record, ``runs/2026-12-21-v2-trial.rst``
+       (regions against their cells, the cache channel's cells, SRAM margin
+       and worst PE paths at placement); the floorplan check's cache-pair
+       rows
+   * - R28
+     - The hot-spot script stops on an instance of the power table missing
+       from the layout, and a placed trial of a new synthesis has neither
+       sign-off's table nor 1.2's names, so the share bar to be set before
+       routing had nothing to rest on.
+     - medium
+     - The trial's map uses its own table, the FIR workload simulated on the
+       placed netlist with the layout tool's power of each instance, marked
+       as an estimate. The release map is made again from sign-off's table.
+     - ``make v2-trial-power`` and ``make hotspot-bars-trial`` on each trial
+       placement, both peaks and shares in the trial's record; ``make
+       v2-trial-power-bad``, which fails on a missing, an empty and a
+       clock-only dump
+   * - R29
+     - The release hashes held only the 1.0 and 1.1 final DEFs, and the 1.2
+       DEF only an MD5 in its record. The 1.2 route reads flow settings and
+       window scripts that 2.0 touches, so a changed 1.2 rebuild would pass
+       unnoticed, and a hash taken later would make the changed DEF its own
+       reference.
+     - medium
+     - The 1.2 final DEF, rebuilt from a clean checkout of v1.2 with the MD5
+       that its record gives, joined the release hashes before any 2.0
+       change landed, and every 2.0 addition has files and build variables
+       of its own.
+     - ``make release-defs`` (in ``make signoff``), which reports the 1.0,
+       1.1 and 1.2 DEFs; ``make release-defs-bad`` in CI, where a DEF with
+       one changed byte fails

@@ -65,9 +65,11 @@ Keep-out
 The keep-out is a 15 x 15 um square centred one third of the width from the
 west edge and halfway up. It spans x = 46.50 to 61.50 um and y = 55.14 to
 70.14 um, with its centre at (54.00, 62.64). The top places the chip's
-thermal and process monitor in it. From release 1.2 an access window inside
-the square carries no tile signal wire and no signal via on M5, M6 and M7, so
-the top can reach the monitor from M8.
+thermal and process monitor in it. In release 2.0 the whole square carries
+no tile signal or clock wire and no signal via on M5, M6 and M7, so the top
+can reach the monitor from M8 anywhere between the straps. Release 1.2 kept a
+window of x = 46.80 to 61.50 um free of signal wires and held 14 clock wires
+in it (``runs/2026-12-21-window.rst``).
 
 =============== ================================ ==============================
 Layer           In the layout                    In the abstract LEF
@@ -76,68 +78,59 @@ placement       no tile cells, rows cut at the   not applicable
                 edge of the square
 implants        none from the tile               open
 M1 to M4        no tile wires and no power grid  open
-M5 to M7        in the window only straps, their open over the window but for
-                vias and 14 clock wires; signal  those shapes, each written as
-                wires elsewhere in the square    an obstruction of its own size
+M5 to M7        only the straps and their vias   open over the square but for
+                                                 those shapes, each written as
+                                                 an obstruction of its own size
 M8, M9          free for the top                 not obstructed
 =============== ================================ ==============================
 
 The monitor as the tile assumes it has up to 16 signal pins and VDD and VSS,
 all on M4 or below and inside the square. Its signals and its supplies come
-from the top's own M8 down through the window, so the tile provides no supply
-pin in the square. The straps inside the window are the tile's own M5 to M7
-grid, which carries the PEs' current and noise, and a monitor fed from them
-would draw through the tile's grid behind the top's feed points, while the
-top's M8 straps run directly above the window. The straps there stay
-obstructions, the abstract's supply pins are the M7 straps as in release 1.1,
-and the tile's IR drop was run again on the 1.2 layout (1.36% on VDD and 1.35%
-on VSS, estimates, as in 1.1).
+from the top's own M8 down through the square, so the tile provides no supply
+pin in it. The straps inside the square are the tile's own M5 to M7 grid,
+which carries the PEs' current and noise, and a monitor fed from them would
+draw through the tile's grid behind the top's feed points, while the top's M8
+straps run directly above the square. The straps there stay obstructions,
+and the abstract's supply pins are the M7 straps as in release 1.1.
 
 Access window
 ~~~~~~~~~~~~~
 
-The window spans x = 46.80 to 61.50 um and y = 55.14 to 70.14 um
-(14.70 x 15.00 um). Its west edge lies in the gap between the M7 VSS strap
-that straddles the square's west edge and the M7 VDD strap east of it, and
-its other edges lie on the square's, in gaps of the straps. Inside it the
-tile keeps these shapes on M5 to M7:
+In release 2.0 the window is the whole square. From the floorplan on, each of
+M5, M6 and M7 carries a routing blockage over the square less the straps and
+their via arrays, each grown by the wide-metal spacing of 0.072 um, so the
+clock tree and every route were built around it. These shapes stay inside:
 
 =========== ===================================================================
-Layer       Shapes kept in the window
+Layer       Shapes kept in the square
 =========== ===================================================================
 M5          VSS and VDD straps at x = 51.00 to 51.31 um and 56.40 to 56.71 um,
-            0.12 um wide, and the clock wires below
+            0.12 um wide
 M6          VSS and VDD straps at y = 56.53 to 57.20, 61.93 to 62.60 and
-            67.33 to 68.00 um, 0.288 um wide, and the clock wires below
-M7          a VDD strap at x = 47.11 to 47.66 um and a VSS and VDD pair at
-            56.89 to 58.46 um, 0.544 um wide, and the clock wires below
-V5, V6      the straps' via arrays where M5 meets M6 and M6 meets M7, and the
-            clock nets' own vias
+            67.33 to 68.00 um, 0.288 um wide
+M7          the east 0.13 um of the VSS strap that straddles the west edge (to
+            x = 46.63 um), a VDD strap at x = 47.11 to 47.66 um and a VSS and
+            VDD pair at 56.89 to 58.46 um, 0.544 um wide
+V5, V6      the straps' via arrays where M5 meets M6 and M6 meets M7
 =========== ===================================================================
 
-The clock wires are those of 14 nets of the tile's clock tree, held exactly
-as in release 1.1 so that no clock arrival changes: ``clknet_0_clk`` (the
-root, east to west across the whole window on M6 at y = 63.87 um),
-``clknet_3_1__f_clk``, ``clknet_leaf_2_clk``, ``clknet_leaf_16_clk``,
-``clknet_0_u_seq__0223_``, ``clknet_0_u_pe_x__0247_``,
-``clknet_0_u_pe_x__0248_``, ``clknet_leaf_0_u_pe_y__0248_`` and six leaf nets
-of PE Y's register file. No window of 10 x 10 um in the square avoids them.
 The abstract gives every kept shape, and the top must keep the layer's
 spacing from it (0.072 um from the straps, which are wide metal).
 
 =========== ============================== ================================
-Layer       Open to the top in the window  Tracks clear across the window
+Layer       Open to the top in the square  Tracks clear across the square
 =========== ============================== ================================
-M5          202.8 um2                      258 of 306 (vertical, 0.048 um)
-M6          169.7 um2                      150 of 234 (horizontal, 0.064 um)
-M7          186.4 um2                      179 of 229 (vertical, 0.064 um)
-M5 to M7    131.0 um2 open on all three    not applicable
+M5          211.3 um2                      293 of 312 (vertical, 0.048 um)
+M6          188.3 um2                      195 of 234 (horizontal, 0.064 um)
+M7          191.0 um2                      198 of 234 (vertical, 0.064 um)
+M5 to M7    148.4 um2 open on all three,   not applicable
+            in 24 rectangles
 =========== ============================== ================================
 
-The open area counts the window less each kept shape grown by 0.072 um. A via
+The open area counts the square less each kept shape grown by 0.072 um. A via
 stack from M8 down to the monitor's M4 pins may stand anywhere in the area
-open on all three layers. Its rectangles are written by ``make window-plan``
-to ``build/window/plan/open.txt``, and the abstract's obstructions give the
+open on all three layers. Its rectangles are written by ``make v2-floorplan``
+to ``build/v2/window_plan/open.txt``, and the abstract's obstructions give the
 same area. The scratch-top check of the hand-off routes a stand-in monitor of
 8 x 8 um at (49.5, 55.5) um, with 16 signal pins and VDD and VSS on M4, from
 M8 ports above its pins, with no router marker, no short and no spacing
@@ -148,48 +141,44 @@ Hot spot
 
 The monitor is meant to sit over the PE hot spot. The map below spreads each
 standard cell's power on the FIR workload over the cell's own box, in 5 um
-bins from the die's south-west corner, with the activity that sign-off's power
-check reads (``make hotspot``, run on the 1.2 sign-off's power of each
-instance). Macro power is left out of the map, because its figures are
-estimates on typical-only views and a macro's 2.3 mW would outweigh any bin
-of standard cells.
+bins registered to the square's edges, and divides each bin's power by its
+placeable area (inside the core, less macros and the square), with the
+activity that sign-off's power check reads (``make hotspot-bars``, on the 2.0
+sign-off's power of each instance). Bins with under 5 um2 placeable take no
+part in the peak search. Macro power is left out of the map, because its
+figures are estimates on typical-only views and a macro's 2.3 mW would
+outweigh any bin of standard cells.
 
-.. image:: images/dsp_tile_hotspot.png
+.. image:: images/dsp_tile_hotspot_v2.png
    :width: 700
-   :alt: standard-cell power per 5 um bin, with PE X, PE Y, the macros and
-         the keep-out outlined
+   :alt: standard-cell power per um2 in 5 um bins registered to the keep-out,
+         with the macros, the keep-out, the 20 um circle and both PE peaks
 
 ================================================ =========================
-Figure                                           Value
+Figure (release 2.0, estimates)                  Value
 ================================================ =========================
-standard-cell power, FIR workload, TT            10.43 mW
-PE X and PE Y                                    5.57 mW (53% of it)
-PE X peak bin, centre                            (32.5, 72.5) um, 0.050 mW
-PE X peak from the square's centre               23.7 um
-PE Y peak bin, centre                            (22.5, 42.5) um, 0.051 mW
-PE Y peak from the square's centre               37.4 um
-PE power within 10 um of the square's centre     0.069 mW, 1.2% of PE power
-                                                 (PE X 0.7%, PE Y 1.7%)
-highest bin of all standard cells                (57.5, 72.5) um, 0.095 mW,
-                                                 10.5 um from the centre,
-                                                 about half of it clock
-                                                 buffers at the top level
-macros, Liberty figures (estimate)               34.1 mW, 2.28 mW each but
-                                                 the cache data macro at
-                                                 4.44 mW
+standard-cell power, FIR workload, TT            10.96 mW
+PE X and PE Y                                    6.09 mW (56% of it)
+PE X peak bin                                    (31.50, 60.14) to (36.50,
+                                                 65.14) um, 0.0636 mW,
+                                                 20.0 um from the centre
+PE Y peak bin                                    (61.50, 60.14) to (66.50,
+                                                 65.14) um, 0.0579 mW,
+                                                 10.0 um from the centre,
+                                                 against the east edge
+PE power within 20 um of the square's centre     PE X 27.4%, PE Y 26.0%
+                                                 (release 1.2: 8.9% and
+                                                 15.1%)
+macros, Liberty figures and the IR estimate      42.5 mW
 ================================================ =========================
 
-The PEs' power does not peak over the square. The placer spread both PEs
-through the band and into the macro channels, PE X mostly east of the
-keep-out and PE Y south and south-west of it, rather than PE X west and PE Y
-east as the floorplan intends, and no region holds them. A monitor in the
-square therefore reads the band's temperature about 24 um from PE X's peak
-and 37 um from PE Y's. Placement is frozen in a metal-only release. A
-derivative that wants the monitor over a PE would fence each PE beside the
-square (or move the square to a PE's peak), which changes placement, the
-clock tree and every routed layer, and so needs a full layout and a new
-sign-off.
-
+PE Y's peak lies against the square and PE X's lies 10 um west of the bins
+against it, so a monitor in the square reads PE Y's hottest bin directly and
+PE X's hot set from its edge. Each PE's multiplier and ALU fill the band
+beside the square, the bins against the square hold the cells that were
+hottest in the placement trial, and a quarter or more of each PE's power lies
+within 20 um of the square's centre. In release 1.2 the peaks lay 105.9 um
+and 36.1 um away on the same measure.
 
 Power
 -----
@@ -251,22 +240,23 @@ under Figures of the release run.
 Figures of the release run
 --------------------------
 
-These figures were measured by the release 1.2 sign-off run on the window's
-layout (commit c5be03e), and the SRAM clock figures by the project's clock-skew
-check on the same layout. Release 1.1's are in
-``runs/2026-12-21-release-1.1.rst``, and the two are compared in
-``runs/2026-12-21-release-1.2.rst``.
+These figures were measured by the release 2.0 sign-off run on its layout
+(commit a1b3680), and the SRAM clock figures by the project's clock-skew check
+on the same layout. Release 1.2's are in ``runs/2026-12-21-release-1.2.rst``,
+and the two are compared in ``runs/2026-12-21-release-2.0.rst``. The clock
+tree is new, so a top balanced to release 1.2's insertion delay must balance
+again.
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 244.7 ps
-clock insertion delay, FF                                138.2 ps
-clock skew                                               53.4 ps
-port registers against the mean arrival, worst           38.0 ps
-SRAM clock pins against their registers, SS and FF       43.6 ps and 24.4 ps
-static IR drop, worst rail                               1.36% (9.49 mV), estimate
-power on the FIR workload, TT                            52.9 mW, estimate
+clock insertion delay, mean arrival at the registers, SS 251.3 ps
+clock insertion delay, FF                                140.6 ps
+clock skew                                               52.5 ps
+port registers against the mean arrival, worst           28.6 ps
+SRAM clock pins against their registers, SS and FF       51.3 ps and 21.9 ps
+static IR drop, worst rail                               1.16% (8.10 mV), estimate
+power on the FIR workload, TT                            53.5 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
 ======================================================== ==========================
 
@@ -411,9 +401,10 @@ Budgets count from the mean clock arrival at the tile's registers. With
 ``scan_mode`` high the macros are bypassed, and the logic around each of them
 is controllable and observable through the bypass registers.
 
-The chains below were read from the hand-off chain file of release 1.2, which
-equals those of releases 1.1 and 1.0 (layout run 11), since neither the ECO
-nor the window changed a scan connection. The SDFH
+The chains below were read from the hand-off chain file of release 2.0,
+whose chains were stitched again by location on the 2.0 placement. Their
+lengths and polarities equal those of releases 1.0 to 1.2, and the order of
+their flops differs. The SDFH
 scan cells have only an inverted output, so each cell inverts the shifted
 data, and a chain of odd length delivers its input inverted at its output.
 The hand-off chain file gives the order of the flops and the polarity of each
@@ -444,11 +435,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the layout,
-which for release 1.2 is the window's. Its abstract equals release 1.1's in
-outline, pins and every obstruction outside the window, and inside the
-window it replaces the closed M5 to M7 by the shapes that stay there, so a
-top built against the 1.1 abstract needs no change beyond the monitor's
-connections. ``make handoff-check`` lists each difference.
+which for release 2.0 is its own new layout in the same slot. Its abstract
+equals release 1.2's in outline, all 190 pins and every obstruction outside
+the square, and over the square it holds only the straps and their vias on
+M5 to M7, where 1.2 also held 14 clock wires, so a top built against the 1.2
+abstract needs no change beyond the monitor's connections. ``make
+handoff-check`` lists each difference. The timing models, netlist and
+parasitics are new, and the top must take all of them again.
 
 ================= ==========================================================================
 View              Contents
@@ -458,8 +451,8 @@ GDS               the layout, with the 14 macros placed as empty cells of their 
                   treat them as black boxes
 abstract LEF      outline, signal pins, VDD and VSS pins on M7, and obstructions over the
                   die on M1 to M7 and the implants, open at the keep-out on M1 to M4 and
-                  the implants, and open at the window on M5 to M7 but for the straps,
-                  their vias and the held clock wires, each an obstruction
+                  the implants, and open over the square on M5 to M7 but for the
+                  straps and their vias, each an obstruction
 Liberty           timing models of func and of shift at SS and at FF, with the insertion
                   delay in their arcs and no driving cells at the inputs (the boundary
                   of bist equals that of func)
@@ -476,7 +469,8 @@ scan chain file   for each chain its pins, the order of its flops, its length an
 
 ``make handoff-check`` reads the views back as a top would. It checks the LEF
 outline, pins, supply pins and obstructions against the pin map, the window
-against its rule and against release 1.1's abstract, routes the stand-in
+against its rule and the DEF's shapes and against release 1.2's abstract,
+routes the stand-in
 monitor from a scratch top and checks those wires against the tile's DEF, the GDS top
 cell, die box and macro cells, the chain file against the netlist, loads each
 SDC alone in a timing session, compares each timing model's port arcs with

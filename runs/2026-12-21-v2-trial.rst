@@ -182,7 +182,8 @@ Hot spot at sign-off
 The bars were then read on sign-off's power of each instance (``make
 hotspot-bars``), whose activity covers the whole FIR run of the bench rather
 than the kernel alone. On the final layout PE Y's peak bin lies against the
-square's east edge, but PE X's lies 15 to 20 um west of the square's edge:
+square's east edge, but PE X's lies 10 um west of the bins against the
+square:
 
 ============================================ ============ ============ ============
 Layout, table                                PE X peak    PE Y peak    Shares X / Y
@@ -205,6 +206,7 @@ placement read -57.2 ps at first, and the ranking would have to be taken again
 after each layout. Moving the input buffers that placement repair leaves
 beside far loads to their pins (for the hand-off's timing models) shifted both
 peaks off the square. Neither was kept. The release is run 4's final layout,
-with PE X's bar 1 missed (its peak bin lies 10 um west of the bins against the
-square) and listed as open; bar 2 passes for both
-PEs.
+with PE X's bar 1 missed (its peak bin lies 10 um west of the bins against
+the square) and listed as open; bar 2 passes for both PEs. Its final global
+route had 1,094 gcell edges above the adjusted capacity by 1,124 tracks, all
+with free tracks, and its detailed route and ECO route ended with no marker.

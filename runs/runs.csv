@@ -21,3 +21,9 @@ release-1.0,2026-12-20,sign-off (pass) and release (pass),16,33047,40006,49.2,0,
 eco-trial-like-synthesis,2026-12-21,ECO finish (flow timing),16,33101,40014,31.3,0,20.9,0,0,,2026-12-21-release-1.1.rst
 eco-record,2026-12-21,sign-off (pass; record written),16,33065,40023,49.3,0,19.7,0,0,5660,2026-12-21-release-1.1.rst
 release-1.1,2026-12-21,sign-off (pass on both configurations) and release,16,33065,40023,49.3,0,19.7,0,0,5660,2026-12-21-release-1.1.rst
+v2-trial-regions,2026-12-21,global route,16,33065,,34.2,0,,0,,,2026-12-21-v2-trial.rst
+v2-trial-core-by-cell,2026-12-21,placement,16,33065,,-222.6,-4687.9,,,,,2026-12-21-v2-trial.rst
+v2-trial-core-by-bin,2026-12-21,placement,16,33065,,54.2,0,,,,,2026-12-21-v2-trial.rst
+v2-final-layout,2026-12-21,sign-off (record written),16,33065,41380,76.9,0,26.1,0,0,5776,2026-12-21-v2-trial.rst
+v2-core-from-signoff,2026-12-21,finish and power (not kept),16,33065,,33.3,0,26.8,0,,,2026-12-21-v2-trial.rst
+release-2.0,2026-12-21,sign-off (pass) and release (pass); hot-spot bar 1 missed,16,33065,41380,76.9,0,26.1,0,0,5776,2026-12-21-release-2.0.rst

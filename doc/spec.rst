@@ -440,20 +440,20 @@ against about 1,630 um2 that a hot set needs.
 Each hot set is held in two inclusive placement regions that the floorplan
 script builds by query:
 
-================ ================================================= ===========
-Region           Boxes                                             Free um2
-================ ================================================= ===========
-``pe_x_core``    the 5 um bins along the square's west and north   197.1
-                 sides (x 41.50 to 46.50, y 50.14 to 75.14; x 46.50
-                 to 61.50, y 70.14 to 75.14)
-``pe_x_hot``     x 3.30 to 46.50 over the band and x 46.50 to 61.50 1,465.3
+================ ======================================================= ===========
+Region           Boxes, um                                               Free um2
+================ ======================================================= ===========
+``pe_x_core``    the 5 um bins along the square's west and north sides:  197.1
+                 x 41.50 to 46.50, y 50.14 to 75.14, and x 46.50 to
+                 61.50, y 70.14 to 75.14
+``pe_x_hot``     x 3.30 to 46.50 over the band and x 46.50 to 61.50      1,465.3
                  north of the square, less the core
-``pe_y_core``    the 5 um bins along the square's east and south   197.1
-                 sides (x 61.50 to 66.50, y 50.14 to 75.14; x 46.50
-                 to 61.50, y 50.14 to 55.14)
-``pe_y_hot``     x 61.50 to 104.70 over the band and x 46.50 to    1,464.2
-                 61.50 south of the square, less the core
-================ ================================================= ===========
+``pe_y_core``    the 5 um bins along the square's east and south sides:  197.1
+                 x 61.50 to 66.50, y 50.14 to 75.14, and x 46.50 to
+                 61.50, y 50.14 to 55.14
+``pe_y_hot``     x 61.50 to 104.70 over the band and x 46.50 to 61.50    1,464.2
+                 south of the square, less the core
+================ ======================================================= ===========
 
 The core bins take the hot set's cells that lay in the hottest 5 um bins of a
 trial placed without them, by the trial's FIR power (``flow/v2/hot_core.txt``,

@@ -92,11 +92,24 @@ set table [open $table_path.new w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set total 0.0
 set rows 0
+# Before the clock tree a clock gate drives its whole gated clock net, whose switching power the
+# tree's buffers draw at sign-off, outside the PE: on the first trial two multiplier gates drew
+# 113 uW this way against 2.6 uW at sign-off, more than any 5 um bin. A clock gate's row keeps its
+# internal and leakage power, and the net's switching power is only counted in the log.
+set gated_nets 0.0
+set gates 0
 foreach cell $cells {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   if {[dict exists $power $name]} {
     set values [dict get $power $name]
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]} {
+      lassign $values internal switching leakage
+      set gated_nets [expr {$gated_nets + $switching}]
+      incr gates
+      set values [list $internal 0.0 $leakage [expr {$internal + $leakage}]]
+    }
   } elseif {[get_lib_cells -quiet */$master] eq ""} {
     # taps and other cells without a Liberty view draw nothing
     set values {0.0 0.0 0.0 0.0}
@@ -109,4 +122,7 @@ foreach cell $cells {
 }
 close $table
 file rename -force $table_path.new $table_path
+puts [format "trial_power: %d clock gates, %.3f mW of switching on their gated clock nets left out of their rows" \
+  $gates [expr {$gated_nets * 1e3}]]
+if {$gates == 0} { fail "no clock gate among the instances, so the gated clock nets' power was not found" }
 puts [format "trial_power: %d instances, %.3f mW in all, written to %s" $rows [expr {$total * 1e3}] $table_path]

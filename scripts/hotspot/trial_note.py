@@ -8,6 +8,7 @@ MACROS = {"fakeram_256x64", "fakeregfile_64x64", "fakeram7_64x21"}
 GROUPS = [("PE X", "u_pe_x."), ("PE Y", "u_pe_y.")]
 PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
 SHARE = re.compile(r"trial_power: (\d+) of (\d+) standard-cell output pins annotated from the dump \((\S+)%\)$")
+GATES = re.compile(r"trial_power: (\d+) clock gates, (\S+) mW of switching on their gated clock nets left out of their rows$")
 SPAN = re.compile(r"trial_activity: BENCH PASS, (\S+) MACs per cycle, span (\S+) to (\S+) ns \((\d+) cycles\)")
 
 
@@ -87,6 +88,7 @@ def run(arguments):
     if unlisted:
         raise Failure(f"{len(unlisted)} instances of {arguments.def_file} are not in the table, such as {unlisted[0]}")
     annotated, outputs, share = find(read_lines(arguments.power_log), SHARE, arguments.power_log)
+    gates, gated_mw = find(read_lines(arguments.power_log), GATES, arguments.power_log)
     figure, begin, end, cycles = find(read_lines(arguments.sim_log), SPAN, arguments.sim_log)
     sums = totals(table)
 
@@ -129,6 +131,9 @@ The figures differ from sign-off's in these respects:
 - The power is the layout tool's, at the typical corner (TT libraries of the
   RVT, LVT and SLVT cells).
 - The SRAM macros have a typical-only Liberty view.
+- Before the clock tree each of the {gates} clock gates drives its whole gated
+  clock net, which the tree's buffers drive at sign-off. The switching power
+  of those nets, {gated_mw} mW, is left out of the gates' rows.
 
 {chr(10).join(lines)}
 

@@ -395,6 +395,16 @@ def report(arguments):
         away = np.hypot(box.center().x - centre[0], box.center().y - centre[1])
         touches = cut.touches(keepout) and (cut & keepout).area() == 0
         share = 100 * power[mask & near].sum() / pe_power
+        # how far the best bin against the square stands above the best bin elsewhere
+        against = np.zeros(pe_density.shape, bool)
+        for index in np.ndindex(pe_density.shape):
+            bin_box = db.Box(*(int(value) for value in (x_cuts[index[0]], y_cuts[index[1]],
+                                                         x_cuts[index[0] + 1], y_cuts[index[1] + 1])))
+            against[index] = bin_box.touches(keepout) and (bin_box & keepout).area() == 0
+        best_against = pe_density[against & ~small].max(initial=0)
+        best_elsewhere = pe_density[~against & ~small].max(initial=0)
+        margin = (f"{best_against / best_elsewhere:.2f} times the best bin elsewhere "
+                  f"({best_elsewhere * 1e3:.5f} mW/um2)" if best_elsewhere > 0 else "no PE power in any other bin")
         left_out = small & (pe_grid > 0)
         corners = f"({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f}) um"
         peaks.append(box)
@@ -403,6 +413,7 @@ def report(arguments):
                   f"  peak bin: {corners}, {pe_density[column, row] * 1e3:.5f} mW/um2, "
                   f"{pe_grid[column, row] * 1e3:.4f} mW over {placeable[column, row]:.2f} um2 placeable, "
                   f"centre {away:.1f} um from the square's centre",
+                  f"  best bin against the square: {best_against * 1e3:.5f} mW/um2, {margin}",
                   f"  within {radius:.1f} um of the square's centre: {power[mask & near].sum() * 1e3:.4f} mW, "
                   f"{share:.1f}% of {label}",
                   f"  left out of the peak search: {left_out.sum()} bins holding {label} power, the largest "

@@ -380,10 +380,14 @@ or sign-off check that covers each finding. The bench runs are described in
      - The trial's map uses its own table, the FIR workload simulated on the
        placed netlist with the layout tool's power of each instance, marked
        as an estimate. The release map is made again from sign-off's table.
+       Before the tree a clock gate drives its whole gated clock net, whose
+       switching the tree's buffers draw at sign-off, so the trial's table
+       leaves it out of the gate's row: left in, two multiplier gates drew
+       113 uW (2.6 uW at sign-off) and ranked the core around themselves.
      - ``make v2-trial-power`` and ``make hotspot-bars-trial`` on each trial
-       placement, both peaks and shares in the trial's record; ``make
-       v2-trial-power-bad``, which fails on a missing, an empty and a
-       clock-only dump
+       placement, both peaks and shares in the trial's record (run 6 for
+       the clock gates); ``make v2-trial-power-bad``, which fails on a
+       missing, an empty and a clock-only dump
    * - R29
      - The release hashes held only the 1.0 and 1.1 final DEFs, and the 1.2
        DEF only an MD5 in its record. The 1.2 route reads flow settings and

@@ -157,28 +157,32 @@ outweigh any bin of standard cells.
 ================================================ =========================
 Figure (release 2.0, estimates)                  Value
 ================================================ =========================
-standard-cell power, FIR workload, TT            10.96 mW
-PE X and PE Y                                    6.09 mW (56% of it)
-PE X peak bin                                    (31.50, 60.14) to (36.50,
-                                                 65.14) um, 0.0636 mW,
-                                                 20.0 um from the centre
-PE Y peak bin                                    (61.50, 60.14) to (66.50,
-                                                 65.14) um, 0.0579 mW,
-                                                 10.0 um from the centre,
-                                                 against the east edge
-PE power within 20 um of the square's centre     PE X 27.4%, PE Y 26.0%
+standard-cell power, FIR workload, TT            10.73 mW
+PE X and PE Y                                    5.96 mW (56% of it)
+PE X peak bin                                    (41.50, 55.14) to (46.50,
+                                                 60.14) um, 0.0568 mW,
+                                                 11.2 um from the centre,
+                                                 against the west edge
+PE Y peak bin                                    (61.50, 50.14) to (66.50,
+                                                 55.14) um, 0.0554 mW,
+                                                 14.1 um from the centre,
+                                                 at the south-east corner
+PE power within 20 um of the square's centre     PE X 29.0%, PE Y 27.2%
                                                  (release 1.2: 8.9% and
                                                  15.1%)
 macros, Liberty figures and the IR estimate      42.5 mW
 ================================================ =========================
 
-PE Y's peak lies against the square and PE X's lies 10 um west of the bins
-against it, so a monitor in the square reads PE Y's hottest bin directly and
-PE X's hot set from its edge. Each PE's multiplier and ALU fill the band
-beside the square, the bins against the square hold the cells that were
-hottest in the placement trial, and a quarter or more of each PE's power lies
-within 20 um of the square's centre. In release 1.2 the peaks lay 105.9 um
-and 36.1 um away on the same measure.
+Both peaks share an edge or a corner with the square: PE X's lies against its
+west edge and PE Y's touches its south-east corner, so a monitor in the square
+sits beside the hottest bin of each PE. Each PE's multiplier and ALU fill the
+band beside the square, the bins against the square hold the multiplier cells
+that were hottest in the placement trial, and more than a quarter of each
+PE's power lies within 20 um of the square's centre. The margin is small: the
+best bin against the square draws 1.13 (PE X) and 1.04 (PE Y) times the best
+bin elsewhere (``make hotspot-bars``), so the peaks would move with a new layout, though not with a
+metal-only change. In release 1.2 the peaks lay 105.9 um and 36.1 um away on
+the same measure.
 
 Power
 -----

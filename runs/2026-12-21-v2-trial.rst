@@ -210,3 +210,72 @@ with PE X's bar 1 missed (its peak bin lies 10 um west of the bins against
 the square) and listed as open; bar 2 passes for both PEs. Its final global
 route had 1,094 gcell edges above the adjusted capacity by 1,124 tracks, all
 with free tracks, and its detailed route and ECO route ended with no marker.
+
+The clock gates in the trial's table (run 6)
+--------------------------------------------
+
+The text above put the gap between the trial and sign-off down to their
+activity. It is not: the trial reads the kernel from the rise of
+``evt_event[0]`` to the rise of ``evt_event[1]``, 8,460 of the run's 9,003
+cycles. Comparing run 4's trial table with sign-off's table of its final
+layout cell by cell (the cells that both hold) found the cause. Over PE X the
+powers correlate at 0.47; leaving out its 23 clock gates, at 0.96, and at 0.98
+over its multiplier. Before the clock tree a clock gate drives its whole gated
+clock net, so the layout tool charged that net's switching to the gate: the
+two gates of PE X's multiplier drew 113 uW in the trial against 2.6 uW on
+sign-off's table, where the tree's buffers, outside the PE, draw it.
+``u_pe_x.u_mul.u_gate_e2`` alone drew 97.5 uW, more than the whole peak bin at
+sign-off (63 uW), so the trial's hottest bins were those around the gates and
+run 3 filled the core with their neighbours, which on sign-off's table are
+ordinary multiplier cells.
+
+The trial's power run (``flow/v2/trial_power.tcl``) now leaves the gated net's
+switching out of each clock gate's row, keeps the gate's internal and leakage
+power, and logs the total (0.429 mW over 112 gates); a design with no clock
+gate fails the run. ``make v2-hot-core`` then ranked the core again from run
+1's placement, and run 6 is run 4 with that list:
+
+========================================= ========= =========== =========== ============
+Run                                       Setup     PE X peak   PE Y peak   Shares
+                                          at place  from centre from centre X / Y
+========================================= ========= =========== =========== ============
+6 run 4, core ranked without the gates'   -24.9 ps  11.2 um     11.2 um     30.0 / 28.6%
+  net power
+========================================= ========= =========== =========== ============
+
+On run 6's trial table the best bin against the square draws 1.67 (PE X) and
+1.41 (PE Y) times the best bin elsewhere, by the bars' own binning. Its worst
+path at placement is of run 4's kind, ``u_seq.ex_instr[31]`` to
+``u_pe_y.u_alu.word_e2[18]`` (-24.9 ps, ideal clocks); after the tree and its
+repair the layout tool read +58.8 ps at SS, and the final layout +63.3 ps.
+Its global route had 1,148 gcell edges above the adjusted capacity, all with
+free tracks, no overflow, and the detailed and ECO routes ended with no
+marker. SRAM margin and the region table at placement were not taken for run
+6; the sign-off run of its final layout gives the SRAM margin.
+
+Sign-off's table of run 6's final layout (``signoff run --only power`` on a
+scratch build of the same commit, whose final DEF has the MD5 of the main
+build's):
+
+============================================ ============ ============ ============
+Layout, table                                PE X peak    PE Y peak    Shares X / Y
+============================================ ============ ============ ============
+run 6, trial (placement, estimate)           11.2 um      11.2 um      30.0 / 28.6%
+run 6 final, sign-off                        11.2 um      14.1 um      29.0 / 27.2%
+run 6 final, pin buffers at five inputs      11.2 um      18.0 um      29.1 / 27.1%
+============================================ ============ ============ ============
+
+Both peaks of run 6's final layout share an edge or a corner with the square,
+so both bars pass, but the margin is thin: the best bin against the square
+draws 1.13 (PE X) and 1.04 (PE Y) times the best bin elsewhere, down from 1.67
+and 1.41 on the trial. The cells in PE Y's core bins drew 0.465 mW in the
+trial and 0.422 mW on sign-off's table; the rest of the loss comes after
+placement. The tree stage takes the regions off, and the legalization after
+its buffering and repair moved 204 (PE X) and 193 (PE Y) of the core's
+placed cells out, and 88 and 80 cells without the PE's name took their
+place, most of them repair and hold buffers, which count as top-level cells. A further change after placement moves a peak: run 6
+with a pin buffer at the five inputs that the tree stage's port buffering
+passed over (for the hand-off's ``scan_in`` timing-model arcs) moved PE Y's
+peak 18.0 um away, and was not kept; its hand-off check was stopped before the
+model comparison. The release is run 6's final layout.
+

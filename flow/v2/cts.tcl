@@ -4,10 +4,18 @@ read_db $build/3_place.odb
 set block [ord::get_db_block]
 
 # the regions have placed the hot sets; the tree builder and the later repairs keep their cells
-# out of every region, which drew the root and trunk to the regions' edges, so they go here and
-# later legalization moves cells only locally
-foreach group [$block getGroups] { odb::dbGroup_destroy $group }
-foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+# out of every region, which drew the root and trunk to the regions' edges, so the hot sets'
+# regions go here and later legalization moves their cells only locally. The one-bin cores
+# against the square stay: without them, legalization after the tree and its repairs moved a
+# fifth of the core's cells out and let repair and hold buffers in, which took the core bins
+# from 1.41 times the best bin elsewhere on the trial to 1.04 at sign-off.
+foreach group [$block getGroups] {
+  if {![string match *_core [$group getName]]} { odb::dbGroup_destroy $group }
+}
+foreach region [$block getRegions] {
+  if {![string match *_core [$region getName]]} { odb::dbRegion_destroy $region }
+}
+puts "cts: regions kept [lmap region [$block getRegions] { $region getName }]"
 
 read_constraints $::env(SDC)
 source $platform/setRC.tcl

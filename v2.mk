@@ -7,7 +7,7 @@ V2_PLAN = $(V2_BUILD)/window_plan
 # the hottest cells of each hot set, ranked from the placed trial's power
 V2_HOT_CORE ?= flow/v2/hot_core.txt
 
-.PHONY: v2-synth v2-floorplan v2-place v2-cts v2-route v2-eco v2-finish
+.PHONY: v2-synth v2-floorplan v2-place v2-cts v2-route v2-eco v2-ports v2-finish
 
 # synthesis: the patched RTL by the release script, shared with the 1.1 change
 v2-synth: $(V2_NETLIST)
@@ -77,12 +77,24 @@ $(V2_BUILD)/5_2_eco.odb: $(V2_BUILD)/eco.inputs
 
 v2-eco: $(V2_BUILD)/5_2_eco.odb
 
+# inputs whose nets run far from their pins get a buffer at the pin, so that the hand-off's timing
+# models of those ports agree with flat timing; only the new buffers move
+$(V2_BUILD)/ports.inputs: $(V2_BUILD)/5_2_eco.odb flow/settings.tcl flow/v2/settings.tcl flow/v2/ports.tcl $(MODE_CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(V2_BUILD)/5_3_ports.odb: $(V2_BUILD)/ports.inputs
+	BUILD=$(V2_BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	  $(LAYOUT) flow/v2/ports.tcl > $(V2_BUILD)/ports.log 2>&1 || { tail -20 $(V2_BUILD)/ports.log; exit 1; }
+	grep -h "^ports:" $(V2_BUILD)/ports.log
+
+v2-ports: $(V2_BUILD)/5_3_ports.odb
+
 # fill, final database, DEF, netlist, parasitics and the merged GDS, by the release's script
-$(V2_BUILD)/finish.inputs: $(V2_BUILD)/5_2_eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(CONSTRAINTS) FORCE
+$(V2_BUILD)/finish.inputs: $(V2_BUILD)/5_3_ports.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(V2_BUILD)/6_final.odb: $(V2_BUILD)/finish.inputs
-	BUILD=$(V2_BUILD) ROUTED=$(V2_BUILD)/5_2_eco.odb SDC=constraints/func.sdc \
+	BUILD=$(V2_BUILD) ROUTED=$(V2_BUILD)/5_3_ports.odb SDC=constraints/func.sdc \
 	  $(LAYOUT) flow/finish.tcl > $(V2_BUILD)/finish.log 2>&1 || { tail -20 $(V2_BUILD)/finish.log; exit 1; }
 	grep -h "^timing\|^electrical:\|^merge:" $(V2_BUILD)/finish.log
 

@@ -10,3 +10,8 @@ set hot_sets {
   pe_x_hot {u_pe_x.u_mul. u_pe_x.u_alu.} west north
   pe_y_hot {u_pe_y.u_mul. u_pe_y.u_alu.} east south
 }
+
+# inputs whose farthest load lies further from the pin than this, in um, get a buffer at the pin
+# after the ECO stage, placed this far inside the die edge and then legalized
+set port_net_limit 30.0
+set port_buffer_inset 2.5

@@ -538,7 +538,7 @@ def check_chains(design, settings, failures):
                     out = net_of.get((owner, "Y"))
                     if out and ("PIN", f"scan_out[{chain}]") in readers.get(out, []):
                         return "end", owner
-                if pin == "A" and re.match(r"(BUF|INV|HB)", master(owner)):
+                if pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", master(owner)):
                     out = net_of.get((owner, "Y"))
                     if out:
                         nets.append(out)

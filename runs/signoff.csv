@@ -30,20 +30,20 @@ dsp_tile_eco,synth_cells,33065
 dsp_tile_eco,timed_endpoints,36857
 dsp_tile_eco,wire_length_um,389968
 dsp_tile_v2,bench_fir_macs_per_cycle,1.94
-dsp_tile_v2,cell_area_um2,5774.45
+dsp_tile_v2,cell_area_um2,5806.34
 dsp_tile_v2,core_area_um2,19073
 dsp_tile_v2,die_area_um2,20295.4
 dsp_tile_v2,excepted_endpoints,44
 dsp_tile_v2,exceptions,14
-dsp_tile_v2,hold_slack_ns,0.026206
+dsp_tile_v2,hold_slack_ns,0.026366
 dsp_tile_v2,max_delays_ns,1.25
 dsp_tile_v2,multicycles,7
 dsp_tile_v2,period_ns,1.25
-dsp_tile_v2,power_mw,53.2823
-dsp_tile_v2,setup_slack_ns,0.070813
+dsp_tile_v2,power_mw,53.2821
+dsp_tile_v2,setup_slack_ns,0.064207
 dsp_tile_v2,synth_cells,33065
 dsp_tile_v2,timed_endpoints,36857
-dsp_tile_v2,wire_length_um,453820
+dsp_tile_v2,wire_length_um,460932
 dsp_tile_window,bench_fir_macs_per_cycle,1.94
 dsp_tile_window,cell_area_um2,5659.74
 dsp_tile_window,core_area_um2,19073

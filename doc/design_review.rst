@@ -353,11 +353,13 @@ or sign-off check that covers each finding. The bench runs are described in
      - Each region is sized for 59% of its free area and the placer aims at
        0.59. The floorplan check measures the band up to the north row and
        the east core edge, and reports each region's area, members, density
-       and intruders.
-     - ``make v2-check-floorplan`` on the 2.0 placement (band 54.7%, fullest
-       bin 64.2%, regions 55.6% to 59.2%); ``make v2-check-floorplan-bad`` in
-       CI, whose case packed at y 76 to 81 um fails and passes the old
-       measure
+       and intruders. The wide regions come off before the clock tree; the
+       one-bin cores against the square keep theirs to the end, since taken
+       off they lost a fifth of their cells to legalization after the tree.
+     - ``make v2-check-floorplan`` on the 2.0 placement; ``make
+       v2-check-floorplan-bad`` in CI, whose case packed at y 76 to 81 um
+       fails and passes the old measure; the cores' lead at sign-off in
+       ``make hotspot-bars`` and in runs 6 and 7 of the trial's record
    * - R27
      - East of the square the band held about 950 um2 before the cache data
        macro, 390 um2 of it the cache channel, so a hot set of about 960 um2

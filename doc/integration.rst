@@ -158,31 +158,30 @@ outweigh any bin of standard cells.
 Figure (release 2.0, estimates)                  Value
 ================================================ =========================
 standard-cell power, FIR workload, TT            10.73 mW
-PE X and PE Y                                    5.96 mW (56% of it)
+PE X and PE Y                                    5.89 mW (55% of it)
 PE X peak bin                                    (41.50, 55.14) to (46.50,
-                                                 60.14) um, 0.0568 mW,
+                                                 60.14) um, 0.0681 mW,
                                                  11.2 um from the centre,
                                                  against the west edge
-PE Y peak bin                                    (61.50, 50.14) to (66.50,
-                                                 55.14) um, 0.0554 mW,
-                                                 14.1 um from the centre,
-                                                 at the south-east corner
-PE power within 20 um of the square's centre     PE X 29.0%, PE Y 27.2%
+PE Y peak bin                                    (61.50, 55.14) to (66.50,
+                                                 60.14) um, 0.0696 mW,
+                                                 11.2 um from the centre,
+                                                 against the east edge
+best bin against the square / best elsewhere     PE X 1.53, PE Y 1.34
+PE power within 20 um of the square's centre     PE X 29.8%, PE Y 28.1%
                                                  (release 1.2: 8.9% and
                                                  15.1%)
 macros, Liberty figures and the IR estimate      42.5 mW
 ================================================ =========================
 
-Both peaks share an edge or a corner with the square: PE X's lies against its
-west edge and PE Y's touches its south-east corner, so a monitor in the square
-sits beside the hottest bin of each PE. Each PE's multiplier and ALU fill the
-band beside the square, the bins against the square hold the multiplier cells
-that were hottest in the placement trial, and more than a quarter of each
-PE's power lies within 20 um of the square's centre. The margin is small: the
-best bin against the square draws 1.13 (PE X) and 1.04 (PE Y) times the best
-bin elsewhere (``make hotspot-bars``), so the peaks would move with a new layout, though not with a
-metal-only change. In release 1.2 the peaks lay 105.9 um and 36.1 um away on
-the same measure.
+Both peaks lie against the square, PE X's against its west edge and PE Y's
+against its east edge, at the same height, so a monitor in the square sits
+between the hottest bins of the two PEs. Each PE's multiplier and ALU fill
+the band beside the square, the bins against the square hold the multiplier
+cells that were hottest in the placement trial and keep them to the end, and
+more than a quarter of each PE's power lies within 20 um of the square's
+centre. In release 1.2 the peaks lay 105.9 um and 36.1 um away on the same
+measure.
 
 Power
 -----

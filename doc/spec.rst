@@ -464,9 +464,20 @@ buffers draw at sign-off. The rest of the hot set fills the slab, whose width is
 ten sites until its cells fill 59% of the free area, and the placer aims at
 0.59. A region at 65%, the band limit, would show about 71% in its fullest
 10 um bin, since the first placement's fullest bin ran 9% above the band's
-average. The regions serve global and detailed placement only. The clock tree
-builder keeps its cells out of every region, so the tree stage takes them off
-and the hot sets' cells then move only by legalization.
+average. The clock tree builder and the later repairs keep their cells out of
+every region, so the tree stage takes the wide regions off, and the hot sets'
+cells outside the cores then move only by legalization. The two cores keep
+their regions to the end: they are one bin wide, so the tree's root and trunks
+stand where they would without them, the tree's and the repairs' buffers stand
+beside them, and legalization cannot push the core cells out. Taken off with
+the rest, the cores lost a fifth of their cells to legalization and their lead
+over the best bin elsewhere fell to 1.04 at sign-off.
+
+After the ECO stage each input whose farthest load lies more than 30 um from
+its pin gets a buffer at the pin (``make v2-ports``). Where a port drove 67 to
+86 um of wire, the hand-off's timing model of the port differed from flat
+timing by about 3 ps at a slewed input; with the buffer at the pin every arc
+agreed within 0.8 ps.
 
 From the floorplan on, M5, M6 and M7 carry no tile signal or clock wire inside
 the whole square. Each layer's routing blockage is the square less the straps

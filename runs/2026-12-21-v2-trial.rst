@@ -205,8 +205,8 @@ PE X's peak then lay against the square, and PE Y's moved 20.0 um away; its
 placement read -57.2 ps at first, and the ranking would have to be taken again
 after each layout. Moving the input buffers that placement repair leaves
 beside far loads to their pins (for the hand-off's timing models) shifted both
-peaks off the square. Neither was kept. The release is run 4's final layout,
-with PE X's bar 1 missed (its peak bin lies 10 um west of the bins against
+peaks off the square. Neither was kept. The first release run (commit
+a1b3680, tagged v2.0 at first) used run 4's final layout, with PE X's bar 1 missed (its peak bin lies 10 um west of the bins against
 the square) and listed as open; bar 2 passes for both PEs. Its final global
 route had 1,094 gcell edges above the adjusted capacity by 1,124 tracks, all
 with free tracks, and its detailed route and ECO route ended with no marker.
@@ -250,8 +250,15 @@ path at placement is of run 4's kind, ``u_seq.ex_instr[31]`` to
 repair the layout tool read +58.8 ps at SS, and the final layout +63.3 ps.
 Its global route had 1,148 gcell edges above the adjusted capacity, all with
 free tracks, no overflow, and the detailed and ECO routes ended with no
-marker. SRAM margin and the region table at placement were not taken for run
-6; the sign-off run of its final layout gives the SRAM margin.
+marker. On its placement ``make v2-check-floorplan`` gives the band 55.0%
+from the south row to the north row and 62.0% in its fullest 10 um bin, the
+regions ``pe_x_core`` 59.7%, ``pe_x_hot`` 55.6%, ``pe_y_core`` 58.8% and
+``pe_y_hot`` 55.5% with every member inside, and 613 cells (83.12 um2) in the
+cache channel, 94 of them under ``u_icache``. Its chain trace first stopped at
+a clock inverter (CKINVDCx20) that repair had put on ``scan_in[11]`` and read
+chain 11 as empty; the trace follows such cells since, and finds 12 chains of
+454 to 455 flops. The SRAM margin at placement was not taken; the sign-off
+run of the final layout gives it.
 
 Sign-off's table of run 6's final layout (``signoff run --only power`` on a
 scratch build of the same commit, whose final DEF has the MD5 of the main
@@ -277,5 +284,43 @@ place, most of them repair and hold buffers, which count as top-level cells. A f
 with a pin buffer at the five inputs that the tree stage's port buffering
 passed over (for the hand-off's ``scan_in`` timing-model arcs) moved PE Y's
 peak 18.0 um away, and was not kept; its hand-off check was stopped before the
-model comparison. The release is run 6's final layout.
+model comparison.
+
+Cores kept through the tree, buffers at far input pins (run 7)
+--------------------------------------------------------------
+
+Run 7 is run 6 with two changes after placement, each a stage of its own:
+
+- The tree stage takes off the hot sets' wide regions only; the one-bin cores
+  keep theirs (``flow/v2/cts.tcl``). The tree builder and the later repairs
+  keep their cells out of the cores, as they kept them out of every region in
+  run 4, but the cores are 5 um wide, so the root and the trunks stand where
+  they stood, and the cores' cells can no longer be pushed out by
+  legalization.
+- A stage after the ECO (``make v2-ports``, ``flow/v2/ports.tcl``) puts a
+  buffer at the pin of each input whose farthest load lies more than 30 um
+  away, moves only the new buffers and routes the touched nets again. On run
+  6's final layout the hand-off's timing models of ``scan_in[5]``, whose pin
+  drove 86 um of wire to a slew buffer beside its chain's first flop, differed
+  from flat timing by 2.9 ps at the slewed point of shift (2 ps allowed). The
+  stage alone on that layout (evt_irq[0] and [2], scan_en, scan_in[5])
+  brought every model arc within 0.77 ps and left the hot-spot bins as they
+  were.
+
+Run 7's figures (the layout tool's after finishing, sign-off's power table
+of the final layout from ``signoff run --only power`` on a scratch build):
+
+============================================ ============ ============ ============
+Layout, table                                PE X peak    PE Y peak    Shares X / Y
+============================================ ============ ============ ============
+run 7 final, sign-off                        11.2 um      11.2 um      29.8 / 28.1%
+============================================ ============ ============ ============
+
+The best bin against the square draws 1.53 (PE X) and 1.34 (PE Y) times the
+best bin elsewhere (1.13 and 1.04 in run 6), and both peaks lie against the
+square's west and east edges. Setup after finishing read +56.5 ps at SS
+against +63.3 ps in run 6, hold at FF +27.4 ps; its global route had 1,410
+gcell edges above the adjusted capacity, all with free tracks, no overflow;
+the detailed route, the ECO route and the port stage ended with no marker, and no SRAM clock pin needed the ECO's delay buffer.
+The release is run 7's final layout.
 

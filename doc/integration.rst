@@ -183,6 +183,13 @@ more than a quarter of each PE's power lies within 20 um of the square's
 centre. In release 1.2 the peaks lay 105.9 um and 36.1 um away on the same
 measure.
 
+The two brightest bins of the map, at x 21.5 to 26.5 um and x 121.5 to 126.5
+um, are not PE peaks: sign-off's table, read by instance name, puts most of
+their power in clock tree buffers at the roots of gated subtrees
+(``clkbuf_0_u_pe_x_u_mul_*`` and ``clkbuf_0_u_pe_y_u_regfile_*``). The tree's
+buffers carry no PE name, so the hot-spot check counts them as top-level
+cells, and where they stand follows the tree rather than the PE logic.
+
 Power
 -----
 
@@ -244,22 +251,22 @@ Figures of the release run
 --------------------------
 
 These figures were measured by the release 2.0 sign-off run on its layout
-(commit a1b3680), and the SRAM clock figures by the project's clock-skew check
+(commit 91e623f), and the SRAM clock figures by the project's clock-skew check
 on the same layout. Release 1.2's are in ``runs/2026-12-21-release-1.2.rst``,
-and the two are compared in ``runs/2026-12-21-release-2.0.rst``. The clock
+and the two are compared in ``runs/2026-12-22-release-2.0.rst``. The clock
 tree is new, so a top balanced to release 1.2's insertion delay must balance
 again.
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 251.3 ps
-clock insertion delay, FF                                140.6 ps
-clock skew                                               52.5 ps
-port registers against the mean arrival, worst           28.6 ps
-SRAM clock pins against their registers, SS and FF       51.3 ps and 21.9 ps
-static IR drop, worst rail                               1.16% (8.10 mV), estimate
-power on the FIR workload, TT                            53.5 mW, estimate
+clock insertion delay, mean arrival at the registers, SS 257.4 ps
+clock insertion delay, FF                                144.5 ps
+clock skew                                               34.8 ps
+port registers against the mean arrival, worst           18.6 ps
+SRAM clock pins against their registers, SS and FF       39.3 ps and 22.7 ps
+static IR drop, worst rail                               1.15% (8.04 mV), estimate
+power on the FIR workload, TT                            53.3 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
 ======================================================== ==========================
 

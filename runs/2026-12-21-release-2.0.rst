@@ -1,6 +1,12 @@
 Release 2.0
 ===========
 
+This is the record of the first release run of 2.0, on commit a1b3680. Its
+layout missed the hot-spot check's first bar for PE X and the hand-off's
+model arcs of ``scan_in[11]``, and it is superseded by the layout of the
+second release run (``runs/2026-12-22-release-2.0.rst``), to which the tag
+``v2.0`` was moved. The figures below are those of the first run.
+
 Release 2.0 lays the patched RTL out again with each PE's multiplier and ALU
 in placement regions against the keep-out and M5 to M7 free of tile wires
 over the whole square. The floorplan trial is recorded in

@@ -27,3 +27,8 @@ v2-trial-core-by-bin,2026-12-21,placement,16,33065,,54.2,0,,,,,2026-12-21-v2-tri
 v2-final-layout,2026-12-21,sign-off (record written),16,33065,41380,76.9,0,26.1,0,0,5776,2026-12-21-v2-trial.rst
 v2-core-from-signoff,2026-12-21,finish and power (not kept),16,33065,,33.3,0,26.8,0,,,2026-12-21-v2-trial.rst
 release-2.0,2026-12-21,sign-off (pass) and release (pass); hot-spot bar 1 missed,16,33065,41380,76.9,0,26.1,0,0,5776,2026-12-21-release-2.0.rst
+v2-trial-gates-net-left-out,2026-12-21,placement,16,33065,,-24.9,-217.9,-3.6,,,,2026-12-21-v2-trial.rst
+v2-run6-final-layout,2026-12-21,sign-off (record written; not kept),16,33065,,70.8,0,26.2,0,0,5774,2026-12-21-v2-trial.rst
+v2-run6-pin-buffers-at-tree,2026-12-21,finish and power (not kept),16,33065,,56.1,0,27.0,0,,,2026-12-21-v2-trial.rst
+v2-run7-final-layout,2026-12-21,sign-off (record written),16,33065,41691,64.2,0,26.4,0,0,5806,2026-12-21-v2-trial.rst
+release-2.0-second,2026-12-22,sign-off (pass) and release (pass); every own check passes,16,33065,41691,64.2,0,26.4,0,0,5806,2026-12-22-release-2.0.rst

@@ -114,9 +114,19 @@ hashes and ran the project's checks:
 The IR report's worst cells beside the square were a PE Y multiplier cell at
 (66.26, 55.35) um on VDD and a PE X multiplier cell at (41.69, 51.84) um on
 VSS, 2.06 mV (0.29%) each; the worst of each rail is the cache tag macro's
-supply pin (8.04 mV and 7.46 mV). On release 1.2's layout and sign-off table
-the hot-spot check fails on all four items, as recorded at the first run
-(``make hotspot-bars-release-1.2``; 1.2's table was not made again).
+supply pin (8.04 mV and 7.46 mV). On release 1.2's layout and the power
+table of its release sign-off (commit c5be03e), ``make
+hotspot-bars-release-1.2`` with this release's script, run in the working
+tree after the release runs, fails on all four items, as it must:
+
+.. code-block:: text
+
+     best bin against the square: 0.00073 mW/um2, 0.38 times the best bin elsewhere (0.00193 mW/um2)
+     best bin against the square: 0.00103 mW/um2, 0.51 times the best bin elsewhere (0.00200 mW/um2)
+   FAIL  bar 1 PE X: peak bin (151.50, 95.14) to (156.50, 100.14) um does not touch the keep-out square, centre 105.9 um from its centre
+   FAIL  bar 1 PE Y: peak bin (21.50, 40.14) to (26.50, 45.14) um does not touch the keep-out square, centre 36.1 um from its centre
+   FAIL  bar 2 PE X: 8.9% of PE X power within 20.0 um of the square's centre, under the bar of 25.0%
+   FAIL  bar 2 PE Y: 15.1% of PE Y power within 20.0 um of the square's centre, under the bar of 25.0%
 
 The hand-off read-back compared 640 port arcs of each func model and 740 of
 each shift model with flat timing, and every arc lies within 0.66 ps (2 ps
@@ -206,7 +216,7 @@ PE X peak bin from the square's     105.9 um           11.2 um, against
 centre                                                 the west edge
 PE Y peak bin from the square's     36.1 um            11.2 um, against
 centre                                                 the east edge
-best bin against the square over    not measured       1.53 and 1.34
+best bin against the square over    0.38 and 0.51      1.53 and 1.34
 the best elsewhere, X and Y
 PE power within 20 um, X and Y      8.9%, 15.1%        29.8%, 28.1%
 =================================== ================== ==================

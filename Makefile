@@ -164,8 +164,8 @@ signoff-1.1: $(ECO_BUILD)/6_final.odb eco-frozen
 	  $(MAKE) checks $(ECO_CHECKS) || status=1; \
 	  $(MAKE) eco-equiv || status=1; exit $$status
 
-# the rebuilt 1.0, 1.1 and 1.2 final DEFs against the content hashes of their releases
-release-defs: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb
+# the rebuilt 1.0, 1.1, 1.2 and 2.0 final DEFs against the content hashes of their releases
+release-defs: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb
 	grep -v '^#' runs/release-defs.sha256 | sha256sum --check --strict -
 
 release-defs-bad:
@@ -182,6 +182,12 @@ release-defs-bad:
 	@grep -qxF "tests/cases/release_defs/changed_byte.def: FAILED" build/release_defs_byte.log || \
 	  { echo "release-defs-bad: no FAILED line for changed_byte.def in build/release_defs_byte.log"; exit 1; }
 	@echo "release-defs-bad: $$(head -1 build/release_defs_byte.log)"
+	@grep -q ' build/v2/6_final.def$$' runs/release-defs.sha256 || { echo "release-defs-bad: runs/release-defs.sha256 has no 2.0 line"; exit 1; }
+	@if grep ' build/v2/6_final.def$$' runs/release-defs.sha256 | sed 's| build/v2/6_final.def$$| tests/cases/release_defs/changed_byte.def|' | \
+	  sha256sum --check --strict - > build/release_defs_v2.log 2>&1; then echo "release-defs-bad: the 2.0 hash passed another DEF"; exit 1; fi
+	@grep -qxF "tests/cases/release_defs/changed_byte.def: FAILED" build/release_defs_v2.log || \
+	  { echo "release-defs-bad: no FAILED line for the 2.0 hash in build/release_defs_v2.log"; exit 1; }
+	@echo "release-defs-bad: the 2.0 hash on another DEF: $$(head -1 build/release_defs_v2.log)"
 
 # the project's checks on the ECO and window layouts; utilization is judged where 1.0 placed every
 # cell, since neither places cells of its own there

@@ -27,6 +27,15 @@ define hotspot_expect_failure
 	@echo "$(1): fails with $$(grep -c '^FAIL' $(HOTSPOT_DEV)/bad/$(1).log) FAIL lines"
 endef
 
+define hotspot_expect_pass
+	@mkdir -p $(HOTSPOT_DEV)/bad
+	@$(2) > $(HOTSPOT_DEV)/bad/$(1).log 2>&1 || { cat $(HOTSPOT_DEV)/bad/$(1).log; echo "$(1): the case fails"; exit 1; }
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(HOTSPOT_DEV)/bad/$(1).log || { echo "$(1): no line with '$$line' in $(HOTSPOT_DEV)/bad/$(1).log"; exit 1; }; \
+	done < $(3)
+	@echo "$(1): passes"
+endef
+
 hotspot-bars:
 	$(call hotspot_inputs,$(V2_BUILD)/6_final.def $(HOTSPOT_V2_POWER) $(HOTSPOT_BARS))
 	@mkdir -p $(V2_BUILD)/hotspot doc/images
@@ -52,17 +61,22 @@ hotspot-bars-release-1.2:
 HOTSPOT_CASE_RUN = $(HOTSPOT_BARS_RUN) --bars $(HOTSPOT_CASES)/bars.tcl
 
 hotspot-bars-bad:
-	@mkdir -p $(HOTSPOT_DEV)/bad
-	$(HOTSPOT_CASE_RUN) --power $(HOTSPOT_CASES)/instances.tsv --def $(HOTSPOT_CASES)/corners/dsp_tile.def \
-	  --out $(HOTSPOT_DEV)/bad/corners.txt --image $(HOTSPOT_DEV)/bad/corners.png > $(HOTSPOT_DEV)/bad/hotspot-bars-corners.log 2>&1 || \
-	  { cat $(HOTSPOT_DEV)/bad/hotspot-bars-corners.log; echo "hotspot-bars-bad: the corners case fails"; exit 1; }
-	@while read -r line; do \
-	  grep -qF -- "$$line" $(HOTSPOT_DEV)/bad/hotspot-bars-corners.log || \
-	    { echo "hotspot-bars-bad: no line with '$$line' in $(HOTSPOT_DEV)/bad/hotspot-bars-corners.log"; exit 1; }; \
-	done < $(HOTSPOT_CASES)/corners/expected.txt
+	$(call hotspot_expect_pass,hotspot-bars-corners,$(HOTSPOT_CASE_RUN) --power $(HOTSPOT_CASES)/instances.tsv \
+	  --def $(HOTSPOT_CASES)/corners/dsp_tile.def --out $(HOTSPOT_DEV)/bad/corners.txt --image $(HOTSPOT_DEV)/bad/corners.png,\
+	  $(HOTSPOT_CASES)/corners/expected.txt)
 	$(call hotspot_expect_failure,hotspot-bars-west,$(HOTSPOT_CASE_RUN) --power $(HOTSPOT_CASES)/instances.tsv \
 	  --def $(HOTSPOT_CASES)/west/dsp_tile.def --out $(HOTSPOT_DEV)/bad/west.txt --image $(HOTSPOT_DEV)/bad/west.png,\
 	  $(HOTSPOT_CASES)/west/expected.txt)
 	$(call hotspot_expect_failure,hotspot-bars-missing,$(HOTSPOT_CASE_RUN) --power $(HOTSPOT_CASES)/missing/instances.tsv \
 	  --def $(HOTSPOT_CASES)/corners/dsp_tile.def --out $(HOTSPOT_DEV)/bad/missing.txt --image $(HOTSPOT_DEV)/bad/missing.png,\
 	  $(HOTSPOT_CASES)/missing/expected.txt)
+
+	$(call hotspot_expect_failure,hotspot-bars-clock,$(HOTSPOT_CASE_RUN) --power $(HOTSPOT_CASES)/instances.tsv \
+	  --def $(HOTSPOT_CASES)/clock/dsp_tile.def --out $(HOTSPOT_DEV)/bad/clock.txt --image $(HOTSPOT_DEV)/bad/clock.png,\
+	  $(HOTSPOT_CASES)/clock/expected.txt)
+	$(call hotspot_expect_pass,hotspot-bars-shared,$(HOTSPOT_CASE_RUN) --power $(HOTSPOT_CASES)/instances.tsv \
+	  --def $(HOTSPOT_CASES)/shared/dsp_tile.def --out $(HOTSPOT_DEV)/bad/shared.txt --image $(HOTSPOT_DEV)/bad/shared.png,\
+	  $(HOTSPOT_CASES)/shared/expected.txt)
+	$(call hotspot_expect_failure,hotspot-bars-nets,$(HOTSPOT_CASE_RUN) --power $(HOTSPOT_CASES)/instances.tsv \
+	  --def $(HOTSPOT_CASES)/nets/dsp_tile.def --out $(HOTSPOT_DEV)/bad/nets.txt --image $(HOTSPOT_DEV)/bad/nets.png,\
+	  $(HOTSPOT_CASES)/nets/expected.txt)

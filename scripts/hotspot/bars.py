@@ -19,7 +19,12 @@ PES = [("PE X", "u_pe_x.", 0xff70ff), ("PE Y", "u_pe_y.", 0xffa030)]
 SETTINGS = ("hotspot_share_radius", "hotspot_share_bar")
 SECTIONS = {"VIAS", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS",
             "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS", "PROPERTYDEFINITIONS", "STYLES"}
-COUNTED = ("COMPONENTS", "BLOCKAGES", "REGIONS", "GROUPS")
+COUNTED = ("COMPONENTS", "BLOCKAGES", "REGIONS", "GROUPS", "NETS")
+USES = {"SIGNAL", "CLOCK", "POWER", "GROUND", "ANALOG", "RESET", "SCAN", "TIEOFF"}
+SOURCES = {"DIST", "NETLIST", "TEST", "TIMING", "USER"}
+WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+RESERVED = {"(", ")", "+", ";", "-", "NEW", "MASK", "RECT", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE"}
 COMPONENT = re.compile(r"- (\S+) (\S+)(?: .*)? ;$")
 LOCATION = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (F?[NSEW])(?=[ ;])")
 POINTS = re.compile(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
@@ -61,6 +66,26 @@ def read_bars(path):
     return radius, bar
 
 
+def read_pins(paths):
+    pins, cell, pin = {}, None, None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) > 1:
+                cell, pin = words[1], None
+                pins[cell] = {}
+            elif words[:1] == ["PIN"] and cell and len(words) > 1:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and cell and pin:
+                pins[cell][pin] = words[1]
+            elif words[:1] == ["END"] and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == cell:
+                    cell = pin = None
+    return pins
+
+
 def read_settings(path, lef_dir):
     settings = open(path).read()
     macro_names = re.search(r"^set macros \{([^}]*)\}", settings, re.M)
@@ -72,18 +97,115 @@ def read_settings(path, lef_dir):
         if not found or not NUMBER.match(found.group(1)):
             raise Failure(f"{path}: no numeric {name}")
         values[name] = float(found.group(1))
-    macro_sizes = read_sizes([os.path.join(lef_dir, f"{name}.lef") for name in macro_names.group(1).split()])
+    macro_lefs = [os.path.join(lef_dir, f"{name}.lef") for name in macro_names.group(1).split()]
     cell_lefs = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_*.lef")))
     if not cell_lefs:
         raise Failure(f"no standard-cell LEF in {lef_dir}")
-    return macro_sizes, read_sizes(cell_lefs), values["core_margin"], values["keepout_size"]
+    return (read_sizes(macro_lefs), read_sizes(cell_lefs), read_pins(macro_lefs + cell_lefs), values["core_margin"],
+            values["keepout_size"])
+
+
+def integer(word, signed=True):
+    return (word[1:] if signed and word.startswith("-") else word).isdigit()
+
+
+def read_point(tokens, index):
+    if tokens[index] != "(":
+        raise ValueError
+    index += 1
+    for _ in range(2):
+        if tokens[index] != "*" and not integer(tokens[index]):
+            raise ValueError
+        index += 1
+    if tokens[index] != ")":
+        if not integer(tokens[index]) and tokens[index] != "*":
+            raise ValueError
+        index += 1
+    if tokens[index] != ")":
+        raise ValueError
+    return index + 1
+
+
+def read_wiring(tokens, index):
+    while True:
+        if tokens[index] in RESERVED:
+            raise ValueError
+        index += 1
+        if tokens[index] == "TAPER":
+            index += 1
+        elif tokens[index] == "TAPERRULE":
+            index += 2
+        if tokens[index] == "STYLE":
+            if not integer(tokens[index + 1], False):
+                raise ValueError
+            index += 2
+        index = read_point(tokens, index)
+        while tokens[index] not in ("NEW", "+", ";"):
+            word = tokens[index]
+            if word == "(":
+                index = read_point(tokens, index)
+            elif word == "MASK":
+                if not integer(tokens[index + 1], False) or tokens[index + 2] in ("NEW", "+", ";"):
+                    raise ValueError
+                index += 2
+            elif word == "RECT":
+                if tokens[index + 1] != "(" or tokens[index + 6] != ")" or \
+                        not all(integer(value) for value in tokens[index + 2:index + 6]):
+                    raise ValueError
+                index += 7
+            elif word == "VIRTUAL":
+                if tokens[index + 1] != "(" or tokens[index + 4] != ")" or \
+                        not all(integer(value) for value in tokens[index + 2:index + 4]):
+                    raise ValueError
+                index += 5
+            elif word in RESERVED:
+                raise ValueError
+            else:
+                # a via, which may carry an orientation
+                index += 1
+                if tokens[index] in ORIENTS:
+                    index += 1
+        if tokens[index] != "NEW":
+            return index
+        index += 1
+
+
+def read_net(tokens):
+    if len(tokens) < 3 or tokens[0] != "-" or tokens[-1] != ";" or tokens[1] in RESERVED:
+        raise ValueError
+    index, use, connections = 2, None, []
+    while tokens[index] == "(":
+        instance, pin = tokens[index + 1], tokens[index + 2]
+        if instance in RESERVED or instance == "*" or pin in RESERVED:
+            raise ValueError
+        if tokens[index + 3] == ")":
+            index += 4
+        elif tokens[index + 3:index + 6] == ["+", "SYNTHESIZED", ")"]:
+            index += 6
+        else:
+            raise ValueError
+        connections.append((instance.replace("\\", ""), pin.replace("\\", "")))
+    while tokens[index] == "+":
+        keyword, value = tokens[index + 1], tokens[index + 2]
+        if keyword in WIRING:
+            index = read_wiring(tokens, index + 2)
+            continue
+        if keyword == "USE" and value in USES:
+            use = value
+        elif not (keyword == "NONDEFAULTRULE" and value not in RESERVED or keyword == "SOURCE" and value in SOURCES
+                  or keyword == "WEIGHT" and integer(value, False)):
+            raise ValueError
+        index += 3
+    if index != len(tokens) - 1:
+        raise ValueError
+    return tokens[1].replace("\\", ""), use, connections
 
 
 def read_def(path):
     units = die = None
     declared, counted = {}, {name: 0 for name in COUNTED}
-    components, keepouts, regions, groups = {}, [], [], []
-    section, statement, ended = None, "", False
+    components, keepouts, regions, groups, clock_nets = {}, [], [], [], []
+    section, statement, tokens, ended = None, "", [], False
     with open(path) as source:
         for number, line in enumerate(source, 1):
             words = line.split()
@@ -104,11 +226,28 @@ def read_def(path):
                     ended = True
                 continue
             if words == ["END", section]:
-                if statement:
-                    raise Failure(f"{path} line {number}: {section} ends inside a statement: {statement}")
+                if statement or tokens:
+                    raise Failure(f"{path} line {number}: {section} ends inside a statement: "
+                                  f"{statement or ' '.join(tokens[:12])}")
                 section = None
                 continue
             if section not in COUNTED:
+                continue
+
+            # nets are read token by token, as their routing can run over thousands of lines
+            if section == "NETS":
+                tokens += words
+                if not words[-1].endswith(";"):
+                    continue
+                counted[section] += 1
+                try:
+                    net = read_net(tokens)
+                except (ValueError, IndexError):
+                    raise Failure(f"{path} line {number} not understood: {' '.join(tokens[:40])}"
+                                  f"{' ...' if len(tokens) > 40 else ''}")
+                if net[1] == "CLOCK":
+                    clock_nets.append((net[0], net[2]))
+                tokens = []
                 continue
 
             # a statement may run over several lines
@@ -154,8 +293,8 @@ def read_def(path):
     if not ended or section is not None:
         raise Failure(f"{path} ends before END DESIGN")
     for name in COUNTED:
-        if name == "COMPONENTS" and name not in declared:
-            raise Failure(f"{path}: no COMPONENTS section")
+        if name in ("COMPONENTS", "NETS") and name not in declared:
+            raise Failure(f"{path}: no {name} section")
         if declared.get(name, 0) != counted[name]:
             raise Failure(f"{path}: {name} declares {declared[name]} statements, {counted[name]} read")
     if len(keepouts) != 1:
@@ -169,7 +308,61 @@ def read_def(path):
 
     components = {name: (cell, x - die[0], y - die[1], orient) for name, (cell, x, y, orient) in components.items()}
     regions = [(name, box(values)) for name, values in regions]
-    return units, box(die), components, box(keepouts[0]), regions, groups
+    return units, box(die), components, box(keepouts[0]), regions, groups, clock_nets
+
+
+def owner(name):
+    return next((label for label, prefix, _ in PES if name.startswith(prefix)), None)
+
+
+def clock_buffers(clock_nets, components, pins):
+    fanout = {}
+    for net, connections in clock_nets:
+        drivers, sinks, ports = [], [], []
+        for instance, pin in connections:
+            if instance == "PIN":
+                ports.append(f"port {pin}")
+                continue
+            if instance not in components:
+                raise Failure(f"clock net {net}: {instance} is not in COMPONENTS")
+            cell = components[instance][0]
+            direction = pins.get(cell, {}).get(pin)
+            if direction is None:
+                raise Failure(f"clock net {net}: no direction for pin {pin} of {cell} in the LEFs")
+            (drivers if direction == "OUTPUT" else sinks).append(instance)
+        if len(drivers) > 1 or not drivers and not ports:
+            raise Failure(f"clock net {net} has {len(drivers)} output pins on it and {len(ports)} ports")
+
+        # a net driven from a port only starts the tree
+        if drivers and not components[drivers[0]][0].startswith("ICG"):
+            fanout.setdefault(drivers[0], []).extend(sinks + ports)
+
+    reached = {}
+
+    def reach(buffer, trail):
+        if buffer in trail:
+            raise Failure(f"clock buffers in a loop through {buffer}")
+        if buffer not in reached:
+            found = set()
+            for sink in fanout[buffer]:
+                found |= reach(sink, trail | {buffer}) if sink in fanout else {sink}
+            reached[buffer] = found
+        return reached[buffer]
+
+    kinds = {}
+    for buffer in fanout:
+        owners = {owner(sink) for sink in reach(buffer, frozenset())}
+        if owner(buffer):
+            kinds[buffer] = "named"
+        elif not owners:
+            kinds[buffer] = "none"
+        elif len(owners) == 1 and None not in owners:
+            kinds[buffer] = owners.pop()
+        elif {label for label, _, _ in PES} <= owners:
+            kinds[buffer] = "both"
+        else:
+            kinds[buffer] = "outside"
+    return kinds
 
 
 def edges(low, high, anchor, step):
@@ -188,7 +381,8 @@ def bin_power(boxes, values, x_edges, y_edges):
     return (x_share * values[:, None]).T @ y_share
 
 
-def draw(path, die, keepout, centre, radius, macros, regions, x_edges, y_edges, density, small, peaks, caption):
+def draw(path, die, keepout, centre, radius, macros, regions, x_edges, y_edges, density, small, peaks, hottest,
+         caption):
     layout = db.Layout()
     top = layout.create_cell("hotspot_bars")
     generator = db.TextGenerator.default_generator()
@@ -236,7 +430,9 @@ def draw(path, die, keepout, centre, radius, macros, regions, x_edges, y_edges, 
         put(f"{label} peak", db.DBox(x - 1.8, y - 0.3, x + 1.8, y + 0.3))
         put(f"{label} peak", db.DBox(x - 0.3, y - 1.8, x + 0.3, y + 1.8))
         text(f"{label} PEAK", box.right + 1.0, y + 0.5, 2.0)
-    legend = [(label, f"{label} peak") for label, _, _ in PES]
+    put("hottest", hottest)
+    text("HOTTEST", hottest.left, hottest.top + 1.0, 2.0)
+    legend = [(label, f"{label} peak") for label, _, _ in PES] + [("hottest", "hottest bin")]
     legend += [("macro", "macro"), ("region", "region"), ("keepout", "keep-out"),
                ("circle", f"{radius:.0f} um radius"), ("small", "under 5 um2")]
     legend = [(key, label) for key, label in legend if key in layers]
@@ -257,6 +453,7 @@ def draw(path, die, keepout, centre, radius, macros, regions, x_edges, y_edges, 
                ("region", 0x80ff80, 1, 1), ("keepout", 0xff4040, 1, 3), ("circle", 0xffffff, 1, 1)]
     styles += [(label, colour, 1, 3) for label, _, colour in PES]
     styles += [(f"{label} peak", colour, 0, 1) for label, _, colour in PES]
+    styles += [("hottest", 0xffffff, 1, 3)]
     styles += [("backing", 0x000000, 0, 1), ("text", 0xffffff, 0, 1)]
     for key, colour, pattern, width in styles:
         if key not in layers:
@@ -274,8 +471,8 @@ def draw(path, die, keepout, centre, radius, macros, regions, x_edges, y_edges, 
 def report(arguments):
     radius, bar = read_bars(arguments.bars)
     table = read_power(arguments.power)
-    macro_sizes, sizes, core_margin, keepout_size = read_settings(arguments.settings, arguments.lef_dir)
-    units, die, components, keepout, regions, groups = read_def(arguments.def_file)
+    macro_sizes, sizes, pins, core_margin, keepout_size = read_settings(arguments.settings, arguments.lef_dir)
+    units, die, components, keepout, regions, groups, clock_nets = read_def(arguments.def_file)
     um = 1.0 / units
     if abs(keepout.width() * um - keepout_size) > um or abs(keepout.height() * um - keepout_size) > um:
         raise Failure(f"{arguments.def_file}: the placement blockage is {keepout.width() * um:.2f} x "
@@ -320,7 +517,10 @@ def report(arguments):
     if not names:
         raise Failure(f"{arguments.power}: no standard cell of the layout")
     names, boxes, power = np.array(names), np.array(boxes), np.array(power)
-    masks = [np.char.startswith(names, prefix) for _, prefix, _ in PES]
+    kinds = clock_buffers(clock_nets, components, pins)
+    buffer_kind = np.array([kinds.get(name, "") for name in names])
+    gained = [buffer_kind == label for label, _, _ in PES]
+    masks = [np.char.startswith(names, prefix) | extra for (_, prefix, _), extra in zip(PES, gained)]
     for (label, prefix, _), mask in zip(PES, masks):
         if power[mask].sum() <= 0:
             raise Failure(f"no instance of {label} ({prefix}*) drawing power in the power table")
@@ -344,6 +544,10 @@ def report(arguments):
     grid = bin_power(boxes, power, x_edges, y_edges)
     density = np.where(small, 0.0, grid / np.where(small, 1.0, placeable))
     held = small & (grid > 0)
+    against = np.zeros(density.shape, bool)
+    for column, row in np.ndindex(density.shape):
+        cut = db.Box(*(int(value) for value in (x_cuts[column], y_cuts[row], x_cuts[column + 1], y_cuts[row + 1])))
+        against[column, row] = cut.touches(keepout) and (cut & keepout).area() == 0
 
     middle = (boxes[:, :2] + boxes[:, 2:]) / 2
     near = np.hypot(middle[:, 0] - centre[0], middle[:, 1] - centre[1]) <= radius
@@ -379,11 +583,23 @@ def report(arguments):
         outside = chosen & ~masks[0] & ~masks[1]
         lines.append(f"group {group}: {chosen.sum()} standard cells, {power[chosen].sum() * 1e3:.3f} mW, "
                      f"{outside.sum()} of them outside u_pe_x.* and u_pe_y.*, {power[outside].sum() * 1e3:.3f} mW")
+
+    # clock buffers by where their sinks lie
+    clock_power = power[buffer_kind != ""].sum()
+    lines += [f"clock nets (USE CLOCK): {len(clock_nets)}, clock buffers driving them (ICG* left out): "
+              f"{(buffer_kind != '').sum()}, {clock_power * 1e3:.3f} mW"]
+    for kind, text in [(label, f"sinks all in {label}, counted in {label}") for label, _, _ in PES] + \
+                      [("both", "sinks in both PEs, counted in neither"),
+                       ("outside", "sinks outside the PEs, counted in neither"),
+                       ("none", "no sinks, counted in neither"),
+                       ("named", "named inside a PE, counted by their name")]:
+        chosen = buffer_kind == kind
+        lines.append(f"  {text}: {chosen.sum()}, {power[chosen].sum() * 1e3:.4f} mW")
     lines += ["", f"standard cells: {len(names)} instances, {total * 1e3:.3f} mW"]
 
     # each PE on its own
     peaks, verdicts = [], []
-    for (label, prefix, _), mask in zip(PES, masks):
+    for (label, prefix, _), mask, extra in zip(PES, masks, gained):
         pe_power = power[mask].sum()
         pe_grid = bin_power(boxes[mask], power[mask], x_edges, y_edges)
         pe_density = np.where(small, -1.0, pe_grid / np.where(small, 1.0, placeable))
@@ -396,11 +612,6 @@ def report(arguments):
         touches = cut.touches(keepout) and (cut & keepout).area() == 0
         share = 100 * power[mask & near].sum() / pe_power
         # how far the best bin against the square stands above the best bin elsewhere
-        against = np.zeros(pe_density.shape, bool)
-        for index in np.ndindex(pe_density.shape):
-            bin_box = db.Box(*(int(value) for value in (x_cuts[index[0]], y_cuts[index[1]],
-                                                         x_cuts[index[0] + 1], y_cuts[index[1] + 1])))
-            against[index] = bin_box.touches(keepout) and (bin_box & keepout).area() == 0
         best_against = pe_density[against & ~small].max(initial=0)
         best_elsewhere = pe_density[~against & ~small].max(initial=0)
         margin = (f"{best_against / best_elsewhere:.2f} times the best bin elsewhere "
@@ -408,8 +619,10 @@ def report(arguments):
         left_out = small & (pe_grid > 0)
         corners = f"({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f}) um"
         peaks.append(box)
-        lines += [f"{label} ({prefix}*): {mask.sum()} instances, {pe_power * 1e3:.3f} mW, "
-                  f"{100 * pe_power / total:.1f}% of standard-cell power",
+        lines += [f"{label} ({prefix}* and clock buffers with all sinks in it): {mask.sum()} instances, "
+                  f"{pe_power * 1e3:.3f} mW, {100 * pe_power / total:.1f}% of standard-cell power",
+                  f"  clock buffers counted by their sinks: {extra.sum()}, {power[extra].sum() * 1e3:.4f} mW, "
+                  f"{100 * power[extra].sum() / pe_power:.1f}% of {label}",
                   f"  peak bin: {corners}, {pe_density[column, row] * 1e3:.5f} mW/um2, "
                   f"{pe_grid[column, row] * 1e3:.4f} mW over {placeable[column, row]:.2f} um2 placeable, "
                   f"centre {away:.1f} um from the square's centre",
@@ -423,6 +636,33 @@ def report(arguments):
         under = "bar" if share >= bar else "under the bar of"
         verdicts.append((2, label, share >= bar, f"{share:.1f}% of {label} power within {radius:.1f} um of the "
                                                  f"square's centre, {under} {bar:.1f}%"))
+
+    # hottest bin of all standard cells, reported without a bar
+    column, row = np.unravel_index(np.argmax(density), density.shape)
+    hottest = db.DBox(x_edges[column], y_edges[row], x_edges[column + 1], y_edges[row + 1])
+    away = np.hypot(hottest.center().x - centre[0], hottest.center().y - centre[1])
+    best_against = density[against & ~small].max(initial=0)
+    if best_against > 0:
+        ratio = (f"  {density[column, row] / best_against:.2f} times the best bin of all standard cells against the "
+                 f"square ({best_against * 1e3:.5f} mW/um2), reported without a bar")
+    else:
+        ratio = "  no standard-cell power in any bin against the square, reported without a bar"
+    inside = (overlap(boxes[:, 0], boxes[:, 2], x_edges[column:column + 2])[:, 0] *
+              overlap(boxes[:, 1], boxes[:, 3], y_edges[row:row + 2])[:, 0] /
+              np.prod(boxes[:, 2:] - boxes[:, :2], axis=1)) * power
+    parts = [(label, inside[mask].sum()) for (label, _, _), mask in zip(PES, masks)]
+    parts += [("clock buffers of neither PE", inside[(buffer_kind != "") & ~masks[0] & ~masks[1]].sum()),
+              ("other cells", inside[(buffer_kind == "") & ~masks[0] & ~masks[1]].sum())]
+    largest = int(np.argmax(inside))
+    lines += ["", f"hottest bin of all standard cells: ({hottest.left:.2f}, {hottest.bottom:.2f}) to "
+                  f"({hottest.right:.2f}, {hottest.top:.2f}) um, {density[column, row] * 1e3:.5f} mW/um2, "
+                  f"{grid[column, row] * 1e3:.4f} mW over {placeable[column, row]:.2f} um2 placeable, "
+                  f"centre {away:.1f} um from the square's centre",
+              ratio,
+              "  in it: " + ", ".join(f"{label} {value * 1e3:.4f} mW" for label, value in parts),
+              f"  largest cell in it: {names[largest]} ({table[names[largest]][0]}), "
+              f"{inside[largest] * 1e3:.4f} mW, counted in "
+              f"{next((label for (label, _, _), mask in zip(PES, masks) if mask[largest]), 'neither PE')}"]
 
     lines += ["", "macros, estimates on the typical-only fakeram views, left out of the bins:"]
     macro_power = 0.0
@@ -441,7 +681,8 @@ def report(arguments):
     caption = f"drawn by {GENERATOR} from {arguments.power}" + (", estimate" if arguments.estimate else "")
     picture = ((0.0, 0.0, die.width() * um, die.height() * um), (keepout.left * um, keepout.bottom * um,
                keepout.right * um, keepout.top * um), centre, radius, [box.to_dtype(um) for _, _, box in macros],
-               [(name, box.to_dtype(um)) for name, box in regions], x_edges, y_edges, density, held, peaks, caption)
+               [(name, box.to_dtype(um)) for name, box in regions], x_edges, y_edges, density, held, peaks, hottest,
+               caption)
     return lines, picture, misses
 
 

@@ -9,7 +9,7 @@ REGIONS 2 ;
     - pe_x_hot ( 31500 70140 ) ( 46500 85140 ) + TYPE FENCE ;
     - pe_y_hot ( 61500 40140 ) ( 76500 55140 ) + TYPE FENCE ;
 END REGIONS
-COMPONENTS 353 ;
+COMPONENTS 357 ;
     - u_dm.g_bank\[0\].u_wrap.u_sram fakeram_256x64 + FIXED ( 2160 2160 ) N ;
     - u_pm.g_bank\[3\].u_wrap.u_sram fakeram_256x64 + FIXED ( 127926 81120 ) N ;
     - u_icache.u_tag.u_sram fakeram7_64x21 + FIXED ( 20190 32000 ) N ;
@@ -367,6 +367,10 @@ COMPONENTS 353 ;
     - u_pe_x.acc\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_R + PLACED ( 110000 112050 ) N ;
     - clkbuf_0_clk BUFx4_ASAP7_75t_R + PLACED ( 80000 75060 ) N ;
     - rebuffer7 BUFx4_ASAP7_75t_R + PLACED ( 40500 72090 ) N ;
+    - clkbuf_1_0__f_clk BUFx12f_ASAP7_75t_R + PLACED ( 138024 37260 ) N ;
+    - clkbuf_1_1__f_clk BUFx4_ASAP7_75t_R + PLACED ( 67014 52380 ) N ;
+    - u_pe_x.u_rf.u_gate.u_icg ICGx1_ASAP7_75t_R + PLACED ( 38016 72090 ) FS ;
+    - clkbuf_0_u_pe_x_u_rf__0100_ BUFx4_ASAP7_75t_R + PLACED ( 36018 72090 ) FS ;
     - TAP_0 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 30024 2160 ) N ;
     - TAP_1 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 30024 2430 ) N ;
     - TAP_2 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 30024 2700 ) N ;

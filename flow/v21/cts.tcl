@@ -1,0 +1,296 @@
+source flow/settings.tcl
+source flow/v2/settings.tcl
+source flow/v21/settings.tcl
+read_corner_libraries
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+
+# the regions have placed the hot sets; the tree builder and the later repairs keep their cells
+# out of every region, which drew the root and trunk to the regions' edges, so the hot sets'
+# regions go here and later legalization moves their cells only locally. The one-bin cores
+# against the square stay: without them, legalization after the tree and its repairs moved a
+# fifth of the core's cells out and let repair and hold buffers in, which took the core bins
+# from 1.41 times the best bin elsewhere on the trial to 1.04 at sign-off.
+foreach group [$block getGroups] {
+  if {![string match *_core [$group getName]]} { odb::dbGroup_destroy $group }
+}
+foreach region [$block getRegions] {
+  if {![string match *_core [$region getName]]} { odb::dbRegion_destroy $region }
+}
+puts "cts: regions kept [lmap region [$block getRegions] { $region getName }]"
+
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# a buffer at every port that switches, between the pin and the logic
+buffer_ports -inputs -outputs
+
+# outputs that case analysis holds in func, such as scan_out, switch in shift and need one too
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal] || [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    set port [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_net
+  }
+}
+detailed_placement
+
+# the SRAM clock pins leave the clock net, so that the tree builder does not give them a
+# macro tree of their own, and come back below on buffers at the registers' level
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne $clock_net} continue
+    dict lappend sram_clock_pins $inst $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength [concat {*}[dict values $sram_clock_pins]]] SRAM clock pins taken off clk"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
+
+# the roots of gated subtrees whose sinks all lie in one PE, each in a 5 um bin of its own, the bins
+# registered to the keep-out square as the hot-spot map's are. The builder stacks the roots of a
+# register file's subtrees at its middle, and four BUFx12 in one bin made a PE's hottest bin there
+# on 2.0, away from the monitor.
+proc pe_of_sinks {net} {
+  set pes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in [concat $::clock_buffers $::clock_root_buffer]} {
+      foreach pe [pe_of_sinks [[$inst findITerm Y] getNet]] { dict set pes $pe 1 }
+    } elseif {[regexp {^(u_pe_[xy])\.} [string map {\\ {}} [$inst getName]] -> pe]} {
+      dict set pes $pe 1
+    } else {
+      dict set pes other 1
+    }
+  }
+  return [dict keys $pes]
+}
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+foreach blockage [$block getBlockages] { set square [$blockage getBBox] }
+set taken {}
+set roots {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set root [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$root getMaster] getName] ni $clock_buffers} continue
+    if {[llength [pe_of_sinks [[$root findITerm Y] getNet]]] != 1 || [pe_of_sinks [[$root findITerm Y] getNet]] eq "other"} continue
+    lappend roots $root
+  }
+}
+proc bin_of {x y} {
+  list [expr {int(floor(double($x - [$::square xMin]) / $::bin))}] [expr {int(floor(double($y - [$::square yMin]) / $::bin))}]
+}
+set spread 0
+foreach root $roots {
+  set box [$root getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [bin_of $x $y] column row
+  set best {}
+  for {set ring 0} {$ring <= 3 && ![llength $best]} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring || [dict exists $taken [list [expr {$column + $dx}] [expr {$row + $dy}]]]} continue
+        set centre_x [expr {[$square xMin] + ($column + $dx) * $bin + $bin / 2}]
+        set centre_y [expr {[$square yMin] + ($row + $dy) * $bin + $bin / 2}]
+        set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance [expr {$column + $dx}] [expr {$row + $dy}] $centre_x $centre_y] }
+      }
+    }
+  }
+  lassign $best distance column_to row_to centre_x centre_y
+  dict set taken [list $column_to $row_to] 1
+  if {$column_to == $column && $row_to == $row} continue
+  $root setLocation [expr {$centre_x - [[$root getMaster] getWidth] / 2}] [expr {$centre_y - [[$root getMaster] getHeight] / 2}]
+  incr spread
+}
+puts "cts: [llength $roots] roots of gated subtrees in one PE, $spread moved to a 5 um bin of their own"
+detailed_placement
+
+# clock arrival at a pin at both corners, midway between early and late; empty where case
+# analysis stops the clock
+proc arrival {pin} {
+  set times {}
+  foreach corner {ss ff} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} { return "" }
+    lappend times [expr {($early + $late) / 2}]
+  }
+  return $times
+}
+
+# tree nets with no clock gate above them, each with its arrival and driver location
+proc gated {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq $::clock_net} { return 0 }
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "NULL"} { return 1 }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni [concat $::clock_buffers $::clock_root_buffer]} { return 1 }
+  }
+}
+
+estimate_parasitics -placement
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [concat $clock_buffers $clock_root_buffer] || [gated $inst]} continue
+  set box [$inst getBBox]
+  lappend taps [list [[$inst findITerm Y] getNet] [arrival [get_pins [$inst getName]/Y]] [$box xMin] [$box yMin]]
+}
+
+# register arrival that the SRAMs aim at, at each corner
+set arrivals {}
+set register_times {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
+  set times [arrival $pin]
+  if {$times eq ""} continue
+  lappend arrivals $times
+  dict set register_times [get_full_name $pin] $times
+}
+set target [lmap index {0 1} { expr {[tcl::mathop::+ {*}[lmap times $arrivals { lindex $times $index }]] / [llength $arrivals]} }]
+puts [format "cts: registers clocked at %.1f ps at SS and %.1f ps at FF on average" {*}$target]
+
+# each SRAM aims between the earliest and the latest arrival, at each corner, of the registers
+# that drive its inputs or capture its outputs, which is the skew that the check measures;
+# the mean serves an SRAM with none
+set windows {}
+foreach cell [get_cells * -filter "is_memory == 1"] {
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set spans {}
+  foreach neighbour [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+                       [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
+    foreach pin [get_pins -of_objects $neighbour -filter "is_register_clock == 1"] {
+      set name [get_full_name $pin]
+      if {![dict exists $register_times $name]} continue
+      set times [dict get $register_times $name]
+      if {![llength $spans]} { set spans [lmap time $times { list $time $time }] }
+      set spans [lmap span $spans time $times { list [expr {min([lindex $span 0], $time)}] [expr {max([lindex $span 1], $time)}] }]
+    }
+  }
+  if {![llength $spans]} { set spans [lmap time $target { list $time $time }] }
+  dict set windows [string map {\\ {}} [get_full_name $cell]] $spans
+  puts [format "cts: %s aims between %.1f and %.1f ps at SS, %.1f and %.1f ps at FF" [get_full_name $cell] {*}[concat {*}$spans]]
+}
+
+# how far arrivals at both corners lie from the farthest register of the window, against the
+# skew allowed at each, 60 ps at SS and 30 ps at FF
+proc miss {times window} {
+  set cost 0.0
+  foreach time $times span $window allowed {60.0 30.0} {
+    lassign $span low high
+    set cost [expr {max($cost, max(abs($time - $low), abs($time - $high)) / $allowed)}]
+  }
+  return $cost
+}
+
+# the tap whose arrival plus the buffer delay comes nearest the window, within reach of the pin
+proc best_tap {x y delays window} {
+  set reach [expr {80 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best {}
+  foreach tap $::taps {
+    lassign $tap net times tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $reach} continue
+    set cost [miss [lmap time $times delay $delays { expr {$time + $delay} }] $window]
+    lappend best [list [expr {$cost + 0.1 * $distance / $reach}] $net]
+  }
+  if {![llength $best]} { error "cts: no tree net within reach of ($x, $y)" }
+  lindex [lsort -real -index 0 $best] 0 1
+}
+
+# each SRAM gets a buffer beside its clock pin on the tree net that brings it nearest the target,
+# chosen again in later rounds from the delay measured in the last one
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set halo [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+set buffers {}
+set count 0
+dict for {inst pins} $sram_clock_pins {
+  set pin_box [[lindex $pins 0] getBBox]
+  set box [$inst getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x [expr {[$box xMin] - $halo - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+  set net [odb::dbNet_create $block sram_clock_$count]
+  $net setSigType CLOCK
+  set window [dict get $windows [string map {\\ {}} [$inst getName]]]
+  [$buffer findITerm A] connect [best_tap $x $y {25.0 12.0} $window]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins { $pin connect $net }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend buffers [list $buffer [lindex $pins 0] $x $y $window]
+  incr count
+}
+set kept {}
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  foreach entry $buffers {
+    lassign $entry buffer pin x y window
+    set input [[$buffer findITerm A] getNet]
+    set times [arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+    if {![dict exists $kept $buffer] || [miss $times $window] < [lindex [dict get $kept $buffer] 0]} {
+      dict set kept $buffer [list [miss $times $window] $input]
+    }
+    if {$round == 4} continue
+    set tap_times [lindex [lsearch -inline -index 0 $taps $input] 1]
+    set tap [best_tap $x $y [lmap time $times tap_time $tap_times { expr {$time - $tap_time} }] $window]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+  }
+}
+
+# each buffer keeps the tap of the round that brought it nearest
+dict for {buffer choice} $kept {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $choice 1]
+}
+estimate_parasitics -placement
+foreach entry $buffers {
+  set pin [lindex $entry 1]
+  puts [format "cts: %s/%s clocked at %.1f ps at SS and %.1f ps at FF" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    {*}[arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]]
+}
+detailed_placement
+
+# port budgets from the mean arrival of the built tree
+read_modes $::env(SDC) $::env(SHIFT_SDC)
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_corners
+
+# repair at both corners
+repair_design_released {func shift}
+repair_timing -setup -setup_margin $setup_margin
+set hold_margin $cts_hold_margin
+repair_hold
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_corners
+report_design_area
+report_power -scene ss
+puts "cts: [llength [get_cells -quiet hold*]] hold cells, [llength [get_cells -quiet clkbuf*]] tree buffers"
+write_db $build/4_cts.odb

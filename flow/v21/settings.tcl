@@ -1,0 +1,25 @@
+# release 2.1, read after flow/settings.tcl and flow/v2/settings.tcl
+
+# hold margins from measurements on the 2.0 layout, end point by end point at FF in func and shift
+# (runs/2026-12-22-v21-hold.rst). Placement estimates do not correlate with routed wires, so the tree
+# stage repairs to 0 ps. The ECO aims at the largest loss from the layout tool's extraction to
+# sign-off's parasitics (5.9 ps). Global route aims at that plus the 95th percentile of its loss to
+# extraction (4.1 ps); the endpoints that lose more are repaired by the ECO on extracted wires.
+set cts_hold_margin 0
+set route_hold_margin 11
+set eco_hold_margin 6
+
+# sizing after routing gives setup slack above this back for power: the 25 ps SRAM margin plus the
+# layout tool's largest optimism against sign-off's parasitics at a macro pin on 2.0 (1.4 ps).
+# Only cells this far above it are swapped, and those on paths that then end under it go back.
+set size_setup_margin 27
+set size_swap_reserve 20
+
+# units gathered in a channel's rows next to the band, and units moved into a box of the band; the
+# floorplan trial put PE X's register file in the west channel (pe_x_regfile, -388 ps at placement)
+# and the sequencer between PE Y's region and the cache data macro (7% more wire), so neither is kept
+set gathered_units {}
+set moved_units {}
+
+# hot sets that take a channel's rows next to the band once the band beside the square is full
+set hot_set_channels {}

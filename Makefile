@@ -25,9 +25,12 @@ include verify.mk
 include eco.mk
 include window.mk
 include v2.mk
+include v21.mk
 include tools/eco.mk
 include handoff.mk
 include hotspot.mk
+include power_area.mk
+include clocktree.mk
 include floorplan_v2.mk
 include trialpower.mk
 
@@ -142,13 +145,20 @@ timing-%: $(TIMING_DATABASE)
 RECORD ?= 0
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
-signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb eco-frozen release-defs
+signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb $(V21_BUILD)/6_final.odb \
+  eco-frozen release-defs
+	signoff run signoff/dsp_tile_v21.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
+	  $(MAKE) checks $(V21_CHECKS) || status=1; \
+	  $(MAKE) v21-window-check v2-window-check-release-1.1 v21-ir-square v21-hotspot-bars power-area || status=1; \
+	  $(MAKE) v21-equiv || status=1; exit $$status
+
+# the sign-offs of the earlier releases, which release 2.1 does not run again
+signoff-2.0: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb eco-frozen release-defs
 	signoff run signoff/dsp_tile_v2.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
 	  $(MAKE) checks $(V2_CHECKS) || status=1; \
 	  $(MAKE) v2-window-check v2-window-check-release-1.1 v2-ir-square hotspot-bars || status=1; \
 	  $(MAKE) v2-equiv || status=1; exit $$status
 
-# the sign-offs of the earlier releases, which release 2.0 does not run again
 signoff-1.2: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb eco-frozen release-defs
 	signoff run signoff/dsp_tile_window.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
 	  $(MAKE) checks $(WINDOW_CHECKS) || status=1; \
@@ -219,7 +229,7 @@ early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
 
 ci-flow: check-floorplan check-floorplan-bad equiv early
 
-ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow eco-ci window-ci v2-ci release-defs-bad
+ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow eco-ci window-ci v2-ci v21-ci release-defs-bad
 
 # IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
 power-sources: $(BUILD)/3_place.odb

@@ -1,0 +1,68 @@
+# release 2.1: release 2.0's netlist laid out again for power and area, with the hot sets against the
+# keep-out and the window's layers free over the whole square, judged against the same limits
+include = ["signoff/dsp_tile.limits.toml", "signoff/dsp_tile_sources.toml"]
+name = "dsp_tile_v21"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/v21/6_final.def"
+gds = "build/v21/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/tree/tb/sram_fault_pkg.sv", "build/eco/tree/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/tree/tb/sram_fault_pkg.sv", "build/eco/tree/tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["build/eco/tree/tb/sram_fault_pkg.sv", "build/eco/tree/tb/models/fakeram7_64x21.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["bist", "shift"]
+reason = "test modes: scan shifts through the reset synchronizer, whose first stage feeds only its second stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by u_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "asynchronous BIST start pin, synchronized by u_mbist.u_start_sync"
+
+# IR estimate: each 256x64 macro at 3.0 mW accessed every cycle, its Liberty giving about 2.3 mW of it;
+# the small macros keep their Liberty figures, which lie above the 1 mW estimate
+[power]
+macro_mw.fakeram_256x64 = 0.7
+
+# a new layout of the same function in the same slot of the top: the rebuilt 2.0 final DEF is the
+# start, and its pins, their order and the outline are kept
+[frozen]
+start = "build/v2/6_final.def"
+keep = ["pins", "pin_order", "outline"]

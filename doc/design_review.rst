@@ -10,7 +10,8 @@ the RTL of release 1.0 after hand-off and is fixed in release 1.1 by an ECO.
 R20 to R24 were found in the plan of release 1.2, which opens an access
 window over the keep-out for the top's monitor, and in its first layout run.
 R25 to R29 were found in the plan of release 2.0, which lays the tile out
-again with the PE hot spot under the monitor. The fixes are carried by ``doc/spec.rst`` and
+again with the PE hot spot under the monitor. R30 to R34 were found in the plan
+of release 2.1, which lays 2.0's netlist out again for power and area. The fixes are carried by ``doc/spec.rst`` and
 ``doc/interface.rst``, and the last column names the testbench run, flow run
 or sign-off check that covers each finding. The bench runs are described in
 ``doc/verification.rst``.
@@ -404,3 +405,74 @@ or sign-off check that covers each finding. The bench runs are described in
      - ``make release-defs`` (in ``make signoff``), which reports the 1.0,
        1.1 and 1.2 DEFs; ``make release-defs-bad`` in CI, where a DEF with
        one changed byte fails
+   * - R30
+     - The band holds 3,125 um2 of cells in 4,929 um2 of free rows, and at
+       the 65% limit about 80 um2 more fits, against 368 um2 for PE X's
+       register file and 681 um2 for the sequencer and both address
+       generators, so the plan's moves could not all be made.
+     - high
+     - The band is budgeted by area in the regions log before any move, and
+       each move is costed at placement: the register file in the west
+       channel rows (-388 ps), in its hot set with the channel rows (a bin
+       at 68.5%, 0.20 mW more), both register files in their hot sets
+       (-127 ps), the sequencer moved in (7% more wire, 0.17 mW more) and a
+       power-priced placement (0.12 mW more). None drew less than 2.0's
+       placement, so 2.1 keeps 2.0's floorplan, and the moves stay open.
+     - the floorplan part of ``runs/2026-12-22-v21-trial.rst`` (slack,
+       wire, repair cells, band density and trial power for each choice);
+       ``make v21-check-floorplan``
+   * - R31
+     - A 10% power bar does not follow from the levers: register internal
+       power and switching into sink pins are fixed, and the rest of the
+       reducible power would have to come from the clock tree.
+     - medium
+     - The bar is 5% (10.20 mW), and a bar per lever was set from the trial
+       before the release layout run. The tree's threshold voltage was
+       measured as a lever: in RVT the tree drew 0.05 mW more, rose 65 ps in
+       latency and spread its arrivals so far that the ECO stage could not
+       place two SRAM clock pins, so it stays LVT. The trial reaches about
+       10.64 mW, and the power bar stays open.
+     - ``make power-area`` in ``make signoff`` (fails on 2.0 by
+       ``make power-area-release-2.0``, bad inputs in CI by ``make
+       power-area-bad``); the tree part of the trial's record
+   * - R32
+     - The tree stage repairs hold on placement estimates with the margin
+       meant for global route, and every stage uses 25 ps, so most scan
+       hops get a cell that sign-off would not need.
+     - medium
+     - The tree stage repairs to 0 ps. Global route repairs to 11 ps, the
+       ECO's margin plus the 95th percentile of its loss to extraction, and
+       the ECO to 6 ps, the largest loss from the layout tool's extraction
+       to sign-off's parasitics, both measured end point by end point at FF
+       on 2.0. Ordering chains along the clock leaves halved the hold cells
+       again but cost wire and power, and is not kept.
+     - ``runs/2026-12-22-v21-hold.rst`` and ``make v21-hold-margins`` (both
+       measurements on 2.1); ``make hold-cells-report`` on 2.0 and 2.1; hold
+       at SS and FF in every mode at sign-off
+   * - R33
+     - Downsizing to the flow's 10 ps setup margin can take macro paths
+       under the 25 ps SRAM margin, and sizing after the last hold repair can
+       break hold at FF.
+     - medium
+     - Sizing runs on extracted wires between detailed routing and the ECO,
+       whose hold repair follows it, with a 27 ps setup margin on every path
+       (25 ps plus the layout tool's 1.4 ps of optimism at a macro pin).
+       The layout tool's own power recovery took itself back on extracted
+       wires, so the stage swaps LVT and SLVT cells to RVT, which keeps
+       footprints and wires, and swaps back the cells of any path that ends
+       under the margin.
+     - the ``size:`` lines of the sizing stage's log; sign-off's SRAM margin
+       check (``make checks``) and hold at SS and FF
+   * - R34
+     - The hot-spot bars counted only cells named after a PE, while the
+       hottest bins of 2.0's map held the BUFx12 roots of the register
+       files' gated subtrees, 30 and 70 um from the square.
+     - medium
+     - A clock buffer whose sinks all lie in one PE counts as that PE's
+       power, and the map reports its hottest bin over all standard cells.
+       2.0 fails bar 1 for both PEs with it. In 2.1 the roots of gated
+       subtrees whose sinks lie in one PE are spread to 5 um bins of their
+       own after the tree is built.
+     - ``make v21-hotspot-bars`` in ``make signoff``; ``make
+       hotspot-bars-release-2.0``, which must fail; the clock and shared
+       cases of ``make hotspot-bars-bad`` in CI

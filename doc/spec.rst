@@ -342,7 +342,8 @@ Floorplan
 
 This section describes the floorplan of releases 1.0 to 1.2. Release 2.0
 keeps its outline, pins, macro rows, keep-out and grid and changes the band,
-as the subsection Release 2.0 below describes.
+as the subsection Release 2.0 below describes, and release 2.1 keeps 2.0's
+floorplan and changes the later stages (subsection Release 2.1).
 
 The outline is a rectangle of 1.3:1, wide east-west, fixed at RTL freeze from
 the measured cell area (see RTL freeze below): the die is 162.00 x 125.28 um
@@ -484,6 +485,91 @@ the whole square. Each layer's routing blockage is the square less the straps
 and their via arrays, each grown by the wide-metal spacing of 0.072 um, and
 the clock tree and every route are built with them in place. The straps stay
 the tile's grid.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 lays release 2.0's netlist out again for power and area. The
+outline, pins, pin order, macros, keep-out, window, grid, hot-set regions and
+cores are those of 2.0, and its floorplan and placement scripts rebuild 2.0's
+placement exactly. The floorplan trial (``runs/2026-12-22-v21-trial.rst``)
+measured the moves that the plan proposed (PE X's register file next to its
+hot set, PE Y's beside its own, the sequencer moved in from the east row end)
+and each drew more power than 2.0's placement, so none is made. The regions
+script still reports the band's budget, and the moves remain settings of
+``flow/v21/settings.tcl``.
+
+The changes lie in the later stages:
+
+- The clock tree is 2.0's, LVT, with a 60 ps slew aim. After it is built, the
+  root buffer of each gated subtree whose sinks all lie in one PE is moved to
+  a 5 um bin of its own, in bins registered to the square as the hot-spot
+  map's are, since the builder stacks the roots of a register file's
+  subtrees in one bin (29 of 46 roots move, by at most three bins).
+- Hold is repaired to 0 ps at the tree stage, 11 ps after global route and
+  6 ps at the ECO (subsection Hold margins below).
+- A sizing stage between detailed routing and the ECO swaps LVT and SLVT
+  cells whose setup slack exceeds 47 ps to RVT and swaps back every cell on a
+  path that then ends under 27 ps, timed on the extracted wires. The swap
+  keeps footprints, so no wire changes.
+
+Hold margins
+~~~~~~~~~~~~
+
+Each margin is measured on the 2.0 layout, end point by end point at FF in
+func and shift, as the loss of hold slack from one stage to the next
+(``runs/2026-12-22-v21-hold.rst``, ``make v21-hold-margins``).
+
+=========== ====== ==========================================================
+Stage       Margin Basis
+=========== ====== ==========================================================
+tree        0 ps   placement estimates do not predict the routed wires
+global      11 ps  ECO margin plus the 95th percentile of the loss from the
+route              global-route estimate to extraction (4.1 ps)
+ECO         6 ps   largest loss from the layout tool's extraction to
+                   sign-off's parasitics (5.9 ps)
+=========== ====== ==========================================================
+
+The endpoints that lose more than 4.1 ps between global route and extraction
+are repaired by the ECO on extracted wires. The sizing stage's setup margin of
+27 ps is the SRAM margin of 25 ps plus the layout tool's largest optimism at a
+macro pin against sign-off's parasitics (1.4 ps).
+
+Power and area classes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is judged on its standard cells, which are every placed instance
+except the macros, fillers, tap cells and decaps. Each standard cell falls in
+the first class of the table below whose rule it meets. A rule names the
+cell's master or the start of its instance name, except the clock-buffer rule,
+which takes any cell that drives a net marked ``USE CLOCK`` in the final DEF.
+A cell that no rule takes fails the check. Power is sign-off's figure of each
+instance on the FIR workload at TT. The clock power bar covers clock buffers
+and clock gates, and the logic power bar covers setup and slew repair, port
+and scan_en buffers, PE logic and other logic.
+
+===================== ============================================================
+Class                 Rule
+===================== ============================================================
+registers             master ``DFF*``, ``SDF*``, ``DHL*``, ``DLL*`` or ``ASYNC*``
+clock gates           master ``ICG*``
+clock buffers         drives a clock net, or is named ``sram_clock_buffer_*`` or
+                      ``sram_clock_delay_*``
+hold buffers          ``hold`` and a number
+setup and slew repair ``rebuffer``, ``load_slew``, ``remap``, ``split``, ``clone``
+                      or ``wire`` and a number
+port buffers          ``input`` or ``output`` and a number, ``port_buffer*``,
+                      ``pin_buffer*`` and the scan-out gates ``scan_out_gate_*``
+scan_en buffers       ``scan_en_buffer_*``
+PE logic              ``u_pe_x.*`` and ``u_pe_y.*``
+other logic           any other unit (``u_*.*``), top-level synthesized cells
+                      (``_N_``) and ECO cells (``ecoN_cell_*``)
+===================== ============================================================
+
+The bars are in ``flow/v21/power_area.tcl``: standard-cell power at most
+10.20 mW and 39,600 cells, 5% under 2.0's, and, set from the trial before the
+layout run, routed wire at most 461,000 um, clock buffers and gates at most
+1.91 mW, 2,000 hold cells and 5.25 mW of logic and repair power.
 
 
 Derivation of sizes and margins
@@ -720,6 +806,12 @@ free of tile signal   made again from the patched RTL with the floorplan of the
 and clock wires over  subsection Release 2.0, the same outline and the same pins
 the whole square      with their shapes and order. No clock wire stays in the
 (release 2.0)         square; the straps stay.
+Layout again for      Release 2.0 had 1,668 more standard cells than 1.2, a tenth
+power and area, the   of them hold buffers, and its hot-spot bars did not count the
+same netlist, pins    PE clock buffers. The same netlist is laid out again with
+and floorplan         hold margins measured per stage, a threshold-voltage sizing
+(release 2.1)         stage and the PE gated-subtree roots spread (subsection
+                      Release 2.1).
 ===================== ==============================================================
 
 References

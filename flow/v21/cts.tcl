@@ -55,10 +55,12 @@ puts "cts: [llength [concat {*}[dict values $sram_clock_pins]]] SRAM clock pins 
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
 
-# the roots of gated subtrees whose sinks all lie in one PE, each in a 5 um bin of its own, the bins
-# registered to the keep-out square as the hot-spot map's are. The builder stacks the roots of a
-# register file's subtrees at its middle, and four BUFx12 in one bin made a PE's hottest bin there
-# on 2.0, away from the monitor.
+# the clock buffers whose sinks all lie in one PE, each in a 5 um bin of its own, roots of gated
+# subtrees first, the bins registered to the keep-out square as the hot-spot map's are; a buffer
+# takes a free bin against the square within two bins of its own, else the nearest free bin. The builder stacks the roots of
+# a register file's subtrees at its middle, and four BUFx12 in one bin made a PE's hottest bin
+# there on 2.0, away from the monitor; on the first 2.1 layout, with the roots alone spread, two
+# multiplier leaves in one bin did the same.
 proc pe_of_sinks {net} {
   set pes {}
   foreach iterm [$net getITerms] {
@@ -88,6 +90,13 @@ foreach gate [$block getInsts] {
     lappend roots $root
   }
 }
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers || $inst in $roots} continue
+  set pes [pe_of_sinks [[$inst findITerm Y] getNet]]
+  if {[llength $pes] == 1 && $pes ne "other"} { lappend leaves $inst }
+}
+set roots [concat $roots $leaves]
 proc bin_of {x y} {
   list [expr {int(floor(double($x - [$::square xMin]) / $::bin))}] [expr {int(floor(double($y - [$::square yMin]) / $::bin))}]
 }
@@ -97,25 +106,33 @@ foreach root $roots {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   lassign [bin_of $x $y] column row
+
+  # a free bin against the square within two of its own, else the nearest free bin
   set best {}
-  for {set ring 0} {$ring <= 3 && ![llength $best]} {incr ring} {
+  for {set ring 0} {$ring <= 6} {incr ring} {
+    if {$ring > 2 && [llength $best]} break
     for {set dx -$ring} {$dx <= $ring} {incr dx} {
       for {set dy -$ring} {$dy <= $ring} {incr dy} {
         if {max(abs($dx), abs($dy)) != $ring || [dict exists $taken [list [expr {$column + $dx}] [expr {$row + $dy}]]]} continue
         set centre_x [expr {[$square xMin] + ($column + $dx) * $bin + $bin / 2}]
         set centre_y [expr {[$square yMin] + ($row + $dy) * $bin + $bin / 2}]
-        set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance [expr {$column + $dx}] [expr {$row + $dy}] $centre_x $centre_y] }
+        set outside_x [expr {max([$square xMin] - $centre_x, $centre_x - [$square xMax])}]
+        set outside_y [expr {max([$square yMin] - $centre_y, $centre_y - [$square yMax])}]
+        if {$outside_x < 0 && $outside_y < 0} continue
+        set against [expr {$outside_x < $bin && $outside_y < $bin}]
+        set cost [expr {($against ? 0 : $bin * 100) + abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost [expr {$column + $dx}] [expr {$row + $dy}] $centre_x $centre_y] }
       }
     }
   }
+  if {![llength $best]} { error "cts: no free 5 um bin within six bins of [$root getName]" }
   lassign $best distance column_to row_to centre_x centre_y
   dict set taken [list $column_to $row_to] 1
   if {$column_to == $column && $row_to == $row} continue
   $root setLocation [expr {$centre_x - [[$root getMaster] getWidth] / 2}] [expr {$centre_y - [[$root getMaster] getHeight] / 2}]
   incr spread
 }
-puts "cts: [llength $roots] roots of gated subtrees in one PE, $spread moved to a 5 um bin of their own"
+puts "cts: [llength $roots] buffers with their sinks in one PE, roots of gated subtrees first, $spread moved to a 5 um bin of their own"
 detailed_placement
 
 # clock arrival at a pin at both corners, midway between early and late; empty where case

@@ -470,9 +470,9 @@ or sign-off check that covers each finding. The bench runs are described in
      - medium
      - A clock buffer whose sinks all lie in one PE counts as that PE's
        power, and the map reports its hottest bin over all standard cells.
-       2.0 fails bar 1 for both PEs with it. In 2.1 the roots of gated
-       subtrees whose sinks lie in one PE are spread to 5 um bins of their
-       own after the tree is built.
+       2.0 fails bar 1 for both PEs with it. In 2.1 each clock buffer whose
+       sinks lie in one PE takes a 5 um bin of its own after the tree is
+       built, one against the square where a free one lies within two bins.
      - ``make v21-hotspot-bars`` in ``make signoff``; ``make
        hotspot-bars-release-2.0``, which must fail; the clock and shared
        cases of ``make hotspot-bars-bad`` in CI

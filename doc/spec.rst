@@ -501,11 +501,13 @@ script still reports the band's budget, and the moves remain settings of
 
 The changes lie in the later stages:
 
-- The clock tree is 2.0's, LVT, with a 60 ps slew aim. After it is built, the
-  root buffer of each gated subtree whose sinks all lie in one PE is moved to
-  a 5 um bin of its own, in bins registered to the square as the hot-spot
-  map's are, since the builder stacks the roots of a register file's
-  subtrees in one bin (29 of 46 roots move, by at most three bins).
+- The clock tree is 2.0's, LVT, with a 60 ps slew aim. After it is built,
+  each clock buffer whose sinks all lie in one PE, the roots of gated
+  subtrees first, takes a 5 um bin of its own, in bins registered to the
+  square as the hot-spot map's are: a free bin against the square if one lies
+  within two bins of its own, else the nearest free bin. The builder stacks
+  the roots of a register file's subtrees in one bin, and with the PE clock
+  buffers counted such a bin was a PE's hottest, away from the square.
 - Hold is repaired to 0 ps at the tree stage, 11 ps after global route and
   6 ps at the ECO (subsection Hold margins below).
 - A sizing stage between detailed routing and the ECO swaps LVT and SLVT

@@ -91,13 +91,45 @@ A larger slew aim saves up to 0.12 mW, but 80 ps at SS leaves about 60 ps at
 TT, the limit of sign-off's clock check, and the saving does not follow the
 aim. The tree stays 2.0's.
 
-The roots of the gated subtrees whose sinks all lie in one PE are spread to
-5 um bins of their own (``flow/v21/cts.tcl``): 29 of 46 roots move, latency
-rises by 3 ps, and at the tree stage both hot-spot bars pass with the PE
-clock buffers counted, where 2.0's tree fails bar 1 for PE X. Moving the
-roots into the cores against the square was tried first and dropped: PE Y's
-register-file roots moved 54 um, the tree's skew rose to 245 ps, and a
-repair of the tree did not recover it.
+Hot spot with the PE clock buffers counted
+------------------------------------------
+
+With each clock buffer whose sinks all lie in one PE counted in that PE, 2.0
+misses bar 1 for both PEs (``make hotspot-bars-release-2.0``). Moving the
+roots of those gated subtrees into the cores against the square was tried
+first at the tree stage and dropped: PE Y's register-file roots moved 54 um,
+the tree's skew rose to 245 ps, and a repair of the tree did not recover it.
+The layouts below spread the PE clock buffers in 5 um bins after the tree is
+built, with sign-off's power of each instance:
+
+=============================== ======= ========= ========= ======= ====== ====== ========
+Rule                            Moved   PE X      PE Y      Power   Hold   Clock  Wire
+                                        peak,     peak,     (mW)    cells  (mW)   (um)
+                                        lead      lead
+=============================== ======= ========= ========= ======= ====== ====== ========
+roots of gated subtrees, one    29/46   18.0 um,  20.6 um,  10.661  1,790  1.919  460,806
+per bin, nearest free bin               1.00      0.95
+every PE clock buffer, one per  94/165  --        --        --      --     --     --
+bin, cores filled to 63%
+every PE clock buffer, the free 171/181 15.0 um,  11.2 um,  10.650  2,084  1.975  454,614
+bin nearest the square within           0.92      1.08
+two bins
+every PE clock buffer, a free   117/181 11.2 um,  14.1 um,  10.691  1,811  1.963  462,694
+bin against the square within           1.08      1.27
+two bins, else the nearest
+=============================== ======= ========= ========= ======= ====== ====== ========
+
+The lead is the best bin against the square over the best bin elsewhere, and
+the peak's distance is from the square's centre; a peak at 11.2 or 14.1 um
+touches the square. With the roots alone spread the first 2.1 layout signed
+off (SIGNOFF PASS, 29 passed) but missed bar 1 by two multiplier leaves in one
+bin for PE X and one BUFx12 leaf beside PE Y's hot set. Filling the cores to
+63% put 68.5% in the fullest 10 um bin, over the 65% limit, and its ECO stage
+stopped on the cache data macro's ``rclk``, 28.1 ps after its earliest
+register at FF. Pulling every buffer toward the square crowded the second
+ring north of it. The last rule passes both bars and is the one kept; it
+costs about 0.03 mW and 1,900 um of wire against the roots alone, so the
+clock and wire bars set from the trial are missed (below).
 
 Sizing
 ------
@@ -141,7 +173,10 @@ The lever bars in ``flow/v21/power_area.tcl`` were set from these runs before
 the release layout run: wire at most 461,000 um (the floorplan is 2.0's),
 clock buffers and gates at most 1.91 mW (no tree that was tried drew less
 within the clock-slew limit), hold cells at most 2,000, and logic and repair
-power at most 5.25 mW (the threshold-voltage swap).
+power at most 5.25 mW (the threshold-voltage swap). They were set before the
+hot-spot rule above, which spends clock power and wire on the PE clock
+buffers' places; the release layout misses the clock and wire bars, and they
+stay open rather than being set again.
 
 What limits the power bar
 -------------------------

@@ -162,3 +162,10 @@ v21-hold-margins: $(V21_BUILD)/6_final.odb
 	  --label "global route against extraction" --out $(V21_HOLD)/global_route.txt
 	python3 scripts/v21/hold_margin.py --earlier $(V21_HOLD)/final.tsv --later $(V21_HOLD)/signoff.tsv \
 	  --label "the layout tool's extraction against sign-off's parasitics" --out $(V21_HOLD)/signoff.txt
+
+# the routed 2.1 layout with the macros and the keep-out named
+.PHONY: image-v21
+image-v21: $(V21_BUILD)/6_final.odb
+	mkdir -p doc/images
+	python3 flow/picture_routed.py --gds $(V21_BUILD)/6_final.gds --def $(V21_BUILD)/6_final.def \
+	  --lef-dir $(PLATFORM)/lef --out doc/images/dsp_tile_v21_routed.png

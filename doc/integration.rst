@@ -65,7 +65,7 @@ Keep-out
 The keep-out is a 15 x 15 um square centred one third of the width from the
 west edge and halfway up. It spans x = 46.50 to 61.50 um and y = 55.14 to
 70.14 um, with its centre at (54.00, 62.64). The top places the chip's
-thermal and process monitor in it. In release 2.0 the whole square carries
+thermal and process monitor in it. In releases 2.0 and 2.1 the whole square carries
 no tile signal or clock wire and no signal via on M5, M6 and M7, so the top
 can reach the monitor from M8 anywhere between the straps. Release 1.2 kept a
 window of x = 46.80 to 61.50 um free of signal wires and held 14 clock wires
@@ -96,7 +96,7 @@ and the abstract's supply pins are the M7 straps as in release 1.1.
 Access window
 ~~~~~~~~~~~~~
 
-In release 2.0 the window is the whole square. From the floorplan on, each of
+In releases 2.0 and 2.1 the window is the whole square. From the floorplan on, each of
 M5, M6 and M7 carries a routing blockage over the square less the straps and
 their via arrays, each grown by the wide-metal spacing of 0.072 um, so the
 clock tree and every route were built around it. These shapes stay inside:
@@ -143,52 +143,51 @@ The monitor is meant to sit over the PE hot spot. The map below spreads each
 standard cell's power on the FIR workload over the cell's own box, in 5 um
 bins registered to the square's edges, and divides each bin's power by its
 placeable area (inside the core, less macros and the square), with the
-activity that sign-off's power check reads (``make hotspot-bars``, on the 2.0
-sign-off's power of each instance). Bins with under 5 um2 placeable take no
-part in the peak search. Macro power is left out of the map, because its
-figures are estimates on typical-only views and a macro's 2.3 mW would
-outweigh any bin of standard cells.
+activity that sign-off's power check reads (``make v21-hotspot-bars``, on the
+2.1 sign-off's power of each instance). A clock buffer whose sinks all lie in
+one PE counts as that PE's power. Bins with under 5 um2 placeable take no part
+in the peak search. Macro power is left out of the map, because its figures
+are estimates on typical-only views and a macro's 2.3 mW would outweigh any
+bin of standard cells.
 
-.. image:: images/dsp_tile_hotspot_v2.png
+.. image:: images/dsp_tile_hotspot_v21.png
    :width: 700
    :alt: standard-cell power per um2 in 5 um bins registered to the keep-out,
          with the macros, the keep-out, the 20 um circle and both PE peaks
 
 ================================================ =========================
-Figure (release 2.0, estimates)                  Value
+Figure (release 2.1, estimates)                  Value
 ================================================ =========================
-standard-cell power, FIR workload, TT            10.73 mW
-PE X and PE Y                                    5.89 mW (55% of it)
+standard-cell power, FIR workload, TT            10.69 mW
+PE X and PE Y, their clock buffers counted       6.78 mW (63% of it)
 PE X peak bin                                    (41.50, 55.14) to (46.50,
-                                                 60.14) um, 0.0681 mW,
+                                                 60.14) um, 0.0660 mW,
                                                  11.2 um from the centre,
                                                  against the west edge
-PE Y peak bin                                    (61.50, 55.14) to (66.50,
-                                                 60.14) um, 0.0696 mW,
-                                                 11.2 um from the centre,
-                                                 against the east edge
-best bin against the square / best elsewhere     PE X 1.53, PE Y 1.34
-PE power within 20 um of the square's centre     PE X 29.8%, PE Y 28.1%
-                                                 (release 1.2: 8.9% and
-                                                 15.1%)
-macros, Liberty figures and the IR estimate      42.5 mW
+PE Y peak bin                                    (61.50, 50.14) to (66.50,
+                                                 55.14) um, 0.0810 mW,
+                                                 14.1 um from the centre,
+                                                 at the south-east corner
+best bin against the square / best elsewhere     PE X 1.08, PE Y 1.27
+PE power within 20 um of the square's centre     PE X 28.3%, PE Y 27.2%
+hottest bin of all standard cells                (21.50, 80.14) to (26.50,
+                                                 85.14) um, 36.1 um from
+                                                 the centre, 1.06 times the
+                                                 best bin against the square
+macros, Liberty figures                          34.1 mW
 ================================================ =========================
 
 Both peaks lie against the square, PE X's against its west edge and PE Y's
-against its east edge, at the same height, so a monitor in the square sits
-between the hottest bins of the two PEs. Each PE's multiplier and ALU fill
-the band beside the square, the bins against the square hold the multiplier
-cells that were hottest in the placement trial and keep them to the end, and
-more than a quarter of each PE's power lies within 20 um of the square's
-centre. In release 1.2 the peaks lay 105.9 um and 36.1 um away on the same
-measure.
-
-The two brightest bins of the map, at x 21.5 to 26.5 um and x 121.5 to 126.5
-um, are not PE peaks: sign-off's table, read by instance name, puts most of
-their power in clock tree buffers at the roots of gated subtrees
-(``clkbuf_0_u_pe_x_u_mul_*`` and ``clkbuf_0_u_pe_y_u_regfile_*``). The tree's
-buffers carry no PE name, so the hot-spot check counts them as top-level
-cells, and where they stand follows the tree rather than the PE logic.
+at its south-east corner. Each PE's multiplier and ALU fill the band beside
+the square, the bins against the square hold the multiplier cells that were
+hottest in the 2.0 placement trial, and after the clock tree is built each
+clock buffer whose sinks lie in one PE takes a bin of its own, one against
+the square where one is free within two bins. The hottest bin of all standard
+cells lies north-west of the square, in the west macro channel, and holds the
+root of PE X's ALU subtree with logic of other units; PE X's own power there
+is below its peak. Release 2.0 on the same measure, with its clock buffers
+counted, had both PE peaks 30.0 and 70.2 um away, at the roots of the register
+files' subtrees.
 
 Power
 -----
@@ -250,25 +249,27 @@ under Figures of the release run.
 Figures of the release run
 --------------------------
 
-These figures were measured by the release 2.0 sign-off run on its layout
-(commit 91e623f), and the SRAM clock figures by the project's clock-skew check
-on the same layout. Release 1.2's are in ``runs/2026-12-21-release-1.2.rst``,
-and the two are compared in ``runs/2026-12-22-release-2.0.rst``. The clock
-tree is new, so a top balanced to release 1.2's insertion delay must balance
-again.
+These figures were measured by the release 2.1 sign-off run on its layout
+(commit d058c7d), and the SRAM clock figures by the project's clock-skew check
+on the same layout. Release 2.0's are in ``runs/2026-12-22-release-2.0.rst``,
+and the two are compared in ``runs/2026-12-22-release-2.1.rst``. The clock
+tree is built again, so a top balanced to release 2.0's insertion delay must
+balance again: the mean arrival is 8.8 ps later at SS and 4.8 ps later at FF.
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 257.4 ps
-clock insertion delay, FF                                144.5 ps
-clock skew                                               34.8 ps
-port registers against the mean arrival, worst           18.6 ps
-SRAM clock pins against their registers, SS and FF       39.3 ps and 22.7 ps
+clock insertion delay, mean arrival at the registers, SS 266.2 ps (2.0: 257.4 ps)
+clock insertion delay, FF                                149.3 ps (2.0: 144.5 ps)
+clock skew                                               48.4 ps
+port registers against the mean arrival, worst           29.8 ps
+SRAM clock pins against their registers, SS and FF       55.9 ps and 27.1 ps
 static IR drop, worst rail                               1.15% (8.04 mV), estimate
-power on the FIR workload, TT                            53.3 mW, estimate
+power on the FIR workload, TT                            53.2 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
+standard-cell power on the FIR workload, TT              10.69 mW, estimate
 ======================================================== ==========================
+
 
 Reset
 -----
@@ -411,8 +412,8 @@ Budgets count from the mean clock arrival at the tile's registers. With
 ``scan_mode`` high the macros are bypassed, and the logic around each of them
 is controllable and observable through the bypass registers.
 
-The chains below were read from the hand-off chain file of release 2.0,
-whose chains were stitched again by location on the 2.0 placement. Their
+The chains below were read from the hand-off chain file of release 2.1,
+whose chains were stitched by location on its placement, which is 2.0's. Their
 lengths and polarities equal those of releases 1.0 to 1.2, and the order of
 their flops differs. The SDFH
 scan cells have only an inverted output, so each cell inverts the shifted
@@ -445,13 +446,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the layout,
-which for release 2.0 is its own new layout in the same slot. Its abstract
-equals release 1.2's in outline, all 190 pins and every obstruction outside
-the square, and over the square it holds only the straps and their vias on
-M5 to M7, where 1.2 also held 14 clock wires, so a top built against the 1.2
-abstract needs no change beyond the monitor's connections. ``make
-handoff-check`` lists each difference. The timing models, netlist and
-parasitics are new, and the top must take all of them again.
+which for release 2.1 is its own new layout of 2.0's netlist in the same
+slot. Its abstract equals release 2.0's in outline, all 190 pins and every
+obstruction, and over the square it holds only the straps and their vias on
+M5 to M7, so a top built against the 2.0 abstract needs no change to its
+floorplan. ``make handoff-check`` lists each difference. The timing models,
+netlist and parasitics are new, and the top must take all of them again.
 
 ================= ==========================================================================
 View              Contents

@@ -46,7 +46,7 @@ channel rows next to the band
 (y 19 to 44 and 81 to 106 um)
 both register files in their     -127.5   437,858   3,167   9.340  55.4%, 62.8%
 hot sets, PE Y's slab to x 124.7
-power test in placement            +44.0   409,400   1,296   9.213  55.0%, 62.7%
+power test in placement           +44.0   409,400   1,296   9.213  55.0%, 62.7%
 (the FIR ports' activity priced,
 registers lined up for clocks)
 ================================ ======= ========= ====== ======== =====================
@@ -163,7 +163,8 @@ the same, chains along clock leaves   10.669  38,252     779  4,007  464,614
 the same, power recovery at global    10.665  38,254     781  4,007  464,730
 route (no change)
 2.1 margins and sizing, power         10.636  38,919   1,727  3,366  460,813
-recovery at global route (no change)
+recovery at global route (no
+change)
 =================================== ======== ======= ======= ====== ========
 
 Bars set from the trial

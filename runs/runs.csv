@@ -32,3 +32,8 @@ v2-run6-final-layout,2026-12-21,sign-off (record written; not kept),16,33065,,70
 v2-run6-pin-buffers-at-tree,2026-12-21,finish and power (not kept),16,33065,,56.1,0,27.0,0,,,2026-12-21-v2-trial.rst
 v2-run7-final-layout,2026-12-21,sign-off (record written),16,33065,41691,64.2,0,26.4,0,0,5806,2026-12-21-v2-trial.rst
 release-2.0-second,2026-12-22,sign-off (pass) and release (pass); every own check passes,16,33065,41691,64.2,0,26.4,0,0,5806,2026-12-22-release-2.0.rst
+v21-trial-margins-sizing,2026-12-22,finish and sign-off power (not kept),16,33065,38923,,,,0,,,2026-12-22-v21-trial.rst
+v21-trial-chains-on-leaves,2026-12-22,finish and sign-off power (not kept),16,33065,38252,,,,0,,,2026-12-22-v21-hold.rst
+v21-first-layout-roots-spread,2026-12-22,sign-off (pass; record written; hot-spot bar 1 missed; not kept),16,33065,38923,40.3,0,12.9,0,0,5613,2026-12-22-v21-trial.rst
+v21-pe-buffers-toward-square,2026-12-22,finish and sign-off power (not kept),16,33065,39327,,,,0,,,2026-12-22-v21-trial.rst
+v21-pe-buffers-against-square,2026-12-22,sign-off (pass; record written),16,33065,38525,41.3,0,13.2,0,0,5630,2026-12-22-v21-trial.rst

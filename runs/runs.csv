@@ -37,3 +37,4 @@ v21-trial-chains-on-leaves,2026-12-22,finish and sign-off power (not kept),16,33
 v21-first-layout-roots-spread,2026-12-22,sign-off (pass; record written; hot-spot bar 1 missed; not kept),16,33065,38923,40.3,0,12.9,0,0,5613,2026-12-22-v21-trial.rst
 v21-pe-buffers-toward-square,2026-12-22,finish and sign-off power (not kept),16,33065,39327,,,,0,,,2026-12-22-v21-trial.rst
 v21-pe-buffers-against-square,2026-12-22,sign-off (pass; record written),16,33065,38525,41.3,0,13.2,0,0,5630,2026-12-22-v21-trial.rst
+release-2.1,2026-12-22,sign-off (pass) and release (pass); power-area check fails on 3 of 6 bars,16,33065,38525,41.3,0,13.2,0,0,5630,2026-12-22-release-2.1.rst

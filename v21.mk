@@ -73,14 +73,14 @@ v21-size: $(V21_BUILD)/5_route_size.odb
 
 # ECO on the sized database: early SRAM clock pins, then repair with the hold margin measured
 # against sign-off
-$(V21_BUILD)/eco.inputs: $(V21_BUILD)/5_route_size.odb flow/settings.tcl flow/v2/settings.tcl flow/v21/settings.tcl flow/v21/eco.tcl \
+$(V21_BUILD)/eco.inputs: $(V21_BUILD)/5_route_size.odb flow/settings.tcl flow/v2/settings.tcl flow/v21/settings.tcl flow/v21/eco.tcl flow/v21/size_down.tcl \
   $(MODE_CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(V21_BUILD)/5_2_eco.odb: $(V21_BUILD)/eco.inputs
 	BUILD=$(V21_BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
 	  $(LAYOUT) flow/v21/eco.tcl > $(V21_BUILD)/eco.log 2>&1 || { tail -20 $(V21_BUILD)/eco.log; exit 1; }
-	grep -h "^eco: [0-9]\|^eco: .*hold cells\|^eco: .*delayed\|^timing" $(V21_BUILD)/eco.log
+	grep -h "^size:\|^eco: [0-9]\|^eco: .*hold cells\|^eco: .*delayed\|^timing" $(V21_BUILD)/eco.log
 
 v21-eco: $(V21_BUILD)/5_2_eco.odb
 

@@ -87,6 +87,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+# drive sizing for power before the repairs, on the extracted wires
+source flow/v21/size_down.tcl
+report_power -scene ss
 set count 0
 foreach clock_pin $early {
   insert_buffer -buffer_cell $sram_clock_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \

@@ -14,6 +14,8 @@ set eco_hold_margin 6
 # Only cells this far above it are swapped, and those on paths that then end under it go back.
 set size_setup_margin 27
 set size_swap_reserve 20
+# drive sizing in the ECO stage (flow/v21/size_down.tcl): at most this many drive steps down a cell
+set size_drive_steps 3
 
 # units gathered in a channel's rows next to the band, and units moved into a box of the band; the
 # floorplan trial put PE X's register file in the west channel (pe_x_regfile, -388 ps at placement)

@@ -45,20 +45,20 @@ dsp_tile_v2,synth_cells,33065
 dsp_tile_v2,timed_endpoints,36857
 dsp_tile_v2,wire_length_um,460932
 dsp_tile_v21,bench_fir_macs_per_cycle,1.94
-dsp_tile_v21,cell_area_um2,5629.92
+dsp_tile_v21,cell_area_um2,5519.94
 dsp_tile_v21,core_area_um2,19073
 dsp_tile_v21,die_area_um2,20295.4
 dsp_tile_v21,excepted_endpoints,44
 dsp_tile_v21,exceptions,14
-dsp_tile_v21,hold_slack_ns,0.013169
+dsp_tile_v21,hold_slack_ns,0.013402
 dsp_tile_v21,max_delays_ns,1.25
 dsp_tile_v21,multicycles,7
 dsp_tile_v21,period_ns,1.25
-dsp_tile_v21,power_mw,53.2392
-dsp_tile_v21,setup_slack_ns,0.041305
+dsp_tile_v21,power_mw,52.9232
+dsp_tile_v21,setup_slack_ns,0.027619
 dsp_tile_v21,synth_cells,33065
 dsp_tile_v21,timed_endpoints,36857
-dsp_tile_v21,wire_length_um,462694
+dsp_tile_v21,wire_length_um,462953
 dsp_tile_window,bench_fir_macs_per_cycle,1.94
 dsp_tile_window,cell_area_um2,5659.74
 dsp_tile_window,core_area_um2,19073

@@ -460,9 +460,12 @@ or sign-off check that covers each finding. The bench runs are described in
        The layout tool's own power recovery took itself back on extracted
        wires, so the stage swaps LVT and SLVT cells to RVT, which keeps
        footprints and wires, and swaps back the cells of any path that ends
-       under the margin.
-     - the ``size:`` lines of the sizing stage's log; sign-off's SRAM margin
-       check (``make checks``) and hold at SS and FF
+       under the margin. The ECO stage then takes logic cells with the same
+       slack down in drive before its hold repair, with a slew guard and the
+       same return, and routes their nets again.
+     - the ``size:`` lines of the sizing stage's and the ECO stage's logs
+       (``runs/2026-12-22-v21-trial.rst``, section Drive sizing); sign-off's
+       SRAM margin check (``make checks``) and hold at SS and FF
    * - R34
      - The hot-spot bars counted only cells named after a PE, while the
        hottest bins of 2.0's map held the BUFx12 roots of the register

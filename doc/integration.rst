@@ -158,21 +158,21 @@ bin of standard cells.
 ================================================ =========================
 Figure (release 2.1, estimates)                  Value
 ================================================ =========================
-standard-cell power, FIR workload, TT            10.69 mW
-PE X and PE Y, their clock buffers counted       6.78 mW (63% of it)
+standard-cell power, FIR workload, TT            10.38 mW
+PE X and PE Y, their clock buffers counted       6.55 mW (63% of it)
 PE X peak bin                                    (41.50, 55.14) to (46.50,
-                                                 60.14) um, 0.0660 mW,
+                                                 60.14) um, 0.0617 mW,
                                                  11.2 um from the centre,
                                                  against the west edge
 PE Y peak bin                                    (61.50, 50.14) to (66.50,
-                                                 55.14) um, 0.0810 mW,
+                                                 55.14) um, 0.0786 mW,
                                                  14.1 um from the centre,
                                                  at the south-east corner
-best bin against the square / best elsewhere     PE X 1.08, PE Y 1.27
-PE power within 20 um of the square's centre     PE X 28.3%, PE Y 27.2%
+best bin against the square / best elsewhere     PE X 1.02, PE Y 1.31
+PE power within 20 um of the square's centre     PE X 27.6%, PE Y 26.6%
 hottest bin of all standard cells                (21.50, 80.14) to (26.50,
                                                  85.14) um, 36.1 um from
-                                                 the centre, 1.06 times the
+                                                 the centre, 1.08 times the
                                                  best bin against the square
 macros, Liberty figures                          34.1 mW
 ================================================ =========================
@@ -250,7 +250,7 @@ Figures of the release run
 --------------------------
 
 These figures were measured by the release 2.1 sign-off run on its layout
-(commit d058c7d), and the SRAM clock figures by the project's clock-skew check
+(commit 91e2e44), and the SRAM clock figures by the project's clock-skew check
 on the same layout. Release 2.0's are in ``runs/2026-12-22-release-2.0.rst``,
 and the two are compared in ``runs/2026-12-22-release-2.1.rst``. The clock
 tree is built again, so a top balanced to release 2.0's insertion delay must
@@ -261,13 +261,14 @@ Figure                                                   Value
 ======================================================== ==========================
 clock insertion delay, mean arrival at the registers, SS 266.2 ps (2.0: 257.4 ps)
 clock insertion delay, FF                                149.3 ps (2.0: 144.5 ps)
-clock skew                                               48.4 ps
-port registers against the mean arrival, worst           29.8 ps
-SRAM clock pins against their registers, SS and FF       55.9 ps and 27.1 ps
-static IR drop, worst rail                               1.15% (8.04 mV), estimate
-power on the FIR workload, TT                            53.2 mW, estimate
+clock skew                                               48.9 ps
+port registers against the mean arrival, func and bist   13.0 ps (SS)
+port registers against the mean arrival, shift           30.3 ps (SS)
+SRAM clock pins against their registers, SS and FF       58.0 ps and 27.3 ps
+static IR drop, worst rail                               1.15% (8.03 mV), estimate
+power on the FIR workload, TT                            52.9 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
-standard-cell power on the FIR workload, TT              10.69 mW, estimate
+standard-cell power on the FIR workload, TT              10.38 mW, estimate
 ======================================================== ==========================
 
 

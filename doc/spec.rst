@@ -514,6 +514,15 @@ The changes lie in the later stages:
   cells whose setup slack exceeds 47 ps to RVT and swaps back every cell on a
   path that then ends under 27 ps, timed on the extracted wires. The swap
   keeps footprints, so no wire changes.
+- The ECO stage, on the same extracted wires and before its repairs, takes
+  each logic cell whose setup slack exceeds 47 ps one drive step down within
+  its family and threshold voltage, to a master with the same pins and no
+  wider, in up to three passes. A step whose net then comes within 80% of the
+  320 ps slew limit at any load is taken back, and so is every cell on a path
+  that ends under 27 ps. Clock, register, clock-gate, hold, port and scan_en
+  cells, and cells that the timer leaves untimed under case analysis, keep
+  their drive. The nets of the sized cells are routed again with the ECO's
+  own changes.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -812,8 +821,8 @@ Layout again for      Release 2.0 had 1,668 more standard cells than 1.2, a tent
 power and area, the   of them hold buffers, and its hot-spot bars did not count the
 same netlist, pins    PE clock buffers. The same netlist is laid out again with
 and floorplan         hold margins measured per stage, a threshold-voltage sizing
-(release 2.1)         stage and the PE gated-subtree roots spread (subsection
-                      Release 2.1).
+(release 2.1)         stage, drive sizing in the ECO and the PE clock buffers
+                      spread (subsection Release 2.1).
 ===================== ==============================================================
 
 References

@@ -146,6 +146,41 @@ the cells on any path that ends under the margin: on 2.0's routed database
 5,895 cells were swapped and 2,637 kept, for about 0.2 mW at SS with the
 layout tool's default activity.
 
+Drive sizing
+------------
+
+After the release runs of commit 19e0f6c had confirmed the miss of the power
+bar at 10.691 mW, a fourth lever was tried: drive strength. 10,914 timed
+logic cells of that layout had setup slack at SS over 47 ps and a smaller
+master of the same family, threshold voltage and pins, no wider. Drive
+sizing runs in the ECO stage after the stage has recorded every cell's master
+and started incremental global routing, so that the nets of the sized cells
+are routed again, and before its repairs (``flow/v21/size_down.tcl``). Each
+trial was built from the release layout's routed database in the first
+release clone and measured with ``signoff run ... --only power`` in its own
+folder and ``scripts/power_area/check.py`` on that table:
+
+==================================== ======== ========= ======== ===========
+Trial                                Standard Setup SS  Sized    Slew or cap
+                                     cells                       misses at
+                                     (mW)                        the finish
+==================================== ======== ========= ======== ===========
+release layout (no drive sizing)       10.691  +28.2 ps        0           0
+one step                               10.430  +19.3 ps    9,681         217
+one step, untimed cells kept, nets     10.422  +20.1 ps    9,333           0
+within 80% of the slew limit
+up to three steps, the same guards     10.376  +18.4 ps    9,069           0
+==================================== ======== ========= ======== ===========
+
+Setup is the layout tool's figure at the finish stage. The 217 misses of the
+first trial lay on the scan_mode tree and the scan gates' enables, which case
+analysis holds and the timer leaves untimed; those cells now keep their
+drive. The last row is kept: it gives 0.315 mW, 3% of the standard-cell
+power, and leaves the bar missed by 0.18 mW. With those guards the
+setup-driven return left paths under the 27 ps aim that hold no sized cell
+(the worst at 18.7 ps, into ``u_dag_dm``), which the ECO's setup repair at its
+own margin takes; the SRAM margin is checked at sign-off.
+
 Whole layouts
 -------------
 
@@ -188,4 +223,7 @@ with the same netlist and activity. Data switching over PE logic and repair
 buffers is the same in 1.2 and 2.0 (3.19 and 3.20 mW), so the extra wire of
 2.0 cost no data power, and each floorplan move raised it. The hold cells
 gave 0.06 mW, sizing 0.05 mW, and the tree settings that were tried nothing
-that holds within the clock-slew limit.
+that holds within the clock-slew limit. Drive sizing, tried after the first
+release runs (section Drive sizing), took the release layout from 10.691 to
+10.376 mW, still 0.18 mW over the bar; what is left of the logic's power is
+mostly data switching on the wires.

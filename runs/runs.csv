@@ -37,4 +37,8 @@ v21-trial-chains-on-leaves,2026-12-22,finish and sign-off power (not kept),16,33
 v21-first-layout-roots-spread,2026-12-22,sign-off (pass; record written; hot-spot bar 1 missed; not kept),16,33065,38923,40.3,0,12.9,0,0,5613,2026-12-22-v21-trial.rst
 v21-pe-buffers-toward-square,2026-12-22,finish and sign-off power (not kept),16,33065,39327,,,,0,,,2026-12-22-v21-trial.rst
 v21-pe-buffers-against-square,2026-12-22,sign-off (pass; record written),16,33065,38525,41.3,0,13.2,0,0,5630,2026-12-22-v21-trial.rst
-release-2.1,2026-12-22,sign-off (pass) and release (pass); power-area check fails on 3 of 6 bars,16,33065,38525,41.3,0,13.2,0,0,5630,2026-12-22-release-2.1.rst
+release-2.1-first,2026-12-22,sign-off (pass) and release (pass); power-area check fails on 3 of 6 bars; superseded,16,33065,38525,41.3,0,13.2,0,0,5630,2026-12-22-release-2.1.rst
+v21-drive-one-step,2026-12-22,finish and sign-off power (not kept; 217 slew misses),16,33065,38595,,,,0,,,2026-12-22-v21-trial.rst
+v21-drive-one-step-guarded,2026-12-22,finish and sign-off power (not kept),16,33065,38536,,,,0,,,2026-12-22-v21-trial.rst
+v21-drive-three-steps,2026-12-22,sign-off (pass; record written),16,33065,38553,27.6,0,13.4,0,0,5520,2026-12-22-v21-trial.rst
+release-2.1,2026-12-22,sign-off (pass) and release (pass); power-area check fails on 3 of 6 bars,16,33065,38553,27.6,0,13.4,0,0,5520,2026-12-22-release-2.1.rst

@@ -65,7 +65,8 @@
    "+test=bist_fail",
    "+test=reset",
    "+test=overlay",
-   "+test=csr"
+   "+test=csr",
+   "+test=start_meet"
   ]
  },
  "spec": "doc/interface.rst",

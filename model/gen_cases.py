@@ -7,7 +7,7 @@ import tempfile
 import textwrap
 
 from programs import all_cases, FIR_TAPS, FIR_SAMPLES
-from spitfire import cache_misses, estimate_cycles
+from spitfire import cache_misses, estimate_cycles, start_meet
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, 'tests', 'cases')
@@ -15,6 +15,12 @@ HEADER = '// written by model/gen_cases.py from the reference model, do not edit
 END_ADDRESS = 0xFFFF
 HEX_LINES = 4096
 MODEL_ENTRIES = range(8, 17)
+
+# BIST start edge minus the RUN packet's accepting edge
+START_MEET = [('pin', offset) for offset in range(-4, 5)] + [('packet', offset) for offset in (-1, 1, -2, 2)]
+START_SOURCE = {'pin': 1, 'packet': 2}
+START_ACTING = {'run': 1, 'bist': 2}
+END_WORD = 0xFFFFFFFF
 
 README = """\
 Test cases
@@ -65,6 +71,25 @@ memory word that the program has not set, so no case depends on what an earlier
 case left behind. The generator runs each case with every REG_ENTRIES from 8 to
 16 unless the case names one, and the interrupt case with the line raised in
 every slot from 0 to 160, and fails if any expected word changes.
+
+The folder ``start_meet`` holds ``outcomes.hex`` for the bench run
+``+test=start_meet``, in which a RUN packet meets a BIST start. It has one
+32-bit word per case and ends with the word FFFFFFFF.
+
+===== ==========================================================================
+Bits  Meaning
+===== ==========================================================================
+31:24 BIST start by the ``bist_start`` pin (1) or by a BIST_START packet (2)
+23:16 BIST start edge minus the edge that accepts the RUN packet, in two's
+      complement
+15:8  request that acts, RUN (1) or BIST (2)
+7:0   ERROR expected after the case
+===== ==========================================================================
+
+The BIST start edge is the first rising edge that samples ``bist_start`` high,
+or the edge that accepts the BIST_START packet. Every case starts with the core
+halted, BIST idle after a passing run, ERROR clear and ``JUMP 0x000`` at PM
+address 0x000.
 
 {table}
 
@@ -175,6 +200,17 @@ def fir_text(summaries):
     return ''
 
 
+def start_meet_text():
+    lines = [HEADER]
+    for source, offset in START_MEET:
+        acting, error = start_meet(0, offset, source == 'pin')
+        refused = 'BIST start' if acting == 'run' else 'RUN'
+        lines.append(f'// {source} at {offset:+d}: {acting.upper()} acts, {refused} refused\n')
+        lines.append(f'{START_SOURCE[source]:02x}{offset & 0xFF:02x}{START_ACTING[acting]:02x}{error:02x}\n')
+    lines.append(f'{END_WORD:08x}\n')
+    return ''.join(lines)
+
+
 def write_cases(folder, verbose):
     summaries = []
     for case in all_cases():
@@ -186,7 +222,11 @@ def write_cases(folder, verbose):
         for name, text in files.items():
             with open(os.path.join(folder, case.name, name), 'w', newline='\n') as handle:
                 handle.write(text)
+    os.makedirs(os.path.join(folder, 'start_meet'), exist_ok=True)
+    with open(os.path.join(folder, 'start_meet', 'outcomes.hex'), 'w', newline='\n') as handle:
+        handle.write(start_meet_text())
     if verbose:
+        print(f'start_meet: {len(START_MEET)} cases')
         print(fir_text(summaries))
     text = README.replace('{table}', case_table(summaries)).replace('{fir}', fir_text(summaries))
     with open(os.path.join(folder, 'README.rst'), 'w', newline='\n') as handle:

@@ -25,6 +25,8 @@ PRIORITY_MULTIPLY = 2
 PRIORITY_ALU = 3
 PRIORITY_LDI = 4
 
+ERROR_RUNBUSY = 1 << 2
+ERROR_BISTBUSY = 1 << 3
 ERROR_PCSTACK = 1 << 4
 ERROR_LOOPSTACK = 1 << 5
 
@@ -592,3 +594,15 @@ def estimate_cycles(run, first_slot=0, last_slot=None):
         last_slot = len(run.slots)
     stalls = sum(1 for slot in cache_misses(run) if first_slot < slot <= last_slot)
     return last_slot - first_slot + stalls
+
+
+# a RUN packet meets a BIST start while the core is halted and BIST is idle.
+# run_edge is the rising edge that accepts the RUN packet, and bist_edge the
+# first one that samples bist_start high or the one that accepts a BIST_START
+# packet. a pin sampled on the accepting edge loses to the RUN
+def start_meet(run_edge, bist_edge, by_pin):
+    if not by_pin and bist_edge == run_edge:
+        raise ModelError('the write channel accepts one packet a cycle')
+    if bist_edge < run_edge:
+        return 'bist', ERROR_RUNBUSY
+    return 'run', ERROR_BISTBUSY

@@ -11,7 +11,8 @@ import gen_cases
 import programs
 from asm import Program, disassemble
 from spitfire import (Tile, UndefinedState, ModelError, AddressGenerator, alu, multiply,
-                      cache_misses, estimate_cycles, signed, ERROR_LOOPSTACK, ERROR_PCSTACK)
+                      cache_misses, estimate_cycles, signed, start_meet, ERROR_LOOPSTACK, ERROR_PCSTACK,
+                      ERROR_RUNBUSY, ERROR_BISTBUSY)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(HERE)
@@ -886,6 +887,46 @@ def test_disassembly_round_trip():
         'if gt: r1 = fmul r2, r3; r4 = fadd r5, r6; r7 = dm[i1 += m2]; pm[i2 += m1] = r3')
 
 
+# RUN packet against a BIST start
+
+@pytest.mark.parametrize('offset, acting, error', [
+    (-4, 'bist', ERROR_RUNBUSY),
+    (-2, 'bist', ERROR_RUNBUSY),
+    (-1, 'bist', ERROR_RUNBUSY),
+    (0, 'run', ERROR_BISTBUSY),
+    (1, 'run', ERROR_BISTBUSY),
+    (4, 'run', ERROR_BISTBUSY),
+])
+def test_pin_edge_against_run(offset, acting, error):
+    assert start_meet(100, 100 + offset, by_pin=True) == (acting, error)
+
+
+@pytest.mark.parametrize('gap', [1, 2])
+@pytest.mark.parametrize('first', ['run', 'bist'])
+def test_first_packet_accepted_acts(first, gap):
+    run_edge, bist_edge = (20, 20 + gap) if first == 'run' else (20 + gap, 20)
+    refused = ERROR_BISTBUSY if first == 'run' else ERROR_RUNBUSY
+    assert start_meet(run_edge, bist_edge, by_pin=False) == (first, refused)
+
+
+def test_two_packets_on_one_edge_are_rejected():
+    with pytest.raises(ModelError, match='one packet a cycle'):
+        start_meet(7, 7, by_pin=False)
+
+
+def test_start_meet_cases():
+    words = [line for line in gen_cases.start_meet_text().splitlines() if not line.startswith('//')]
+    assert words[-1] == 'ffffffff'
+    seen = []
+    for word in words[:-1]:
+        value = int(word, 16)
+        source, offset, acting, error = value >> 24, (value >> 16) & 0xFF, (value >> 8) & 0xFF, value & 0xFF
+        offset -= 256 if offset & 0x80 else 0
+        seen.append((source, offset))
+        assert (acting, error) == ((2, ERROR_RUNBUSY) if offset < 0 else (1, ERROR_BISTBUSY))
+    assert seen == [(1, offset) for offset in range(-4, 5)] + [(2, -1), (2, 1), (2, -2), (2, 2)]
+
+
 # generator checks on bad cases
 
 def bad_case(build, **options):
@@ -953,3 +994,13 @@ def test_check_fails_on_a_changed_file(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert 'hazard/expect.hex' in result.stdout
+
+
+def test_check_fails_without_the_start_meet_folder(tmp_path):
+    copy = tmp_path / 'cases'
+    shutil.copytree(os.path.join(REPOSITORY, 'tests', 'cases'), copy)
+    shutil.rmtree(copy / 'start_meet')
+    result = subprocess.run([sys.executable, GENERATOR, '--check', '--out', str(copy)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert 'start_meet' in result.stdout

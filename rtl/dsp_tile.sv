@@ -358,6 +358,7 @@ module dsp_tile #(
     .start_req      (bist_start_req),
     .start_pin      (bist_start),
     .core_halted    (core_halted),
+    .run_req        (run_req),
     .busy_err       (bist_busy_err),
     .running        (bist_running),
     .status         (bist_status),

@@ -172,7 +172,8 @@ module fab
 
   assign error_set[0] = dma_dm_bist_err | dma_pm_bist_err;
   assign error_set[1] = local_go & (head_read ? !is_readable : !is_writable);
-  assign error_set[2] = local_write & is_run & !run_allowed;
+  // a RUN performed in the cycle in which BIST starts finds BIST running
+  assign error_set[2] = (local_write & is_run & !run_allowed) | (run_req & bist_running);
   assign error_set[3] = bist_busy_err;
   assign error_set[4] = err_pcstack;
   assign error_set[5] = err_loopstack;

@@ -5,6 +5,7 @@ module mbist (
   input  logic        start_req,
   input  logic        start_pin,
   input  logic        core_halted,
+  input  logic        run_req,
   output logic        busy_err,
   output logic        running,
   output logic [63:0] status,
@@ -43,8 +44,9 @@ module mbist (
     start_prev <= start_sync;
   end
 
+  // a RUN that acts in this cycle has the core: the start is refused
   assign start_any = start_req | (start_sync & !start_prev);
-  assign start_go = start_any & core_halted & !bist_sel;
+  assign start_go = start_any & core_halted & !bist_sel & !run_req;
 
   always_ff @(posedge clk) begin
     if (rst) begin

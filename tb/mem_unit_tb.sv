@@ -197,6 +197,7 @@ module mem_unit_tb;
     .start_req   (bist_start_req),
     .start_pin   (bist_start),
     .core_halted (core_halted),
+    .run_req     (run_req),
     .busy_err    (bist_busy_err),
     .running     (bist_running),
     .status      (bist_status),

@@ -1640,6 +1640,214 @@ module tb;
     check_bist_status(14'd0, seen - request, "in the register test");
   endtask
 
+  // RUN packet against a BIST start, cases and outcomes from the reference model
+
+  logic [31:0] meet_outcome [0:31];
+  bit          meet_watch = 1'b0;
+  bit          meet_overlap;
+  int          meet_run_fall;
+  int          meet_bist_fall;
+  string       meet_name;
+
+  // every case starts with bist_done high, and bist_done changes only when a run
+  // starts or ends, so bist_done low marks a BIST run without reaching inside the tile
+  always @(negedge clk) begin
+    if (meet_watch) begin
+      if (evt_halted === 1'b0 && meet_run_fall < 0)
+        meet_run_fall = cycle;
+      if (bist_done === 1'b0 && meet_bist_fall < 0)
+        meet_bist_fall = cycle;
+      if (evt_halted === 1'b0 && bist_done === 1'b0 && !meet_overlap) begin
+        meet_overlap = 1'b1;
+        fail($sformatf("%s: the core runs while BIST runs", meet_name));
+      end
+    end
+  end
+
+  task automatic meet_case(input logic [31:0] outcome, output bit passed);
+    bit          by_pin;
+    bit          run_acts;
+    int          offset;
+    int          run_edge;
+    int          bist_edge;
+    int          raised;
+    int          seen;
+    int          errors_before;
+    logic [5:0]  error;
+    logic [63:0] bist_before;
+    logic [63:0] status;
+    string       name;
+    string       actor;
+    string       verdict;
+    string       timing;
+
+    by_pin = outcome[31:24] == 8'd1;
+    run_acts = outcome[15:8] == 8'd1;
+    offset = $signed(outcome[23:16]);
+    error = outcome[5:0];
+    if (by_pin)
+      name = $sformatf("pin %0d", offset);
+    else
+      name = $sformatf("packet %0d", offset);
+    if (run_acts)
+      actor = "RUN";
+    else
+      actor = "BIST";
+    meet_name = name;
+    passed = 1'b0;
+    seen = -1;
+    if (outcome[31:24] != 8'd1 && outcome[31:24] != 8'd2 || outcome[15:8] != 8'd1 && outcome[15:8] != 8'd2
+        || outcome[7:6] != 2'd0 || !by_pin && offset == 0) begin
+      fail($sformatf("start_meet: outcome word %08h cannot be run", outcome));
+      return;
+    end
+
+    // core halted, BIST idle after a pass, ERROR clear, JUMP 0x000 at PM 0x000
+    if (evt_halted !== 1'b1 || bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("%s: core or BIST not idle before the case", name));
+    fabric.write(PM_BASE, jump(10'h000));
+    fabric.read_check(PM_BASE, jump(10'h000), '1, {name, ": "});
+    fabric.clear_errors();
+    expect_error_bits(6'd0, {"before ", name});
+    fabric.read(ADDR_BIST_STATUS, bist_before);
+    check_word({"BIST_STATUS before ", name}, bist_before, 64'h1, 64'h7);
+    fabric.read(ADDR_CORE_STATUS, status);
+    check_word({"CORE_STATUS before ", name}, status, status_word(1, 0, 0, 0, 0, 0, 0, 0), NOT_PC);
+    fabric.drain();
+
+    errors_before = error_count;
+    meet_run_fall = -1;
+    meet_bist_fall = -1;
+    meet_overlap = 1'b0;
+    meet_watch = 1'b1;
+
+    if (by_pin) begin
+      fork
+        begin
+          step(offset < 0 ? -offset : 0);
+          fabric.run(10'h000);
+          run_edge = fabric.last_accept_cycle;
+        end
+        begin
+          step(offset > 0 ? offset : 0);
+          pulse_bist_pin(raised);
+          bist_edge = raised + 1;
+        end
+      join
+    end else if (offset < 0) begin
+      fabric.bist_start();
+      bist_edge = fabric.last_accept_cycle;
+      step(-offset - 1);
+      fabric.run(10'h000);
+      run_edge = fabric.last_accept_cycle;
+    end else begin
+      fabric.run(10'h000);
+      run_edge = fabric.last_accept_cycle;
+      step(offset - 1);
+      fabric.bist_start();
+      bist_edge = fabric.last_accept_cycle;
+    end
+    if (bist_edge - run_edge != offset)
+      fail($sformatf("%s: BIST start edge %0d and RUN edge %0d are %0d apart", name, bist_edge, run_edge,
+                     bist_edge - run_edge));
+    step(BIST_START_LATENCY);
+
+    if (run_acts) begin
+      if (meet_run_fall < 0)
+        fail($sformatf("%s: the core did not start", name));
+      if (meet_bist_fall >= 0)
+        fail($sformatf("%s: BIST started", name));
+      fabric.read(ADDR_CORE_STATUS, status);
+      check_word({"CORE_STATUS ", name}, status, status_word(0, 0, 0, 0, 0, 0, 0, 0), NOT_PC);
+      fabric.read_check(ADDR_BIST_STATUS, bist_before, '1, {name, ": "});
+      expect_error_bits(error, name);
+      stop_program(name);
+      fabric.read(ADDR_CORE_STATUS, status);
+      check_word({"CORE_STATUS after ", name}, status, status_word(1, 0, 0, 0, 0, 10'h000, 0, 0));
+    end else begin
+      if (meet_bist_fall < 0)
+        fail($sformatf("%s: BIST did not start", name));
+      if (meet_run_fall >= 0)
+        fail($sformatf("%s: the core started", name));
+      fabric.read(ADDR_CORE_STATUS, status);
+      check_word({"CORE_STATUS ", name}, status, status_word(1, 0, 0, 0, 0, 0, 0, 0), NOT_PC);
+      fabric.read_check(ADDR_BIST_STATUS, 64'h2, 64'h7, {name, ": "});
+      if (bist_done === 1'b0)
+        wait_bist_done(bist_edge, name, seen);
+      check_bist_status(14'd0, seen - bist_edge, name);
+      expect_error_bits(error, name);
+    end
+    fabric.drain();
+    meet_watch = 1'b0;
+
+    // after a miss, leave neither the core nor BIST running for the next case
+    if (evt_halted !== 1'b1)
+      stop_program({name, " clean-up"});
+    if (bist_done !== 1'b1)
+      wait_bist_done(bist_edge, {name, " clean-up"}, seen);
+
+    passed = error_count == errors_before;
+    if (passed)
+      verdict = "pass";
+    else
+      verdict = "FAIL";
+    timing = "";
+    if (meet_run_fall >= 0)
+      timing = $sformatf(", evt_halted fell %0d cycles after the RUN edge", meet_run_fall - run_edge);
+    if (meet_bist_fall >= 0)
+      timing = {timing, $sformatf(", bist_done fell %0d cycles after the BIST start edge", meet_bist_fall - bist_edge)};
+    $display("start_meet %s: RUN edge %0d, BIST start edge %0d, %s expected to act%s: %s",
+             name, run_edge, bist_edge, actor, timing, verdict);
+  endtask
+
+  task automatic test_start_meet();
+    string path;
+    string missed;
+    bit    passed;
+    int    count;
+    int    request;
+    int    seen;
+
+    path = "tests/cases/start_meet/outcomes.hex";
+    if (!file_exists(path)) begin
+      fail($sformatf("%s is missing", path));
+      return;
+    end
+    for (int i = 0; i < 32; i++)
+      meet_outcome[i] = 32'hEEEEEEEE;
+    $readmemh(path, meet_outcome);
+
+    // a passing run first, so that bist_done is high when the first case starts
+    fabric.bist_start();
+    request = fabric.last_accept_cycle;
+    wait_bist_done(request, "BIST before the cases", seen);
+    check_bist_status(14'd0, seen - request, "before the cases");
+
+    count = 0;
+    missed = "";
+    for (int i = 0; i <= 32; i++) begin
+      if (i == 32) begin
+        fail($sformatf("%s has no end word", path));
+        break;
+      end
+      if (meet_outcome[i] === 32'hFFFFFFFF)
+        break;
+      if (meet_outcome[i] === 32'hEEEEEEEE || $isunknown(meet_outcome[i])) begin
+        fail($sformatf("%s ends without its end word", path));
+        break;
+      end
+      meet_case(meet_outcome[i], passed);
+      if (!passed)
+        missed = {missed, " ", meet_name};
+      count++;
+    end
+    if (count == 0)
+      fail($sformatf("%s holds no case", path));
+    if (missed == "")
+      missed = " none";
+    $display("start_meet: %0d cases, failed:%s", count, missed);
+  endtask
+
   // main sequence
 
   initial begin
@@ -1679,6 +1887,7 @@ module tb;
       "reset":     test_reset();
       "overlay":   test_overlay();
       "csr":       test_csr();
+      "start_meet": test_start_meet();
       default:     fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -40,7 +40,7 @@ load.hex     ``{address[15:0], data[63:0]}`` per line, written over the fabric
              port in file order while the core is halted
 expect.hex   the same format, read back after the core has halted and compared
              exactly
-meta.hex     eight 32-bit words, listed below
+meta.hex     eleven 32-bit words, listed below
 program.asm  the program with its PM addresses
 ============ ===================================================================
 
@@ -60,17 +60,24 @@ Word  Meaning
 6     REG_ENTRIES the case was written for, 0 when it holds for 8 to 16
 7     ERROR expected after the run, in which only PCSTACK and LOOPSTACK can
       be set
+8     CORE_STATUS expected after the run, bits 31:0
+9     CORE_STATUS expected after the run, bits 63:32
+10    mask of ``evt_irq`` lines to raise, held high for 4 cycles, each time
+      CORE_STATUS shows the core idle, 0 for none
 ===== ==========================================================================
 
 Word 1 is twice the model's cycle estimate plus 500, and at least 2,000. The
 estimate adds one stall for each instruction-cache miss to the issue slots.
-Word 2 is set only for code that cannot stall.
+Word 2 is set only for code that cannot stall. Words 3 and 10 are never both
+set. For word 10 the model raises the lines as soon as the core waits, because
+the results do not depend on how long an IDLE waits.
 
 The model refuses a program that reads a register, flag, generator register or
 memory word that the program has not set, so no case depends on what an earlier
 case left behind. The generator runs each case with every REG_ENTRIES from 8 to
 16 unless the case names one, and the interrupt case with the line raised in
-every slot from 0 to 160, and fails if any expected word changes.
+every slot from 0 to 160, and fails if any expected word or CORE_STATUS
+changes. The bench runs one case alone with ``+test=case +case=NAME``.
 
 The folder ``start_meet`` holds ``outcomes.hex`` for the bench run
 ``+test=start_meet``, in which a RUN packet meets a BIST start. It has one
@@ -116,17 +123,21 @@ def expected_entries(case, tile, run):
     return [(address, tile.read_fabric(address)) for address in sorted(addresses)]
 
 
+def outcome(case, tile, run):
+    return expected_entries(case, tile, run), tile.status()
+
+
 def check_independence(case, expected):
     if case.reg_entries == 0:
         for entries in MODEL_ENTRIES:
             tile, run = case.model(reg_entries=entries)
-            if expected_entries(case, tile, run) != expected:
+            if outcome(case, tile, run) != expected:
                 raise ValueError(f'{case.name}: results change with REG_ENTRIES = {entries}')
     for slot in case.irq_slots:
         tile, run = case.model(irq_slot=slot)
         if not run.interrupts:
             raise ValueError(f'{case.name}: no interrupt taken with the line raised at slot {slot}')
-        if expected_entries(case, tile, run) != expected:
+        if outcome(case, tile, run) != expected:
             raise ValueError(f'{case.name}: results change with the interrupt at slot {slot}')
 
 
@@ -139,9 +150,11 @@ def event_window(run):
 
 
 def generate(case):
+    if case.wake and case.irq_mask:
+        raise ValueError(f'{case.name}: lines raised at a cycle and on IDLE in one case')
     tile, run = case.model()
-    expected = expected_entries(case, tile, run)
-    check_independence(case, expected)
+    expected, status = outcome(case, tile, run)
+    check_independence(case, (expected, status))
 
     cycles = estimate_cycles(run)
     checked_cycles = 0
@@ -166,6 +179,9 @@ def generate(case):
         int(case.fir),
         case.reg_entries,
         tile.error,
+        status & 0xFFFFFFFF,
+        status >> 32,
+        case.wake,
     ]
     files = {
         'load.hex': hex_lines(case.load_entries()),

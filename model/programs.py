@@ -36,7 +36,7 @@ class Rng:
 class Case:
 
     def __init__(self, name, purpose, program, dm=None, reg_entries=0, irq_mask=0, irq_cycle=0,
-                 irq_slots=(), fir=False, cycle_check=False, keep=()):
+                 irq_slots=(), fir=False, cycle_check=False, keep=(), wake=0):
         self.name = name
         self.purpose = purpose
         self.program = program
@@ -49,6 +49,7 @@ class Case:
         self.fir = fir
         self.cycle_check = cycle_check
         self.keep = tuple(keep)
+        self.wake = wake
 
     def load_entries(self):
         entries = dict(self.dm)
@@ -63,7 +64,7 @@ class Case:
         irq = []
         if self.irq_mask:
             irq.append((self.irq_slots[0] if irq_slot is None else irq_slot, self.irq_mask))
-        return tile, tile.run(self.start, irq)
+        return tile, tile.run(self.start, irq, wake=self.wake)
 
 
 def pair(low, high):
@@ -826,6 +827,65 @@ def addressing():
     return Case('addressing', 'linear, circular and bit-reversed addressing on both buses', program, dm)
 
 
+# circular buffers at both ends of the 16-bit address space
+
+def circular_buffers(rng, low_limit, length_limit, count):
+    buffers = []
+    for number in range(count):
+        length = rng.between(1, length_limit)
+        if number % 2 == 0:
+            base = rng.below(low_limit - length + 1)
+        else:
+            base = 0x10000 - rng.below(16) - length
+        buffers.append((base, length, base + rng.below(length), rng.between(-length, length)))
+    return buffers
+
+
+def circular_ends():
+    program = begin()
+    dm = {}
+    for address in list(range(0x000, 0x080)) + list(range(0x780, 0x800)):
+        dm[address] = address_value('dm', address)
+    for address in list(range(0x000, 0x040)) + list(range(0x3C0, 0x400)):
+        program.word(address, address_value('pm', address))
+
+    program.ldi_brev('dm', 0)
+    program.ldi_brev('pm', 0)
+    linear(program, 'dm', 3, 0x400, 1)
+    linear(program, 'pm', 3, 0x280, 1)
+
+    # base, length, first index, modify and passes
+    walks = {
+        'dm': [(0x0000, 16, 0x0003, -1, 20), (0xFFEE, 16, 0xFFFD, 7, 12), (0xFFF0, 16, 0xFFFE, 3, 12),
+               (0x0000, 16, 0x0005, -16, 4), (0xFFF0, 16, 0xFFF1, 16, 4)],
+        'pm': [(0x0000, 16, 0x0003, -1, 20), (0xFFEE, 16, 0xFFFD, 7, 12), (0xFFF0, 16, 0xFFFE, 3, 12)],
+    }
+    rng = Rng(0xC1C0)
+    for bus, low_limit in (('dm', 0x80), ('pm', 0x40)):
+        walks[bus] += [walk + (10,) for walk in circular_buffers(rng, low_limit, 48, 12)]
+
+    # each load through the buffer is stored on the other bus
+    for bus in ('dm', 'pm'):
+        other = 'pm' if bus == 'dm' else 'dm'
+        for number, (base, length, index, modify, passes) in enumerate(walks[bus]):
+            program.dag_set(bus, 1, i=index, m=modify, l=length, b=base)
+            program.do(f'{bus}{number}', passes)
+            program.compute(**{bus: ('load', 1, 1, 1)})
+            program.nop(3)
+            program.label(f'{bus}{number}')
+            program.compute(**{other: ('store', 1, 3, 3)})
+
+    load_registers(program, [0] * 8)
+    program.nop(2)
+    program.compute(alu=('cmp', 0, 0))
+    finish(program, 0x600)
+    records = {bus: sum(walk[4] for walk in walks[bus]) for bus in walks}
+    keep = [0x400 + records['pm'], 0x1000 + 0x280 + records['dm']]
+    dm[keep[0]] = 0
+    program.word(0x280 + records['dm'], 0)
+    return Case('circular_ends', 'circular buffers walked through 0 and past 0xFFFF', program, dm, keep=keep)
+
+
 # core loads and stores in every bank
 
 def bank_value(bus, address, pe):
@@ -1209,6 +1269,119 @@ def loop_nested():
         # stores: 44 in the nest, 4 in each check loop and 5 on the ways back
         return [0x100 + 2 * (3 * (1 + 4 + 1 + 1) + 1) + 4 * 4 + 5]
     return loop_case('loop_nested', 'four nested loops, stale loop stack entries', build)
+
+
+# instructions that discard the fetched end of a loop
+
+SENTINEL = pair(0x5E000000, 0x5E000000)
+
+
+def loop_abort():
+    program = begin()
+    linear(program, 'dm', 0, 0x100, 1)
+    program.ldi_brev('dm', 0)
+    load_registers(program, [0, 0, 1, 2, 0, 0, 0, 0])
+
+    # the jump leaves the inner loop in its last pass, from two, one and zero
+    # instructions before the inner end
+    for offset in (2, 1, 0):
+        program.ldi('both', 5, 0)
+        program.ldi('both', 6, 0)
+        program.do(f'outer{offset}', 3)
+        program.ldi('both', 1, 0)
+        program.do(f'inner{offset}', 2)
+        for position in range(9):
+            if position == 8:
+                program.label(f'inner{offset}')
+            if position == 0:
+                program.compute(alu=('add', 1, 1, 2))
+            elif position == 2:
+                program.compute(alu=('cmp', 1, 3))
+            elif position == 8 - offset:
+                program.jump(f'left{offset}', 'eq', abort=True)
+            else:
+                program.nop()
+        program.label(f'left{offset}')
+        program.compute(alu=('add', 6, 6, 1))
+        program.nop()
+        program.label(f'outer{offset}')
+        program.compute(alu=('add', 5, 5, 2))
+        program.nop(2)
+        program.compute(dm=('store', 5, 0, 0))
+        program.compute(dm=('store', 6, 0, 0))
+
+    finish(program, 0x200)
+    return Case('loop_abort', 'JUMP with abort near the inner end in its last pass', program,
+                {0x106: SENTINEL}, keep=[0x106])
+
+
+def loop_idle():
+    program = Program(0x008)
+    program.org(0x008)
+    program.label('vector0')
+    program.compute(alu=('add', 7, 7, 2))
+    program.nop()
+    program.compute(dm=('store', 7, 1, 1))
+    program.rti()
+
+    program.org(CODE_ORIGIN)
+    program.label('start')
+    program.di()
+    linear(program, 'dm', 0, 0x100, 1)
+    linear(program, 'dm', 1, 0x140, 1)
+    program.ldi_brev('dm', 0)
+    load_registers(program, [0, 0, 1, 0, 0, 0, 0, 0])
+    program.nop(2)
+    program.imask(1)
+    program.ei()
+
+    # each IDLE is woken by an interrupt whose handler counts the waits
+    for offset in (2, 1, 0):
+        program.do(f'end{offset}', 3)
+        for position in range(6):
+            if position == 5:
+                program.label(f'end{offset}')
+            if position == 0:
+                program.compute(alu=('add', 6, 6, 2))
+            elif position == 2:
+                program.compute(dm=('store', 6, 0, 0))
+            elif position == 5 - offset:
+                program.idle()
+            else:
+                program.nop()
+
+    program.di()
+    program.imask(0)
+    finish(program, 0x200)
+    keep = [0x109, 0x149]
+    return Case('loop_idle', 'IDLE at and before a loop end, woken in every pass', program,
+                {address: SENTINEL for address in keep}, keep=keep, wake=1)
+
+
+def loop_halt(name, purpose, count, offset):
+    program = begin()
+    linear(program, 'dm', 0, 0x100, 1)
+    program.ldi_brev('dm', 0)
+    load_registers(program, [0, 0, 1, 0, 0, 0, 0, 0])
+    program.nop(2)
+    program.do('outer', 2)
+    program.do('inner', count)
+    for position in range(6):
+        if position == 5:
+            program.label('inner')
+        if position == 0:
+            program.compute(alu=('add', 6, 6, 2))
+        elif position == 2:
+            program.compute(dm=('store', 6, 0, 0))
+        elif position == 5 - offset:
+            program.halt()
+        else:
+            program.nop()
+    program.nop()
+    program.label('outer')
+    program.nop()
+    program.halt()
+    return Case(name, purpose, program, {0x101: SENTINEL}, keep=[0x101])
 
 
 # branches
@@ -1700,8 +1873,12 @@ RANDOM_CASES = 16
 
 
 def all_cases():
-    cases = [fir(), hazard(), write_priority(), branch_delay(), addressing(), banks(), arith_fp(),
-             arith_int(), loop_body1(), loop_body2(), loop_body3(), loop_nested(),
+    cases = [fir(), hazard(), write_priority(), branch_delay(), addressing(), circular_ends(), banks(), arith_fp(),
+             arith_int(), loop_body1(), loop_body2(), loop_body3(), loop_nested(), loop_abort(), loop_idle(),
+             loop_halt('loop_halt_2', 'HALT two before the end of the last pass', 1, 2),
+             loop_halt('loop_halt_1', 'HALT one before the end of the last pass', 1, 1),
+             loop_halt('loop_halt_end', 'HALT as a loop end with passes left', 3, 0),
+             loop_halt('loop_halt_last', 'HALT as the end of the last pass', 1, 0),
              branches(), irq(), overlay()]
     cases += [regs(entries) for entries in range(8, 17)]
     cases += [random_case(number) for number in range(RANDOM_CASES)]

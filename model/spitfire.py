@@ -203,11 +203,13 @@ class AddressGenerator:
             if base is None:
                 raise UndefinedState('address generator base never set')
             address = index
-            following = (index + modify) & 0xFFFF
+            # M is signed, and the sum is compared with the buffer before it wraps
+            following = index + (modify - 0x10000 if modify & 0x8000 else modify)
             if following >= base + length:
-                following = (following - length) & 0xFFFF
+                following -= length
             elif following < base:
-                following = (following + length) & 0xFFFF
+                following += length
+            following &= 0xFFFF
         else:
             address = index
             following = (index + modify) & 0xFFFF
@@ -467,6 +469,8 @@ class Tile:
         op = field(word, 56, 53)
         arg = field(word, 3, 0)
         if op == 2:
+            # a HALT at a loop end completes that iteration, but the PC shows the address after it
+            self.next_address(pc)
             return (pc + 1) % PM_WORDS, 0, True
         if op == 1:
             self.idle = True
@@ -487,8 +491,16 @@ class Tile:
         # the handler waits for every write in flight, and at least for a branch's two slots
         return 0x008 * (line + 1), max(2, self.last_landing - slot - 1)
 
-    def run(self, start, irq=(), max_slots=100000):
-        # irq holds (slot, mask) pairs at which evt_irq lines rise
+    # CORE_STATUS once the core has halted after a run
+    def status(self):
+        return (1 | int(self.interrupts_enabled) << 2 | self.interrupt_mask << 4
+                | self.interrupts_pending << 8 | self.run_record.halt_pc << 16
+                | len(self.loops) << 26 | len(self.pc_stack) << 32)
+
+    def run(self, start, irq=(), max_slots=100000, wake=0, halt_slot=None):
+        # irq holds (slot, mask) pairs at which evt_irq lines rise, and the lines
+        # in wake rise whenever the core waits in IDLE. From halt_slot on, a HALT
+        # packet or evt_halt stops issue.
         record = Run()
         self.run_record = record
         self.loops = []
@@ -516,6 +528,13 @@ class Tile:
             self.recent_pm_stores = [entry for entry in self.recent_pm_stores
                                      if entry[0] > slot - (FETCH_AHEAD + 1)]
 
+            # an interrupt already taken goes first: its fetched instructions
+            # issue, and the core halts with the PC at its vector
+            if halt_slot is not None and slot >= halt_slot and not halting and not draining:
+                self.idle = False
+                record.halt_pc = pc
+                halting = True
+
             if halting:
                 if not self.pending:
                     break
@@ -535,6 +554,8 @@ class Tile:
                     self.idle = False
                     self.interrupts_enabled = False
                     pc, empty = self.take_interrupt(ready, pc, slot)
+                else:
+                    self.interrupts_pending |= wake
                 record.slots.append(None)
                 slot += 1
                 continue

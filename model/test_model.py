@@ -267,9 +267,28 @@ def test_circular_addressing():
     assert sequence(forward, 0, 0, 6) == [0x105, 0x109, 0x102, 0x106, 0x10A, 0x103]
     backward = generator_with(0x101, 0xFFFB, l=11, b=0x100)
     assert sequence(backward, 0, 0, 4) == [0x101, 0x107, 0x102, 0x108]
-    # the end of the buffer is compared in 17 bits
-    top = generator_with(0xFFF9, 4, l=8, b=0xFFF8)
-    assert sequence(top, 0, 0, 3) == [0xFFF9, 0xFFFD, 0x0009]
+
+
+def test_circular_compare_before_the_wrap():
+    # I + M is signed and compared with the buffer before it is taken modulo 2^16
+    down = generator_with(0x0003, 0xFFFF, l=16, b=0x0000)
+    assert sequence(down, 0, 0, 6) == [0x0003, 0x0002, 0x0001, 0x0000, 0x000F, 0x000E]
+    up = generator_with(0xFFFD, 7, l=16, b=0xFFEE)
+    assert sequence(up, 0, 0, 3) == [0xFFFD, 0xFFF4, 0xFFFB]
+    ending = generator_with(0xFFF9, 4, l=8, b=0xFFF8)
+    assert sequence(ending, 0, 0, 4) == [0xFFF9, 0xFFFD, 0xFFF9, 0xFFFD]
+
+
+@pytest.mark.parametrize('seed', [1, 2])
+def test_circular_index_stays_in_the_buffer(seed):
+    rng = programs.Rng(seed)
+    for _ in range(400):
+        length = rng.between(1, 300)
+        base = rng.below(0x10000 - length + 1) if rng.percent(50) else rng.choice([0, 0x10000 - length])
+        modify = rng.between(-length, length)
+        generator = generator_with(base + rng.below(length), modify & 0xFFFF, l=length, b=base)
+        for address in sequence(generator, 0, 0, 12):
+            assert base <= address < base + length, (base, length, modify, address)
 
 
 def test_bit_reversed_addressing():
@@ -289,7 +308,7 @@ def test_bit_reverse_needs_power_of_two():
 
 # slot timing on small programs
 
-def run_program(build, reg_entries=16, dm=None, irq=(), strict=False):
+def run_program(build, reg_entries=16, dm=None, irq=(), strict=False, wake=0):
     program = Program(0x040)
     program.label('start')
     build(program)
@@ -298,7 +317,7 @@ def run_program(build, reg_entries=16, dm=None, irq=(), strict=False):
         tile.pm[address] = word
     for address, word in (dm or {}).items():
         tile.dm[address] = word
-    return tile, tile.run(0x040, irq)
+    return tile, tile.run(0x040, irq, wake=wake)
 
 
 def recorded(tile, first, count):
@@ -567,6 +586,13 @@ def test_loop_entry_cost(body, count, slots):
     assert slots_between_events(run) == slots
 
 
+def test_jump_with_abort_in_the_last_pass_pops_only_its_own_loop():
+    case = programs.loop_abort()
+    tile, run = case.model()
+    assert recorded(tile, 0x100, 6) == [3 | 3 << 32, 6 | 6 << 32] * 3
+    assert tile.error == 0 and tile.loops == []
+
+
 def test_jump_with_abort_pops_the_loop():
     def build(program):
         set_up_buses(program)
@@ -707,6 +733,123 @@ def test_idle_waits_for_an_interrupt():
     tile, run = run_program(build, irq=[(100, 4)])
     assert recorded(tile, 0x100, 2) == [5 | 5 << 32, 3 | 3 << 32]
     assert run.interrupts[0][0] >= 100
+
+
+@pytest.mark.parametrize('offset', [2, 1, 0])
+def test_idle_returns_to_the_next_instruction_of_the_loop(offset):
+    def build(program):
+        set_up_buses(program)
+        programs.linear(program, 'dm', 1, 0x140, 1)
+        program.ldi('both', 6, 0)
+        program.ldi('both', 7, 0)
+        program.ldi('both', 1, 1)
+        program.nop(2)
+        program.imask(1)
+        program.ei()
+        program.do('end', 3)
+        for position in range(6):
+            if position == 5:
+                program.label('end')
+            if position == 0:
+                program.compute(alu=('add', 6, 6, 1))
+            elif position == 2:
+                program.compute(dm=('store', 6, 0, 0))
+            elif position == 5 - offset:
+                program.idle()
+            else:
+                program.nop()
+        program.halt()
+        program.org(0x008)
+        program.compute(alu=('add', 7, 7, 1))
+        program.nop()
+        program.compute(dm=('store', 7, 1, 1))
+        program.rti()
+    tile, run = run_program(build, wake=1)
+    assert recorded(tile, 0x100, 3) == [1 | 1 << 32, 2 | 2 << 32, 3 | 3 << 32]
+    assert recorded(tile, 0x140, 3) == [1 | 1 << 32, 2 | 2 << 32, 3 | 3 << 32]
+    assert len(run.interrupts) == 3 and tile.loops == []
+
+
+@pytest.mark.parametrize('count, offset, depth, pc_after', [
+    (1, 2, 2, 0x4), (1, 1, 2, 0x5), (3, 0, 2, 0x6), (1, 0, 1, 0x6), (2, 4, 2, 0x2)])
+def test_halt_in_a_loop_leaves_it_open_until_its_end_issues(count, offset, depth, pc_after):
+    case = programs.loop_halt('halt', 'halt', count, offset)
+    tile, run = case.model()
+    top = case.program.labels['inner'] - 5
+    assert run.halt_pc == top + pc_after
+    assert len(tile.loops) == depth
+    assert tile.status() == 1 | run.halt_pc << 16 | depth << 26
+    if offset == 0 and count > 1:
+        assert tile.loops[-1].count == count - 1
+
+
+def race_program(idle):
+    def build(program):
+        set_up_buses(program)
+        programs.linear(program, 'dm', 1, 0x140, 0)
+        program.imask(15)
+        program.ei()
+        if idle:
+            program.idle()
+            program.label('after')
+            program.halt()
+        else:
+            program.do('end', 0xFFFF)
+            program.label('first')
+            program.compute(alu=('add', 2, 2, 3))
+            program.nop(2)
+            program.label('end')
+            program.nop()
+        program.org(0x008)
+        program.compute(dm=('store', 3, 1, 1))
+        program.rti()
+    return build
+
+
+def run_race(idle, rise, halt_slot):
+    program = Program(0x040)
+    program.label('start')
+    race_program(idle)(program)
+    tile = Tile(16, strict=False)
+    for address, word in program.assemble().items():
+        tile.pm[address] = word
+    return tile, tile.run(0x040, [(rise, 1)], halt_slot=halt_slot), program.labels
+
+
+def test_halt_before_the_interrupt_leaves_it_pending():
+    tile, run, labels = run_race(False, 40, 40)
+    assert not run.interrupts and tile.interrupts_pending == 1 and tile.interrupts_enabled
+    assert tile.pc_stack == [] and labels['first'] <= run.halt_pc <= labels['end']
+    assert tile.status() == 1 | 1 << 2 | 0xF << 4 | 1 << 8 | run.halt_pc << 16 | 1 << 26
+
+
+def test_halt_meeting_a_taken_interrupt_lets_it_go_first():
+    outcomes = []
+    for halt_slot in range(30, 60):
+        tile, run, _ = run_race(False, 30, halt_slot)
+        handler = any(entry and entry[0] == 0x008 for entry in run.slots)
+        if not run.interrupts:
+            outcomes.append('h')
+            assert tile.interrupts_pending == 1 and tile.interrupts_enabled
+        elif not handler:
+            outcomes.append('i')
+            assert run.halt_pc == 0x008 and len(tile.pc_stack) == 1
+            assert not tile.interrupts_enabled and tile.interrupts_pending == 0
+            assert tile.status() == 1 | 0xF << 4 | 0x008 << 16 | 1 << 26 | 1 << 32
+        else:
+            outcomes.append('r')
+            assert tile.dm[0x140] == 5 | 5 << 32
+    text = ''.join(outcomes)
+    assert 'i' in text and text == 'h' * text.count('h') + 'i' * text.count('i') + 'r' * text.count('r')
+
+
+def test_idle_woken_as_a_halt_stops_it():
+    tile, run, labels = run_race(True, 30, 31)
+    assert run.interrupts and run.halt_pc == 0x008
+    assert tile.pc_stack == [labels['after']] and tile.dm[0x140] == 0
+    tile, run, labels = run_race(True, 30, 30)
+    assert not run.interrupts and run.halt_pc == labels['after'] and tile.interrupts_pending == 1
+    assert tile.status() & 0b110 == 0b100
 
 
 def test_masked_interrupt_stays_pending():
@@ -964,6 +1107,35 @@ def test_generator_rejects_interrupt_timing_dependence():
         program.compute(dm=('store', 2, 0, 0))
     with pytest.raises(ValueError, match='interrupt'):
         gen_cases.generate(bad_case(build, irq_mask=1, irq_slots=(30, 40, 50)))
+
+
+def test_generator_rejects_two_kinds_of_interrupt_line():
+    with pytest.raises(ValueError, match='IDLE'):
+        gen_cases.generate(bad_case(lambda program: None, irq_mask=1, irq_slots=(30,), wake=1))
+
+
+def test_generator_rejects_status_dependence_on_the_interrupt_slot():
+    # a handler that returns without RTI leaves IE clear unless the second EI follows it
+    program = programs.begin()
+    programs.linear(program, 'dm', 0, 0x100, 0)
+    program.ldi_brev('dm', 0)
+    program.imask(1)
+    program.ei()
+    program.nop(30)
+    program.ei()
+    program.nop(30)
+    program.halt()
+    program.org(0x008)
+    program.ret()
+    with pytest.raises(ValueError, match='interrupt at slot 50'):
+        gen_cases.generate(programs.Case('bad', 'bad', program, irq_mask=1, irq_slots=(20, 50)))
+
+
+def test_meta_words_hold_the_status():
+    files, _ = gen_cases.generate(programs.loop_halt('halt', 'halt', 1, 2))
+    words = [int(line, 16) for line in files['meta.hex'].splitlines() if not line.startswith('//')]
+    assert len(words) == 11
+    assert words[8] | words[9] << 32 == 0x0000000008560001 and words[10] == 0
 
 
 def test_generator_rejects_stalls_in_a_checked_window():

@@ -36,7 +36,8 @@ module dag
   logic [15:0] cur_length;
   logic [15:0] cur_base;
   logic [15:0] sum;
-  logic [16:0] limit;
+  logic [17:0] reach;
+  logic [17:0] limit;
   logic [15:0] wrapped;
   logic [10:0] mirrored;
   logic [15:0] reversed;
@@ -62,12 +63,15 @@ module dag
   assign cur_length = length[set];
   assign cur_base = base[set];
   assign sum = cur_index + cur_modify;
-  assign limit = {1'b0, cur_base} + {1'b0, cur_length};
+
+  // M is signed, and the buffer compare is made on the sum before the 16-bit wrap
+  assign reach = {2'b00, cur_index} + {{2{cur_modify[15]}}, cur_modify};
+  assign limit = {2'b00, cur_base} + {2'b00, cur_length};
 
   always_comb begin
-    if ({1'b0, sum} >= limit)
+    if ($signed(reach) >= $signed(limit))
       wrapped = sum - cur_length;
-    else if (sum < cur_base)
+    else if ($signed(reach) < $signed({2'b00, cur_base}))
       wrapped = sum + cur_length;
     else
       wrapped = sum;

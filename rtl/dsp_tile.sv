@@ -105,6 +105,7 @@ module dsp_tile #(
   // bist
   logic        bist_start_req;
   logic        bist_busy_err;
+  logic        bist_starting;
   logic        bist_running;
   logic [63:0] bist_status;
   logic        bist_sel;
@@ -347,6 +348,7 @@ module dsp_tile #(
     .err_loopstack   (err_loopstack),
     .bist_start_req  (bist_start_req),
     .bist_busy_err   (bist_busy_err),
+    .bist_starting   (bist_starting),
     .bist_running    (bist_running),
     .bist_status     (bist_status)
   );
@@ -360,6 +362,7 @@ module dsp_tile #(
     .core_halted    (core_halted),
     .run_req        (run_req),
     .busy_err       (bist_busy_err),
+    .starting       (bist_starting),
     .running        (bist_running),
     .status         (bist_status),
     .bist_done      (bist_done),

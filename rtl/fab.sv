@@ -36,6 +36,7 @@ module fab
   input  logic        err_loopstack,
   output logic        bist_start_req,
   input  logic        bist_busy_err,
+  input  logic        bist_starting,
   input  logic        bist_running,
   input  logic [63:0] bist_status
 );
@@ -168,12 +169,12 @@ module fab
   assign is_writable = is_run | is_halt | is_bist_start | is_error;
   assign is_readable = is_writable | is_core_status | is_bist_status | is_id;
 
-  assign run_allowed = core_halted & !bist_running;
+  // a RUN performed in the cycle in which BIST starts is refused in that cycle
+  assign run_allowed = core_halted & !bist_running & !bist_starting;
 
   assign error_set[0] = dma_dm_bist_err | dma_pm_bist_err;
   assign error_set[1] = local_go & (head_read ? !is_readable : !is_writable);
-  // a RUN performed in the cycle in which BIST starts finds BIST running
-  assign error_set[2] = (local_write & is_run & !run_allowed) | (run_req & bist_running);
+  assign error_set[2] = local_write & is_run & !run_allowed;
   assign error_set[3] = bist_busy_err;
   assign error_set[4] = err_pcstack;
   assign error_set[5] = err_loopstack;

@@ -7,6 +7,7 @@ module mbist (
   input  logic        core_halted,
   input  logic        run_req,
   output logic        busy_err,
+  output logic        starting,
   output logic        running,
   output logic [63:0] status,
   output logic        bist_done,
@@ -47,14 +48,11 @@ module mbist (
   // a RUN that acts in this cycle has the core: the start is refused
   assign start_any = start_req | (start_sync & !start_prev);
   assign start_go = start_any & core_halted & !bist_sel & !run_req;
+  assign starting = start_go;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy_err <= 1'b0;
-    end else begin
-      busy_err <= start_any & !start_go;
-    end
-  end
+  // a refused start flags in its own cycle, because the fabric holds the next
+  // request behind a start for one cycle only
+  assign busy_err = start_any & !start_go;
 
   // run state, clocked only around a run
   // rst is part of the enable, since the synchronous reset needs an edge

@@ -68,6 +68,8 @@ module seq
   logic        f2_lookup;
   logic        f2_missed;
   logic        f2_refill;
+  logic        f2_back;
+  logic        f2_done;
   logic [63:0] hold_word;
   logic [63:0] f2_word;
   logic        f2_control;
@@ -91,6 +93,8 @@ module seq
   logic        id_short;
   logic [9:0]  id_target;
   logic        id_pm_access;
+  logic        d_back;
+  logic        d_done;
 
   // E1 state
   logic [9:0]  ex_target;
@@ -108,6 +112,8 @@ module seq
   logic [1:0]  ex_event;
   logic        ex_control;
   logic        ex_pm_access;
+  logic        ex_back;
+  logic        ex_done;
 
   // F1 and control
   logic        flag_z;
@@ -144,7 +150,9 @@ module seq
   logic [3:0]  pcs_depth;
   logic        loop_push;
   logic        loop_back;
+  logic        loop_done;
   logic [9:0]  loop_start;
+  logic [9:0]  loop_top;
   logic        loop_full;
   logic [2:0]  loop_depth;
 
@@ -209,8 +217,12 @@ module seq
       f2_lookup <= 1'b0;
       f2_missed <= 1'b0;
       f2_refill <= 1'b0;
+      f2_back <= 1'b0;
+      f2_done <= 1'b0;
     end else if (adv) begin
       f2_valid <= f1_accept;
+      f2_back <= f1_accept && loop_back;
+      f2_done <= f1_accept && loop_done;
       f2_fresh <= 1'b1;
       f2_lookup <= f1_accept && ex_pm_access;
       f2_missed <= 1'b0;
@@ -248,6 +260,8 @@ module seq
     id_instr <= f2_word;
     id_pc <= f2_pc;
     id_short <= f2_short;
+    d_back <= f2_back;
+    d_done <= f2_done;
   end
 
   always_ff @(posedge clk) begin
@@ -314,6 +328,8 @@ module seq
       ex_event <= 2'd0;
       ex_control <= 1'b0;
       ex_pm_access <= 1'b0;
+      ex_back <= 1'b0;
+      ex_done <= 1'b0;
     end else if (adv) begin
       ex_valid <= id_valid;
       ex_cond <= (id_valid && id_branch) ? id_cond : 9'd0;
@@ -329,6 +345,8 @@ module seq
       ex_event <= (id_valid && id_misc && id_sub == MISC_EVENT) ? id_instr[1:0] : 2'd0;
       ex_control <= id_valid && (id_branch || id_do || id_misc);
       ex_pm_access <= id_valid && id_pm_access;
+      ex_back <= id_valid && d_back;
+      ex_done <= id_valid && d_done;
     end
   end
 
@@ -443,23 +461,29 @@ module seq
 
   // pc holds the next fetch address, which is the return address during an
   // interrupt drain. The stall and the interrupt take reach only the load
-  // enable, because both arrive late in the cycle.
+  // enable, because both arrive late in the cycle. A halt that meets a taken
+  // interrupt before its vector is fetched leaves pc at the vector, so that
+  // the interrupt counts as taken first.
   always_comb begin
     if (run_go)
       pc_next = run_addr;
+    else if (irq_drain && !fetching)
+      pc_next = {4'd0, irq_slot, 3'd0};
     else if (fetching && loop_back)
       pc_next = loop_start;
     else if (fetching && taken)
       pc_next = ex_target + 10'd1;
     else if (fetching)
       pc_next = f1_base + 10'd1;
+    else if (squash && ex_idle && ex_back)
+      pc_next = loop_top;
     else if (squash)
       pc_next = ex_target;
     else
       pc_next = id_next;
   end
 
-  assign pc_load = run_go || (adv && !irq_take && (fetching || squash || do_squash));
+  assign pc_load = run_go || (halt_enter && irq_drain) || (adv && !irq_take && (fetching || squash || do_squash));
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -498,16 +522,23 @@ module seq
     .cancel     (irq_take),
     .taken      (taken),
     .abort      (ex_abort),
+    .abort_done (ex_done),
     .target     (ex_target),
     .base       (f1_base),
     .loop_back  (loop_back),
+    .loop_done  (loop_done),
     .loop_start (loop_start),
+    .issue      (id_valid),
+    .issue_back (d_back),
+    .issue_done (d_done),
+    .discard    (squash || do_squash),
     .push       (loop_push),
     .push_end   (id_instr[9:0]),
     .push_start (id_next),
     .push_count (id_instr[47:32]),
     .full       (loop_full),
     .depth      (loop_depth),
+    .top_start  (loop_top),
     .err        (err_loopstack)
   );
 

@@ -60,6 +60,7 @@ module mem_unit_tb;
   logic        err_loopstack;
   logic        bist_start_req;
   logic        bist_busy_err;
+  logic        bist_starting;
   logic        bist_running;
   logic [63:0] bist_status;
   logic        bist_start;
@@ -186,6 +187,7 @@ module mem_unit_tb;
     .err_loopstack   (err_loopstack),
     .bist_start_req  (bist_start_req),
     .bist_busy_err   (bist_busy_err),
+    .bist_starting   (bist_starting),
     .bist_running    (bist_running),
     .bist_status     (bist_status)
   );
@@ -199,6 +201,7 @@ module mem_unit_tb;
     .core_halted (core_halted),
     .run_req     (run_req),
     .busy_err    (bist_busy_err),
+    .starting    (bist_starting),
     .running     (bist_running),
     .status      (bist_status),
     .bist_done   (bist_done),

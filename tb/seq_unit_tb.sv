@@ -962,7 +962,7 @@ module seq_unit_tb;
       end
     end
 
-    // a halt during the drain of a taken interrupt shows the return address
+    // a halt during the drain of a taken interrupt lets the interrupt go first
     pm_clear();
     handlers();
     put(100, w_misc(MISC_IMASK, 4'hf));
@@ -989,7 +989,7 @@ module seq_unit_tb;
       foreach (trace[i])
         if (trace[i] >= 0)
           last_issued = trace[i];
-      check(last_issued >= 102 && status_pc() == last_issued + 1,
+      check(last_issued >= 102 && last_issued < 140 && status_pc() == 16,
             $sformatf("halt in interrupt drain: pc %0d after %0d", status_pc(), last_issued));
       check(core_status[35:32] == 4'd1 && !core_status[2], "halt in interrupt drain: return address pushed");
     end
@@ -1210,12 +1210,12 @@ module seq_unit_tb;
     put(s++, w_ldi(LDI_DAG_DM, 0, 1, 9));
     for (int k = 0; k < 5; k++)
       put(s++, w_xfer(XFER_LOAD, 1, 2, 0, 0, 0));
-    // circular across the top of the address space: B = 0xfff0, L = 0x20
+    // circular ending at 0xffff: B = 0xfff0, L = 0x10
     put(s++, w_ldi(LDI_DAG_DM, 3, 3, 16'hfff0));
-    put(s++, w_ldi(LDI_DAG_DM, 2, 3, 16'h20));
+    put(s++, w_ldi(LDI_DAG_DM, 2, 3, 16'h10));
     put(s++, w_ldi(LDI_DAG_DM, 0, 3, 16'hfff8));
     put(s++, w_ldi(LDI_DAG_DM, 1, 3, 4));
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 4; k++)
       put(s++, w_xfer(XFER_LOAD, 3, 3, 0, 0, 0));
     // bit reverse on set 2: B = 0x200, L = 8, M0 = 1, I2 = 0
     put(s++, w_ldi(LDI_DAG_DM, 3, 2, 16'h200));
@@ -1253,7 +1253,7 @@ module seq_unit_tb;
                     10, 14, 10, 14,
                     12, 8,
                     9, 14, 11, 8, 13,
-                    16'hfff8, 16'hfffc, 16'h0020,
+                    16'hfff8, 16'hfffc, 16'hfff0, 16'hfff4,
                     16'h200, 16'h204, 16'h202, 16'h206, 16'h201, 16'h205, 16'h203, 16'h207, 16'h200,
                     16'h800, 16'h300,
                     7};

@@ -310,7 +310,8 @@ module tb;
 
   logic [79:0] case_load [0:4095];
   logic [79:0] case_expect [0:4095];
-  logic [31:0] case_meta [0:7];
+  logic [31:0] case_meta [0:10];
+  bit          case_running = 1'b0;
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -335,7 +336,9 @@ module tb;
     int limit;
     int irq_at;
     logic [3:0] irq_mask;
+    logic [3:0] wake_mask;
     bit started;
+    int waits;
     int measured;
     real figure;
     logic [63:0] value;
@@ -350,14 +353,14 @@ module tb;
       case_load[i] = {16'hEEEE, 64'd0};
       case_expect[i] = {16'hEEEE, 64'd0};
     end
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 11; i++)
       case_meta[i] = 32'hEEEEEEEE;
     $readmemh({directory, "load.hex"}, case_load);
     $readmemh({directory, "expect.hex"}, case_expect);
     $readmemh({directory, "meta.hex"}, case_meta);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 11; i++) begin
       if (case_meta[i] === 32'hEEEEEEEE || $isunknown(case_meta[i])) begin
-        fail($sformatf("case %s: meta.hex has fewer than eight words", name));
+        fail($sformatf("case %s: meta.hex has fewer than eleven words", name));
         return;
       end
     end
@@ -396,32 +399,44 @@ module tb;
     limit = case_meta[1];
     irq_mask = case_meta[3][3:0];
     irq_at = case_meta[4];
+    wake_mask = case_meta[10][3:0];
     started = 1'b0;
+    waits = 0;
     fabric.run(case_meta[0][9:0]);
     run_cycle = fabric.last_accept_cycle;
+    case_running = 1'b1;
 
-    forever begin
-      if (irq_mask != 0 && cycle - run_cycle == irq_at)
-        evt_irq = irq_mask;
-      if (irq_mask != 0 && cycle - run_cycle == irq_at + 4)
-        evt_irq = 4'd0;
-      @(negedge clk);
-      if (evt_halted === 1'b0)
-        started = 1'b1;
-      else if (started && evt_halted === 1'b1)
-        break;
-      if (!started && cycle - run_cycle > 32) begin
-        fail($sformatf("case %s: core did not start after RUN", name));
-        break;
+    fork
+      begin
+        forever begin
+          if (irq_mask != 0 && cycle - run_cycle == irq_at)
+            evt_irq = irq_mask;
+          if (irq_mask != 0 && cycle - run_cycle == irq_at + 4)
+            evt_irq = 4'd0;
+          @(negedge clk);
+          if (evt_halted === 1'b0)
+            started = 1'b1;
+          else if (started && evt_halted === 1'b1)
+            break;
+          if (!started && cycle - run_cycle > 32) begin
+            fail($sformatf("case %s: core did not start after RUN", name));
+            break;
+          end
+          if (cycle - run_cycle > limit) begin
+            fail($sformatf("case %s: not halted within %0d cycles of RUN", name, limit));
+            break;
+          end
+          step();
+        end
+        case_running = 1'b0;
       end
-      if (cycle - run_cycle > limit) begin
-        fail($sformatf("case %s: not halted within %0d cycles of RUN", name, limit));
-        break;
-      end
-      step();
-    end
+      if (wake_mask != 0)
+        wake_on_idle(wake_mask, waits);
+    join
     step();
     evt_irq = 4'd0;
+    if (wake_mask != 0)
+      $display("case %s: %0d IDLE waits woken", name, waits);
 
     if (case_meta[2] != 0 || case_meta[5] != 0) begin
       if (event_first[0] < 0 || event_first[1] < 0) begin
@@ -459,11 +474,35 @@ module tb;
     fabric.drain();
 
     fabric.read(ADDR_CORE_STATUS, value);
-    if (value[0] !== 1'b1)
-      fail($sformatf("case %s: CORE_STATUS %016h does not show the core halted", name, value));
+    check_word($sformatf("case %s: CORE_STATUS after the run", name), value, {case_meta[9], case_meta[8]});
     fabric.read(ADDR_ERROR, value);
     if (value !== {32'd0, case_meta[7]})
       fail($sformatf("case %s: ERROR is %016h after the run, expected %08h", name, value, case_meta[7]));
+  endtask
+
+  // the lines rise for each IDLE wait seen in CORE_STATUS, and the pause after
+  // them keeps a read that is still in flight from waking the same IDLE twice
+  task automatic wake_on_idle(input logic [3:0] mask, output int waits);
+    logic [63:0] status;
+    waits = 0;
+    while (case_running) begin
+      fabric.read(ADDR_CORE_STATUS, status);
+      if (status[1] === 1'b1 && case_running) begin
+        evt_irq = mask;
+        step(4);
+        evt_irq = 4'd0;
+        step(8);
+        waits++;
+      end
+    end
+  endtask
+
+  task automatic run_named_case();
+    string name;
+    if (!$value$plusargs("case=%s", name))
+      fail("+test=case needs +case=NAME");
+    else
+      run_case(name);
   endtask
 
   task automatic run_random_cases();
@@ -483,9 +522,10 @@ module tb;
   // runs
 
   task automatic test_directed();
-    string names [8] = '{"hazard", "write_priority", "branch_delay", "addressing", "banks", "arith_fp",
-                         "arith_int", "branches"};
-    string loop_names [4] = '{"loop_body1", "loop_body2", "loop_body3", "loop_nested"};
+    string names [9] = '{"hazard", "write_priority", "branch_delay", "addressing", "circular_ends", "banks",
+                         "arith_fp", "arith_int", "branches"};
+    string loop_names [10] = '{"loop_body1", "loop_body2", "loop_body3", "loop_nested", "loop_abort", "loop_idle",
+                               "loop_halt_2", "loop_halt_1", "loop_halt_end", "loop_halt_last"};
     foreach (names[i])
       run_case(names[i]);
 
@@ -648,6 +688,173 @@ module tb;
     expect_error_bits(6'd0, "after the interrupt test");
 
     test_halt_in_loops();
+    test_halt_meets_interrupt();
+  endtask
+
+  // a halt request against an interrupt on line 0, from a loop of COMPUTE
+  // instructions or from an IDLE wait
+
+  localparam logic [15:0] HANDLER_MARK = 16'h0070;
+  localparam logic [9:0] RACE_LOOP = 10'h340;
+  localparam logic [9:0] RACE_IDLE = 10'h380;
+  localparam int RACE_FIRST = -2;
+  localparam int RACE_LAST = 10;
+  int race_body_first;
+  int race_body_last;
+  int race_after_idle;
+
+  // source 0 is a HALT packet, 1 evt_halt high for one cycle, 2 evt_halt high until
+  // the core halts. offset is the edge that accepts the packet or first samples
+  // evt_halt, minus the edge that first samples evt_irq[0] high.
+  task automatic halt_race(input bit from_idle, input int source, input int offset, output byte outcome);
+    logic [63:0] status;
+    logic [63:0] mark;
+    int irq_edge;
+    int halt_edge;
+    int seen;
+    string what;
+
+    what = $sformatf("halt against interrupt, %s, source %0d, offset %0d", race_place(from_idle), source, offset);
+    outcome = "?";
+    apply_reset(4);
+    fabric.write(HANDLER_MARK, 64'd0);
+    start_program(from_idle ? RACE_IDLE : RACE_LOOP, what);
+    if (from_idle) begin
+      status = '0;
+      for (int i = 0; i < 20 && status[1] !== 1'b1; i++)
+        fabric.read(ADDR_CORE_STATUS, status);
+      if (status[1] !== 1'b1)
+        fail({what, ": the core does not wait in IDLE"});
+    end else begin
+      step(20);
+    end
+
+    fork
+      begin
+        step(offset < 0 ? -offset : 0);
+        evt_irq = 4'b0001;
+        irq_edge = cycle + 1;
+        step(4);
+        evt_irq = 4'b0000;
+      end
+      begin
+        step(offset > 0 ? offset : 0);
+        if (source == 0) begin
+          fabric.halt();
+          halt_edge = fabric.last_accept_cycle;
+        end else begin
+          evt_halt = 1'b1;
+          halt_edge = cycle + 1;
+          if (source == 1) begin
+            step();
+            evt_halt = 1'b0;
+          end
+        end
+      end
+    join
+    wait_halted(1'b1, 64, what, seen);
+    evt_halt = 1'b0;
+    step(2);
+    if (halt_edge - irq_edge != offset)
+      fail($sformatf("%s: halt edge %0d and interrupt edge %0d are %0d apart", what, halt_edge, irq_edge,
+                     halt_edge - irq_edge));
+
+    // h: halt first, i: interrupt first with no handler instruction issued, r: handler issued
+    fabric.read(ADDR_CORE_STATUS, status);
+    fabric.read(HANDLER_MARK, mark);
+    if (mark !== 64'd0) begin
+      outcome = "r";
+      if (mark !== 64'h0000_005A_0000_005A || status[11:8] !== 4'd0)
+        fail($sformatf("%s: handler mark %016h, CORE_STATUS %016h", what, mark, status));
+    end else if (status[2] === 1'b1 && status[11:8] === 4'b0001 && status[35:32] === 4'd0
+                 && (from_idle ? status[25:16] == race_after_idle
+                               : status[25:16] >= race_body_first && status[25:16] <= race_body_last)) begin
+      outcome = "h";
+    end else if (status[2] === 1'b0 && status[11:8] === 4'd0 && status[35:32] === 4'd1
+                 && status[25:16] === 10'h008) begin
+      outcome = "i";
+    end else begin
+      fail($sformatf("%s: CORE_STATUS %016h is neither order of the halt and the interrupt", what, status));
+    end
+    check_word({"CORE_STATUS after ", what}, status, status_word(1, 0, 0, 4'hF, 0, 0, from_idle ? 3'd0 : 3'd1, 0),
+               64'hFFFF_FFF0_FC00_F0FB);
+    expect_error_bits(6'd0, what);
+  endtask
+
+  function automatic string race_place(input bit from_idle);
+    if (from_idle)
+      return "IDLE";
+    return "a loop";
+  endfunction
+
+  // outcomes by offset must run halt first, then interrupt first (at least once),
+  // then handler issued
+  function automatic bit race_in_order(input string outcomes);
+    int i;
+    i = 0;
+    while (i < outcomes.len() && outcomes[i] == "h")
+      i++;
+    if (i == outcomes.len() || outcomes[i] != "i")
+      return 1'b0;
+    while (i < outcomes.len() && outcomes[i] == "i")
+      i++;
+    while (i < outcomes.len() && outcomes[i] == "r")
+      i++;
+    return i == outcomes.len();
+  endfunction
+
+  task automatic test_halt_meets_interrupt();
+    string sources [3] = '{"HALT packet", "evt_halt for one cycle", "evt_halt held"};
+    string outcomes;
+    byte   outcome;
+
+    asm_clear();
+    org(16'h008);
+    emit(dm_xfer(STORE, 4'd5, 2'd1, 2'd1));
+    emit(64'd0);
+    emit(64'd0);
+    emit(rti());
+
+    // loop of COMPUTE instructions, so an interrupt can be taken in every cycle
+    org(RACE_LOOP);
+    emit_dag(1'b0, 2'd1, HANDLER_MARK, 16'd0);
+    emit(ldi_pe(4'd1, 32'd0));
+    emit(ldi_pe(4'd2, 32'd1));
+    emit(ldi_pe(4'd5, 32'h5A));
+    emit(misc(SUB_IMASK, 4'hF));
+    emit(misc(SUB_EI));
+    race_body_first = asm_address + 1;
+    race_body_last = asm_address + 4;
+    emit(do_loop(16'hFFFF, 10'(race_body_last)));
+    for (int i = 0; i < 4; i++)
+      emit(i % 2 == 0 ? alu(ADD, 4'd1, 4'd1, 4'd2) : 64'd0);
+
+    org(RACE_IDLE);
+    emit_dag(1'b0, 2'd1, HANDLER_MARK, 16'd0);
+    emit(ldi_pe(4'd5, 32'h5A));
+    emit(misc(SUB_IMASK, 4'hF));
+    emit(misc(SUB_EI));
+    emit(misc(SUB_IDLE));
+    race_after_idle = asm_address;
+    emit(misc(SUB_HALT));
+    asm_load();
+
+    for (int from_idle = 0; from_idle < 2; from_idle++) begin
+      for (int source = 0; source < 3; source++) begin
+        if (from_idle && source == 2)
+          continue;
+        outcomes = "";
+        for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+          halt_race(from_idle, source, offset, outcome);
+          outcomes = {outcomes, string'(outcome)};
+        end
+        $display("halt against interrupt from %s, %s at offsets %0d to %0d: %s", race_place(from_idle),
+                 sources[source], RACE_FIRST, RACE_LAST, outcomes);
+        if (!race_in_order(outcomes))
+          fail($sformatf("%s against an interrupt from %s: outcomes %s are not h, then i, then r", sources[source],
+                         race_place(from_idle), outcomes));
+      end
+    end
   endtask
 
   // endless loops with interrupts disabled, stopped by the HALT packet and by evt_halt
@@ -1080,6 +1287,7 @@ module tb;
 
     // requests that must be refused while BIST runs
     fabric.bist_start();
+    error_behind_start(1, "BIST_START during BIST");
     fabric.run(10'h040);
     step(8);
     if (evt_halted !== 1'b1)
@@ -1122,8 +1330,30 @@ module tb;
       fail($sformatf("BIST_STATUS %016h after a refused start", status));
     if (bist_done !== 1'b1)
       fail("bist_done fell after a refused start");
+
+    // ERROR read right behind the refused packet, and with one request between
+    for (int gap = 1; gap <= 2; gap++) begin
+      fabric.clear_errors();
+      fabric.bist_start();
+      error_behind_start(gap, "BIST_START while running");
+      fabric.drain();
+    end
     stop_program("BIST while running");
     fabric.clear_errors();
+  endtask
+
+  // reads ERROR at the given distance behind the last accepted request, a BIST_START
+  // that must be refused, with reads of ID between
+  task automatic error_behind_start(input int gap, input string what);
+    int start;
+    start = fabric.last_accept_cycle;
+    for (int i = 1; i < gap; i++)
+      fabric.read_check(ADDR_ID, '0, '0);
+    fabric.read_check(ADDR_ERROR, {58'd0, BISTBUSY}, {58'd0, BISTBUSY},
+                      $sformatf("%s, ERROR read %0d behind it: ", what, gap));
+    if (fabric.last_accept_cycle != start + gap)
+      fail($sformatf("%s: ERROR read accepted %0d cycles behind the start, not %0d",
+                     what, fabric.last_accept_cycle - start, gap));
   endtask
 
   // one BIST run, by packet or by pin, and the fail bits it must report
@@ -1676,6 +1906,8 @@ module tb;
     logic [5:0]  error;
     logic [63:0] bist_before;
     logic [63:0] status;
+    logic [63:0] behind;
+    int          behind_edge;
     string       name;
     string       actor;
     string       verdict;
@@ -1727,6 +1959,8 @@ module tb;
           step(offset < 0 ? -offset : 0);
           fabric.run(10'h000);
           run_edge = fabric.last_accept_cycle;
+          fabric.read(ADDR_ERROR, behind);
+          behind_edge = fabric.last_accept_cycle;
         end
         begin
           step(offset > 0 ? offset : 0);
@@ -1750,6 +1984,13 @@ module tb;
     if (bist_edge - run_edge != offset)
       fail($sformatf("%s: BIST start edge %0d and RUN edge %0d are %0d apart", name, bist_edge, run_edge,
                      bist_edge - run_edge));
+
+    // a refused RUN shows RUNBUSY to the next request, an ERROR read right behind it
+    if (by_pin && behind_edge != run_edge + 1)
+      fail($sformatf("%s: ERROR read accepted %0d cycles behind the RUN, not 1", name, behind_edge - run_edge));
+    else if (by_pin && behind[2] !== !run_acts)
+      fail($sformatf("%s: ERROR read right behind the RUN packet returned %016h, RUNBUSY %sexpected", name, behind,
+                     run_acts ? "not " : ""));
     step(BIST_START_LATENCY);
 
     if (run_acts) begin
@@ -1888,6 +2129,7 @@ module tb;
       "overlay":   test_overlay();
       "csr":       test_csr();
       "start_meet": test_start_meet();
+      "case":      run_named_case();
       default:     fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -41,14 +41,14 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["bist", "shift"]
-reason = "test modes: scan shifts through the reset synchronizer, whose first stage feeds only its second stage"
+modes = ["shift"]
+reason = "scan shifts through the reset synchronizer, whose first stage feeds only its second stage"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pin, synchronized by u_reset_sync"
+modes = ["func", "bist"]
+reason = "asynchronous reset pin, synchronized by u_reset_sync; bist holds scan_en and scan_mode at 0 as func does"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -80,12 +80,3 @@ $(V2_BUILD)/equiv/pass: $(V2_BUILD)/6_final.odb $(BUILD)/synth/synth.v tools/eco
 	grep Verdict $(V2_EQUIV_DIR)/run.log | tee $@
 
 v2-equiv: $(V2_BUILD)/equiv/pass
-
-# release 2.1's final netlist, 2.0's synthesis laid out again
-V21_EQUIV_DIR = $(realpath $(V21_BUILD))/equiv
-
-$(V21_BUILD)/equiv/pass: $(V21_BUILD)/6_final.odb $(BUILD)/synth/synth.v tools/eco.mk scripts/drop_port.py
-	$(call eco_equiv_job,$(V21_EQUIV_DIR),$(V21_BUILD)/6_final.v)
-	grep Verdict $(V21_EQUIV_DIR)/run.log | tee $@
-
-v21-equiv: $(V21_BUILD)/equiv/pass

@@ -25,19 +25,18 @@ tool-versions:
 	@eqcheck --version
 	@poppy --version
 
-# equivalence of the placed netlist with the RTL, scan held off and the scan outputs taken off both
-# sides (the checker refuses links and inputs in its own folder, so it runs in the real folder with
-# its inputs one folder below)
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+# equivalence of a netlist with the RTL, scan held off and the scan outputs taken off both sides,
+# with the synthesis stages as hints (the checker refuses links and inputs in its own folder, so it
+# runs in the real folder with its inputs one folder below): $(call equiv_job,FOLDER,NETLIST)
 EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
-$(BUILD)/equiv/pass: $(BUILD)/equiv.inputs
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in/net
+define equiv_job
+	rm -rf $(1) && mkdir -p $(1)/in/net
 	gatesyn ref --top dsp_tile $(addprefix --lib ,$(EQUIV_LIBS)) -G REG_ENTRIES=$(REG_ENTRIES) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) \
-	  > $(EQUIV_DIR)/ref.log 2>&1
-	python3 scripts/drop_port.py $(BUILD)/3_place.v scan_out $(EQUIV_DIR)/in/net/dsp_tile.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) \
+	  > $(1)/ref.log 2>&1
+	python3 scripts/drop_port.py $(2) scan_out $(1)/in/net/dsp_tile.v
+	cp -r $(BUILD)/synth/stages $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net/dsp_tile.v', 'in/ref.v.boxes']"; \
@@ -53,9 +52,25 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv.inputs
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	grep Verdict $(EQUIV_DIR)/run.log | tee $@
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep Verdict $(1)/run.log | tee $@
+endef
+
+# the release 1.0 placed netlist
+$(BUILD)/equiv/pass: $(BUILD)/equiv.inputs
+	$(call equiv_job,$(realpath $(BUILD))/equiv,$(BUILD)/3_place.v)
+
+# the 2.2 placed netlist, for CI, and its final netlist, for sign-off
+$(V22_BUILD)/equiv-place/pass: $(V22_BUILD)/3_place.odb $(RTL) $(BUILD)/synth/synth.v tools/tools.mk scripts/drop_port.py
+	$(call equiv_job,$(realpath $(V22_BUILD))/equiv-place,$(V22_BUILD)/3_place.v)
+
+$(V22_BUILD)/equiv/pass: $(V22_BUILD)/6_final.odb $(RTL) $(BUILD)/synth/synth.v tools/tools.mk scripts/drop_port.py
+	$(call equiv_job,$(realpath $(V22_BUILD))/equiv,$(V22_BUILD)/6_final.v)
+
+.PHONY: v22-place-equiv v22-equiv
+v22-place-equiv: $(V22_BUILD)/equiv-place/pass
+v22-equiv: $(V22_BUILD)/equiv/pass
 
 # the top-level bench in four states, with the kit's clock-gate cell model: $(call BENCH_SIM,TOP,FILE_LIST)
 ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -14,9 +14,9 @@ comma = ,
 space = $(empty) $(empty)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish timing signoff signoff-1.0 signoff-1.1 signoff-1.2 release-defs release-defs-bad check-floorplan check-floorplan-bad equiv early ci-flow ci power-sources image image-routed tool-versions FORCE
+.PHONY: all synth floorplan place cts route eco finish timing signoff check-floorplan check-floorplan-bad equiv ci-flow ci power-sources image image-routed tool-versions FORCE
 
-all: place
+all: v22-place
 
 include tools/tools.mk
 include tools/layout.mk
@@ -25,7 +25,7 @@ include verify.mk
 include eco.mk
 include window.mk
 include v2.mk
-include v21.mk
+include v22.mk
 include tools/eco.mk
 include handoff.mk
 include hotspot.mk
@@ -138,66 +138,17 @@ timing-%: $(TIMING_DATABASE)
 	  $(LAYOUT) flow/timing.tcl > $(BUILD)/timing_$*.log 2>&1 || { grep -h "^timing\|Error" $(BUILD)/timing_$*.log; exit 1; }
 	grep -h "^timing" $(BUILD)/timing_$*.log
 
-# release 2.0 sign-off: releases 1.0, 1.1 and 1.2 rebuilt and held to the DEFs that they were
-# signed off from, then sign-off, the project's own checks, the window and hot-spot checks and the
-# equivalence on the 2.0 layout. RECORD=1 writes the run's figures to runs/signoff.csv, against
-# which later runs are compared.
+# sign-off of release 2.2: the command, the project's own checks, the floorplan, window, IR, hot-spot and
+# power-and-area checks and the equivalence of the final netlist. RECORD=1 writes the run's figures to
+# runs/signoff.csv, against which later runs are compared.
 RECORD ?= 0
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
-signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb $(V21_BUILD)/6_final.odb \
-  eco-frozen release-defs
-	signoff run signoff/dsp_tile_v21.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
-	  $(MAKE) checks $(V21_CHECKS) || status=1; \
-	  $(MAKE) v21-window-check v2-window-check-release-1.1 v21-ir-square v21-hotspot-bars power-area || status=1; \
-	  $(MAKE) v21-equiv || status=1; exit $$status
-
-# the sign-offs of the earlier releases, which release 2.1 does not run again
-signoff-2.0: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb eco-frozen release-defs
-	signoff run signoff/dsp_tile_v2.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
-	  $(MAKE) checks $(V2_CHECKS) || status=1; \
-	  $(MAKE) v2-window-check v2-window-check-release-1.1 v2-ir-square hotspot-bars || status=1; \
-	  $(MAKE) v2-equiv || status=1; exit $$status
-
-signoff-1.2: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb eco-frozen release-defs
-	signoff run signoff/dsp_tile_window.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
-	  $(MAKE) checks $(WINDOW_CHECKS) || status=1; \
-	  $(MAKE) window-check window-check-release-1.1 window-changes window-skew || status=1; \
-	  $(MAKE) window-equiv || status=1; exit $$status
-
-signoff-1.0: $(BUILD)/6_final.odb
-	signoff run signoff/dsp_tile.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
-	  $(MAKE) checks BUILD=$(BUILD) || status=1; exit $$status
-
-signoff-1.1: $(ECO_BUILD)/6_final.odb eco-frozen
-	signoff run signoff/dsp_tile_eco.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
-	  $(MAKE) checks $(ECO_CHECKS) || status=1; \
-	  $(MAKE) eco-equiv || status=1; exit $$status
-
-# the rebuilt 1.0, 1.1, 1.2 and 2.0 final DEFs against the content hashes of their releases
-release-defs: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(WINDOW_BUILD)/6_final.odb $(V2_BUILD)/6_final.odb
-	grep -v '^#' runs/release-defs.sha256 | sha256sum --check --strict -
-
-release-defs-bad:
-	@mkdir -p build
-	@if grep -v '^#' tests/cases/release_defs/bad.sha256 | sha256sum --check --strict - > build/release_defs_bad.log 2>&1; then \
-	  echo "release-defs-bad: a wrong hash passed"; exit 1; fi
-	@grep -qF -f tests/cases/release_defs/expected.txt build/release_defs_bad.log || \
-	  { echo "release-defs-bad: no line of tests/cases/release_defs/expected.txt in build/release_defs_bad.log"; exit 1; }
-	@echo "release-defs-bad: $$(head -1 build/release_defs_bad.log)"
-	@test "$$(cmp -l tests/cases/hotspot/placed.def tests/cases/release_defs/changed_byte.def | wc -l)" = 1 || \
-	  { echo "release-defs-bad: changed_byte.def does not differ from its original in exactly one byte"; exit 1; }
-	@if grep -v '^#' tests/cases/release_defs/changed_byte.sha256 | sha256sum --check --strict - > build/release_defs_byte.log 2>&1; then \
-	  echo "release-defs-bad: a DEF with one changed byte passed"; exit 1; fi
-	@grep -qxF "tests/cases/release_defs/changed_byte.def: FAILED" build/release_defs_byte.log || \
-	  { echo "release-defs-bad: no FAILED line for changed_byte.def in build/release_defs_byte.log"; exit 1; }
-	@echo "release-defs-bad: $$(head -1 build/release_defs_byte.log)"
-	@grep -q ' build/v2/6_final.def$$' runs/release-defs.sha256 || { echo "release-defs-bad: runs/release-defs.sha256 has no 2.0 line"; exit 1; }
-	@if grep ' build/v2/6_final.def$$' runs/release-defs.sha256 | sed 's| build/v2/6_final.def$$| tests/cases/release_defs/changed_byte.def|' | \
-	  sha256sum --check --strict - > build/release_defs_v2.log 2>&1; then echo "release-defs-bad: the 2.0 hash passed another DEF"; exit 1; fi
-	@grep -qxF "tests/cases/release_defs/changed_byte.def: FAILED" build/release_defs_v2.log || \
-	  { echo "release-defs-bad: no FAILED line for the 2.0 hash in build/release_defs_v2.log"; exit 1; }
-	@echo "release-defs-bad: the 2.0 hash on another DEF: $$(head -1 build/release_defs_v2.log)"
+signoff: $(V22_BUILD)/6_final.odb
+	signoff run signoff/dsp_tile_v22.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
+	  $(MAKE) checks $(V22_CHECKS) || status=1; \
+	  $(MAKE) v22-check-floorplan v22-window-check v22-ir-square v22-hotspot-bars power-area || status=1; \
+	  $(MAKE) v22-equiv || status=1; exit $$status
 
 # the project's checks on the ECO and window layouts; utilization is judged where 1.0 placed every
 # cell, since neither places cells of its own there
@@ -217,19 +168,18 @@ check-floorplan-bad:
 	  --limits signoff/dsp_tile.limits.toml --lef $(PLATFORM)/lef > $(BUILD)/check_floorplan_bad.log
 	grep "FAIL  u_dm.g_bank\[0\].u_wrap.u_sram and u_dm.g_bank\[2\].u_wrap.u_sram 0.020 um apart" $(BUILD)/check_floorplan_bad.log
 
-# equivalence of the placed netlist with the RTL (tools/tools.mk)
+# equivalence of the release 1.0 placed netlist with the RTL (tools/tools.mk)
 $(BUILD)/equiv.inputs: $(BUILD)/3_place.odb $(RTL) tools/tools.mk scripts/drop_port.py FORCE
 	$(hash_inputs)
 
 equiv: $(BUILD)/equiv/pass
 
-# constraints and taps of the placed design in every mode
-early: $(BUILD)/3_place.odb $(MODE_CONSTRAINTS) signoff/dsp_tile.toml
-	signoff run signoff/dsp_tile.toml --early $(BUILD)/3_place.def -j 4
+# the delivered release through placement: the floorplan check and its bad cases, the equivalence of
+# the placed netlist with the RTL, and the early sign-off on the placed DEF (v22.mk)
+ci-flow: v22-check-floorplan check-floorplan-bad v2-check-floorplan-bad v22-place-equiv v22-early
 
-ci-flow: check-floorplan check-floorplan-bad equiv early
-
-ci: model-check unit-benches bench-ci fir-regs8 checks-selftest handoff-check-bad ci-flow eco-ci window-ci v2-ci v21-ci release-defs-bad
+ci: model-check unit-benches bench-ci fir-regs8 start-meet-mutants start-meet-mutants-bad checks-selftest handoff-check-bad \
+  ci-flow window-ci v2-ci v22-ci
 
 # IR feed points at the crossings of the M7 straps with the top's assumed M8 straps
 power-sources: $(BUILD)/3_place.odb

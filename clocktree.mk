@@ -1,8 +1,8 @@
 # release 2.1: the clock tree measured, and hold cells counted by the endpoints they serve, before
 # the tree is changed
-CLOCKTREE_DEF ?= build/v21/6_final.def
-CLOCKTREE_POWER ?= build/signoff/dsp_tile_v21/power/instances.tsv
-CLOCKTREE_OUT ?= build/v21/clocktree
+CLOCKTREE_DEF ?= build/v22/6_final.def
+CLOCKTREE_POWER ?= build/signoff/dsp_tile_v22/power/instances.tsv
+CLOCKTREE_OUT ?= build/v22/clocktree
 CLOCKTREE_CASES = tests/cases/clocktree
 CLOCKTREE_PYTHON = timeout 1800 python3
 CLOCKTREE_MEASURE = $(CLOCKTREE_PYTHON) scripts/clocktree/measure.py --lef-dir $(PLATFORM)/lef

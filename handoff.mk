@@ -1,19 +1,14 @@
 # hand-off views for the chip top, from the final database, and their read-back
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF).work
-# release 2.1 hands off its own layout, whose abstract opens the whole keep-out square on M5 to M7
-# but for the straps and their vias, with no clock net held there. The earlier releases' views
-# come from their own databases:
-#   2.0  HANDOFF_BUILD=build/v2 HANDOFF_RELEASE=1.2
-#   1.2  HANDOFF_BUILD=build/window HANDOFF_WINDOW=flow/window.tcl (held clock nets from its plan)
-#   1.1  HANDOFF_BUILD=build/eco HANDOFF_WINDOW=
-#   1.0  HANDOFF_BUILD=build/flow HANDOFF_WINDOW=
-HANDOFF_BUILD ?= $(V21_BUILD)
+# release 2.2 hands off its own layout, whose abstract opens the whole keep-out square on M5 to M7
+# but for the straps and their vias, with no clock net held there
+HANDOFF_BUILD ?= $(V22_BUILD)
 HANDOFF_WINDOW ?= flow/v2/window.tcl
 HANDOFF_HELD ?= $(if $(filter $(WINDOW_BUILD),$(HANDOFF_BUILD)),$(WINDOW_PLAN)/held.txt)
 HANDOFF_DATABASE = $(HANDOFF_BUILD)/6_final.odb
 # the release whose abstract the hand-off is compared with
-HANDOFF_RELEASE ?= $(if $(filter $(V21_BUILD),$(HANDOFF_BUILD)),2.0,$(if $(filter $(V2_BUILD),$(HANDOFF_BUILD)),1.2,1.1))
+HANDOFF_RELEASE ?= 2.1
 HANDOFF_MODES = func bist shift
 HANDOFF_LIB_MODES = func shift
 HANDOFF_CASES = tests/cases/handoff
@@ -74,29 +69,17 @@ handoff-check-views:
 	$(if $(HANDOFF_WINDOW),$(MAKE) handoff-check-top || status=1;) \
 	exit $$status
 
-# the abstract against that of an earlier release, written again from that release's rebuilt
-# database as its own hand-off wrote it: outline and pins must be equal, obstructions too but
-# inside the window, where each difference is listed
-RELEASE_1.1_LEF = build/handoff-1.1/dsp_tile.lef
-RELEASE_1.2_LEF = build/handoff-1.2/dsp_tile.lef
-RELEASE_2.0_LEF = build/handoff-2.0/dsp_tile.lef
-RELEASE_LEF = build/handoff-$(HANDOFF_RELEASE)/dsp_tile.lef
-
-$(RELEASE_1.1_LEF): $(ECO_BUILD)/6_final.odb flow/views.tcl
-$(RELEASE_1.2_LEF): $(WINDOW_BUILD)/6_final.odb flow/views.tcl
-$(RELEASE_1.2_LEF): RELEASE_WINDOW = flow/window.tcl
-$(RELEASE_1.2_LEF): RELEASE_HELD = $(WINDOW_PLAN)/held.txt
-$(RELEASE_2.0_LEF): $(V2_BUILD)/6_final.odb flow/views.tcl
-$(RELEASE_2.0_LEF): RELEASE_WINDOW = flow/v2/window.tcl
-
-$(RELEASE_1.1_LEF) $(RELEASE_1.2_LEF) $(RELEASE_2.0_LEF):
-	rm -rf $(@D) $(@D).work && mkdir -p $(@D) $(@D).work
-	VIEW=lef BUILD=$(<D) WINDOW=$(RELEASE_WINDOW) WINDOW_HELD=$(RELEASE_HELD) HANDOFF=$(@D) WORK=$(@D).work SPEF=none \
-	  $(LAYOUT) flow/views.tcl > $(@D).work/lef.log 2>&1 || { tail -20 $(@D).work/lef.log; exit 1; }
-	grep -h "^views:" $(@D).work/lef.log
+# the abstract against that of an earlier release, as its own hand-off wrote it: outline and pins
+# must be equal, obstructions too but inside the window, where each difference is listed. The
+# abstracts of releases 2.1 and 1.1 are kept in tests/cases/handoff, since their databases are
+# built only at the commit of their release.
+RELEASE_1.1_LEF = tests/cases/handoff/scratch_top/release_1.1/dsp_tile.lef
+RELEASE_2.1_LEF = tests/cases/handoff/release_2.1/dsp_tile.lef
+RELEASE_LEF = $(RELEASE_$(HANDOFF_RELEASE)_LEF)
 
 .PHONY: handoff-compare-release handoff-check-top
-handoff-compare-release: $(RELEASE_LEF)
+handoff-compare-release:
+	@test -s "$(RELEASE_LEF)" || { echo "FAIL handoff-compare-release: no abstract of release $(HANDOFF_RELEASE)"; exit 1; }
 	@echo "handoff-compare-release: against release $(HANDOFF_RELEASE)'s abstract $(RELEASE_LEF)"
 	$(HANDOFF_PYTHON) scripts/handoff/compare_lef.py --release $(RELEASE_LEF) --lef $(HANDOFF)/dsp_tile.lef \
 	  $(if $(HANDOFF_WINDOW),--window $(HANDOFF_WINDOW))
@@ -181,7 +164,7 @@ handoff-check-views-bad:
 
 # timing read-back: each timing model's port arcs against flat timing of the hand-off netlist, and a
 # session of each mode and corner from the hand-off files alone against the sign-off figures
-SIGNOFF_REPORT ?= build/signoff/$(if $(filter $(V21_BUILD),$(HANDOFF_BUILD)),dsp_tile_v21,$(if $(filter $(V2_BUILD),$(HANDOFF_BUILD)),dsp_tile_v2,dsp_tile_window))/report.json
+SIGNOFF_REPORT ?= build/signoff/dsp_tile_v22/report.json
 HANDOFF_TIMING = $(HANDOFF_WORK)/timing
 HANDOFF_TIMING_CASES = tests/cases/handoff_timing
 HANDOFF_PARASITICS = SPEF=$(HANDOFF)/dsp_tile_max.spef SPEF_MIN=$(HANDOFF)/dsp_tile_min.spef

@@ -1,7 +1,7 @@
-# release 2.1: standard-cell power and cells as placed against flow/v21/power_area.tcl
-POWER_AREA_DEF ?= build/v21/6_final.def
-POWER_AREA_POWER ?= build/signoff/dsp_tile_v21/power/instances.tsv
-POWER_AREA_OUT ?= build/v21/power_area
+# standard-cell power and cells as placed against flow/v21/power_area.tcl, on the 2.2 layout
+POWER_AREA_DEF ?= build/v22/6_final.def
+POWER_AREA_POWER ?= build/signoff/dsp_tile_v22/power/instances.tsv
+POWER_AREA_OUT ?= build/v22/power_area
 POWER_AREA_BARS ?= flow/v21/power_area.tcl
 POWER_AREA_V2_DEF ?= build/v2/6_final.def
 POWER_AREA_V2_POWER ?= build/signoff/dsp_tile_v2/power/instances.tsv
@@ -32,7 +32,7 @@ power-area:
 	$(call power_area_inputs,$(POWER_AREA_DEF) $(POWER_AREA_POWER) $(POWER_AREA_BARS))
 	@mkdir -p $(POWER_AREA_OUT)
 	$(POWER_AREA_RUN) --bars $(POWER_AREA_BARS) --power $(POWER_AREA_POWER) --def $(POWER_AREA_DEF) \
-	  --out $(POWER_AREA_OUT)/report.txt --name "release 2.1"
+	  --out $(POWER_AREA_OUT)/report.txt --name "release 2.2"
 
 # release 2.0 must miss both main bars
 power-area-release-2.0:

@@ -2,6 +2,7 @@
 V2_BUILD ?= build/v2
 TRIAL_BUILD ?= $(V2_BUILD)
 TRIAL_OUT ?= $(V2_BUILD)/trial_power
+TRIAL_DESIGN ?= $(ECO_BUILD)/design.json
 TRIAL_SIM = $(TRIAL_OUT)/sim
 TRIAL_CASE = tests/cases/trial_power
 
@@ -13,12 +14,12 @@ TRIAL_CELL_MODELS = $(filter-out $(ICG_MODEL),$(wildcard $(TRIAL_STDCELL)/asap7s
 
 v2-trial-power: $(TRIAL_OUT)/instances.tsv
 
-# the patched bench, whose RTL the 2.0 netlist is synthesized from, on the netlist that placement
-# writes beside its database
-$(TRIAL_SIM)/fir.vcd: $(TRIAL_BUILD)/3_place.odb $(ECO_BUILD)/design.json scripts/hotspot/trial_activity.py \
+# the bench of the RTL that the netlist is synthesized from, on the netlist that placement writes
+# beside its database
+$(TRIAL_SIM)/fir.vcd: $(TRIAL_BUILD)/3_place.odb $(TRIAL_DESIGN) scripts/hotspot/trial_activity.py \
   scripts/hotspot/trial_window.sv
 	@mkdir -p $(@D)
-	python3 scripts/hotspot/trial_activity.py --netlist $(TRIAL_BUILD)/3_place.v --design $(ECO_BUILD)/design.json \
+	python3 scripts/hotspot/trial_activity.py --netlist $(TRIAL_BUILD)/3_place.v --design $(TRIAL_DESIGN) \
 	  --cell-models $(TRIAL_CELL_MODELS) --window scripts/hotspot/trial_window.sv --out $(@D) \
 	  --simulator '$(call BENCH_SIM,tb,$(@D)/files.f)' > $(@D)/activity.log 2>&1 || { cat $(@D)/activity.log; exit 1; }
 	cat $(@D)/activity.log

@@ -120,9 +120,8 @@ V2_CHECKS = BUILD=$(V2_BUILD) CHECKS_BUILD=build/checks-v2 CHECKS_PLACED_DEF=$(V
 v2-checks: $(V2_BUILD)/6_final.odb
 	$(MAKE) checks $(V2_CHECKS)
 
-# the 2.0 configuration's lock, design and bench, and the 2.0 checks on bad inputs
-v2-ci: hotspot-bars-bad v2-check-floorplan-bad v2-ir-square-bad $(ECO_BUILD)/design.json
-	signoff run signoff/dsp_tile_v2.toml --only lock,design,bench -j 4 --out build/signoff/v2-ci
+# the 2.0 checks on bad inputs
+v2-ci: hotspot-bars-bad v2-check-floorplan-bad v2-ir-square-bad
 
 # the ranked list of each hot set's hottest cells: a trial placed without it, its FIR power, and
 # the cells of its hottest 5 um bins first

@@ -7,7 +7,24 @@ model-check:
 
 # lock, design description, bench, coverage and mutants of the sign-off command, on the RTL
 bench-ci:
-	signoff run signoff/dsp_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/dsp_tile_v22.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+
+# hand-made mutants of the RUN against BIST start interlock, each of which the start_meet run must
+# catch, and a change that no test can catch, on which the check must fail
+START_MEET_MUTANTS = python3 scripts/eco/mutants.py --design design.json --tree . --simulator '$(call BENCH_SIM,tb,FILES.f)'
+START_MEET_OUT = build/start-meet-mutants
+
+.PHONY: start-meet-mutants start-meet-mutants-bad
+start-meet-mutants:
+	$(START_MEET_MUTANTS) --mutants tests/cases/eco_mutants/mutants.txt --out $(START_MEET_OUT)
+
+start-meet-mutants-bad:
+	@mkdir -p $(START_MEET_OUT)-bad
+	@if $(START_MEET_MUTANTS) --mutants tests/cases/eco_mutants/harmless.txt --out $(START_MEET_OUT)-bad \
+	  > $(START_MEET_OUT)-bad/run.log 2>&1; then echo "start-meet-mutants-bad: the check passed on a harmless change"; exit 1; fi
+	@grep -qF -f tests/cases/eco_mutants/expected.txt $(START_MEET_OUT)-bad/run.log || \
+	  { echo "start-meet-mutants-bad: no line of tests/cases/eco_mutants/expected.txt in $(START_MEET_OUT)-bad/run.log"; exit 1; }
+	@echo "start-meet-mutants-bad: $$(grep -m1 '^FAIL' $(START_MEET_OUT)-bad/run.log)"
 
 # the FIR workload on a copy of the RTL built with REG_ENTRIES = 8, outside the sign-off bench
 REGS8 = build/regs8

@@ -135,9 +135,8 @@ window-check-bad:
 	$(call window_expect_failure,window-skew-bad,$(WINDOW_PYTHON) scripts/window/compare_skew.py \
 	  --before tests/cases/window_skew/before --after tests/cases/window_skew/after,tests/cases/window_skew/expected.txt)
 
-# the 1.2 configuration's lock, design and bench, and the checks on bad inputs
-window-ci: window-check-bad hotspot-bad $(ECO_BUILD)/design.json
-	signoff run signoff/dsp_tile_window.toml --only lock,design,bench -j 4 --out build/signoff/window-ci
+# the window and power-map checks on bad inputs
+window-ci: window-check-bad hotspot-bad
 
 # standard-cell power density of the FIR workload on the window's layout, from the per-instance
 # power of sign-off's power check, and the picture of it

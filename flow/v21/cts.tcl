@@ -281,6 +281,45 @@ dict for {buffer choice} $kept {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [lindex $choice 1]
 }
+
+# An SRAM whose tree nets within reach all arrive early gets up to three more buffers in front of
+# its own, each kept only while it brings the pin nearer its window. On the 2.2 netlist the tree
+# came out a level deeper, and the PM banks and DM banks 0 and 1 were clocked 40 to 65 ps before
+# the earliest register of their windows.
+set chained 0
+foreach entry $buffers {
+  lassign $entry buffer pin x y window
+  set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set step [expr {[$buffer_master getWidth] * ($x < [[[$pin getInst] getBBox] xMin] ? -1 : 1)}]
+  for {set count 1} {$count <= 3} {incr count} {
+    estimate_parasitics -placement
+    set times [arrival [get_pins $pin_name]]
+    set low [lindex $window 0 0]
+    if {[lindex $times 0] >= $low} break
+    set cost [miss $times $window]
+    set tap [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block $buffer_master sram_clock_chain_$chained]
+    set net [odb::dbNet_create $block sram_clock_chained_$chained]
+    $net setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $tap
+    [$delay findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    $delay setLocation [expr {$x + $count * $step}] $y
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    if {[miss [arrival [get_pins $pin_name]] $window] >= $cost} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $tap
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      break
+    }
+    set buffer $delay
+    incr chained
+  }
+}
+puts "cts: $chained buffers chained in front of SRAM clock buffers"
 estimate_parasitics -placement
 foreach entry $buffers {
   set pin [lindex $entry 1]

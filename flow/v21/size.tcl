@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
   set rvt [[ord::get_db] findMaster ${stem}_R]
   if {$rvt eq "NULL"} continue
   if {[setup_slack $inst] < $size_setup_margin + $size_swap_reserve} continue
-  dict set swapped [$inst getName] [list $inst [$inst getMaster]]
+  dict set swapped [string map {\\ {}} [$inst getName]] [list $inst [$inst getMaster]]
 }
 dict for {name entry} $swapped { [lindex $entry 0] swapMaster [[ord::get_db] findMaster [regsub {_(L|SL)$} [[lindex $entry 1] getName] _R]] }
 puts "size: [dict size $swapped] cells to RVT"
@@ -63,6 +63,7 @@ while {[worst_setup] < $size_setup_margin} {
   }
   set back 0
   foreach {-> name} [regexp -all -inline -line {^\s.*\s(\S+)/\S+ \(\S+\)$} $text] {
+    set name [string map {\\ {}} $name]
     if {![dict exists $swapped $name]} continue
     lassign [dict get $swapped $name] inst master
     $inst swapMaster $master

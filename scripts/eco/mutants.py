@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Runs the start_meet bench run on copies of the patched RTL with one hand-made mutant each, and
-fails unless the run fails on every one of them."""
+"""Runs the start_meet bench run on copies of the RTL with one hand-made mutant each, and fails
+unless the run fails on every one of them."""
 
 import argparse
 import json
@@ -11,7 +11,7 @@ import subprocess
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--design', required=True, help='design description of the patched copy')
+    parser.add_argument('--design', required=True, help='design description whose RTL lies in the tree')
     parser.add_argument('--tree', required=True)
     parser.add_argument('--mutants', required=True)
     parser.add_argument('--out', required=True)
@@ -39,8 +39,11 @@ def main():
         subprocess.run(['sed', '-i', '-e', expression, target], check=True)
         if open(target).read() == open(os.path.join(args.tree, path)).read():
             raise SystemExit(f'FAIL eco_mutants: {name} changes nothing in {path}')
-        rtl = os.path.join(args.tree, 'rtl') + '/'
-        files = [f.replace(rtl, os.path.join(folder, 'rtl') + '/') for f in design['files']]
+        rtl = os.path.normpath(os.path.join(args.tree, 'rtl'))
+        files = [os.path.join(folder, 'rtl', os.path.relpath(os.path.normpath(f), rtl))
+                 if os.path.normpath(f).startswith(rtl + os.sep) else f for f in design['files']]
+        if files == design['files']:
+            raise SystemExit(f'FAIL eco_mutants: no file of {args.design} lies in {rtl}')
         with open(os.path.join(folder, 'files.f'), 'w') as handle:
             handle.write('\n'.join(files + design['bench']['files']) + '\n')
         command = args.simulator.replace('FILES.f', os.path.join(folder, 'files.f'))

@@ -84,6 +84,9 @@ Address Name          Access Function
 0xF007  ID            R      data[31:0] = 0x53504954, data[39:32] = REG_ENTRIES
 ======= ============= ====== ==================================================
 
+Words 0xF003 and 0xF008 to 0xF00F are unmapped. A read of RUN, HALT or
+BIST_START returns 0, has no effect and sets no error bit.
+
 CORE_STATUS
 
 ===== ==========================================================
@@ -132,9 +135,10 @@ Fabric transfers
 ----------------
 
 The write channel accepts one transfer a cycle while its two-entry request
-queue has room and, for a read request, a return slot is free. There are four
-return slots, so at most four read requests are outstanding. Requests are
-performed in the order accepted, and read data returns in request order on the
+queue has room and one of its four return slots is free. This holds for a
+write as well, because ``fab_wr_ready`` cannot depend on the transfer offered.
+At most four read requests are therefore outstanding. Requests are performed
+in the order accepted, and read data returns in request order on the
 read-return channel. A read that follows a write to the same address returns
 the written data.
 
@@ -171,6 +175,10 @@ BIST start while DMA transfers are queued          transfers queued before the s
                                                    not reached a bank complete as BISTDMA
 BIST start while the core runs                     ignored, BISTBUSY
 RUN while the core runs                            ignored, RUNBUSY
+ERROR read accepted right behind a refused RUN or  the word returned has the refusal's bit
+BIST_START packet                                  (RUNBUSY or BISTBUSY) set
+CORE_STATUS read accepted right behind a RUN       shows the core still halted
+packet
 RUN packet and a ``bist_start`` edge that is first the RUN acts, the BIST start is refused and
 sampled at the clock edge that accepts the packet  sets BISTBUSY
 or at any later edge
@@ -179,16 +187,26 @@ sampled one or more edges before the edge that     RUNBUSY
 accepts the packet
 BIST_START packet and RUN packet, back to back or  the first accepted acts, the second is refused
 one cycle apart                                    and sets its own bit (BISTBUSY or RUNBUSY)
+BIST_START packet accepted at edge *E* and a       one run starts, with no error
+``bist_start`` edge first sampled at *E*
+BIST_START packet and a ``bist_start`` edge at     the later start finds BIST running and sets
+any other spacing, during the first one's run      BISTBUSY
+write of 1 to an ERROR bit in the cycle in which   the bit stays set
+the bit is set again
+halt (HALT packet or ``evt_halt``) that stops the  the interrupt goes first: the core halts with
+fetch later than an interrupt is taken but no      CORE_STATUS.PC at the vector, IE and the
+later than its vector fetch, also when the         pending bit clear and the return address
+interrupt ends an IDLE wait                        pushed, and no handler instruction has issued
 reset during a transfer                            see Reset
 access to register n >= REG_ENTRIES                read returns 0, write is dropped
 ================================================== ================================================
 
 The core and BIST never run together. The write channel accepts one packet a
 cycle, so two packets never meet in one cycle. A RUN packet accepted at edge
-*E* starts the core at edge *E* + 2, and a ``bist_start`` edge first sampled at
-edge *P* starts BIST at edge *P* + 2, behind the synchronizer. An edge sampled
-at *E* therefore reaches BIST in the cycle in which the RUN acts, and the RUN
-has priority.
+*E* starts the core at edge *E* + 2, where ``evt_halted`` falls, and a
+``bist_start`` edge first sampled at edge *P* starts BIST at edge *P* + 2,
+behind the synchronizer. An edge sampled at *E* therefore reaches BIST in the
+cycle in which the RUN acts, and the RUN has priority.
 
 Reset
 -----
@@ -218,7 +236,8 @@ it is accepted.
 Core execution
 --------------
 
-The core fetches from PM and issues one instruction per cycle. Every cycle in
+The core fetches from PM and issues one instruction per cycle. The PC is 10
+bits wide, and sequential fetch wraps from 0x3FF to 0x000. Every cycle in
 which the pipeline advances is an issue slot. A slot holds an instruction or is
 empty. A taken branch leaves two empty slots, as does the entry to a loop whose
 body has one or two instructions. A stall (a bank cycle taken by DMA, an
@@ -358,11 +377,12 @@ that its sign is set and it is not a zero or NaN. For integer results N is bit
 
 FP32 arithmetic follows IEEE 754 binary32 with these exceptions, common on
 DSPs. Subnormal inputs are read as zero of the same sign. A result whose
-exponent after rounding to nearest even lies below the normal range is
-flushed to zero of the same sign. Every NaN result is 0x7FC00000. Overflow
-gives infinity. FADD and FSUB set V whenever the result is a NaN. FABS and
-FNEG of a NaN give 0x7FC00000. FIX of a NaN gives 0x7FFFFFFF with V set. FCMP, FMIN and FMAX
-treat -0 and +0 as equal. FMIN and FMAX of a NaN give 0x7FC00000 with V set.
+exponent after rounding to nearest even lies below the normal range is flushed
+to zero of the same sign. Every NaN result is 0x7FC00000. Overflow gives
+infinity. FADD and FSUB set V when the result is a NaN or overflows to
+infinity. FABS and FNEG of a NaN give 0x7FC00000. FIX of a NaN gives 0x7FFFFFFF
+with V set. FCMP, FMIN and FMAX treat -0 and +0 as equal. FMIN and FMAX of a
+NaN give 0x7FC00000 with V set.
 
 LDI
 
@@ -428,8 +448,12 @@ slots once, at loop entry. A DO that finds the stack full sets LOOPSTACK and
 is ignored, so the body runs once, and it costs no slot. Nested loops must end at different
 addresses, the inner one first.
 
-A taken branch among the last three instructions of a loop body leaves the
-loop count undefined, unless it is a JUMP with abort that leaves the loop.
+An iteration is counted when the loop's end instruction issues, and the loop
+leaves the loop stack when its end issues in the last iteration. A fetched end
+that a taken branch, HALT or IDLE discards before it issues counts nothing. A
+taken JUMP with abort pops the loop that it leaves, once. When the JUMP is
+itself that loop's end in the last iteration, its issue has already removed
+the loop, and the abort pops nothing more.
 
 MISC
 
@@ -442,9 +466,12 @@ Bits    Field    Meaning
 
 EVENT drives each ``evt_event`` bit set in ``arg`` high for one cycle. IDLE
 stops issue until an enabled interrupt is pending, which is then taken and
-returns to the instruction after the IDLE. HALT halts the core as a HALT
-packet does, except that no instruction after the HALT issues, and
-CORE_STATUS then shows the address after the HALT.
+returns to the next instruction of the program. For an IDLE that ends a loop
+body with iterations left, that is the loop's top. HALT halts the core as a
+HALT packet does, except that no instruction after the HALT issues, and
+CORE_STATUS then shows the address after the HALT. A HALT at the end of a loop
+body completes that iteration, and CORE_STATUS shows the address after the HALT
+there as well, also with iterations left.
 
 Address generators
 ------------------
@@ -457,12 +484,11 @@ or not its condition holds. The M register is chosen independently of the
 set.
 
 ============== ========================= ===============================================
-Mode           Address                   New I[i], all sums modulo 2^16
+Mode           Address                   New I[i], modulo 2^16
 ============== ========================= ===============================================
-linear         I[i]                      t = I[i] + M[m]
-circular       I[i]                      t = I[i] + M[m]; if t >= B[i] + L[i] (17-bit
-                                         compare) then t - L[i]; else if t < B[i] then
-                                         t + L[i]
+linear         I[i]                      I[i] + M[m]
+circular       I[i]                      t - L[i] if t >= B[i] + L[i], t + L[i] if
+                                         t < B[i], t otherwise, with t = I[i] + M[m]
 bit-reversed   B[i] + bit-reversal of    (I[i] + M[m]) AND (L[i] - 1)
                the low n bits of I[i]
 ============== ========================= ===============================================
@@ -470,24 +496,35 @@ bit-reversed   B[i] + bit-reversal of    (I[i] + M[m]) AND (L[i] - 1)
 A set is linear when L[i] is zero and its bit-reverse enable is clear,
 circular when L[i] is not zero and the enable is clear, and bit-reversed when
 the enable is set. In bit-reversed mode L[i] must be a power of two from 2 to
-2048, and n = log2(L[i]). DM uses address bits 10:0 and PM bits 9:0. A
-circular buffer must not end at 0xFFFF, since the compare does not wrap. LDI
-to a generator register or to the enables takes effect for the next
+2048, and n = log2(L[i]). DM uses address bits 10:0 and PM bits 9:0.
+
+In circular mode M[m] is signed, and t is the full sum of I[i] and M[m]. It is
+compared with B[i] and B[i] + L[i] before the result is taken modulo 2^16. For
+a buffer that lies within the 16-bit space (B[i] + L[i] <= 0x10000) and an
+index inside it, the new index stays inside the buffer when abs(M[m]) <= L[i].
+
+LDI to a generator register or to the enables takes effect for the next
 instruction.
 
 Interrupts
 ----------
 
-A rising edge on ``evt_irq[k]`` sets pending bit k. A pending interrupt is
-taken when IE is set and its mask bit is set, the lowest k first. Taking it
-clears its pending bit and IE, pushes the address of the first instruction
-not issued onto the PC stack, and fetches from the vector, PM address
-0x008 * (k + 1). No handler instruction issues until every write of the
-instructions issued before it has landed. Code that reads a register inside
-the delay of a pending write must therefore run with interrupts disabled. An
-interrupt is not taken while a branch, DO or MISC instruction is between fetch
-and issue. Handler code must not contain the end address of a loop that is
-active when it runs.
+A rising edge on ``evt_irq[k]``, first sampled at clock edge *S*, sets pending
+bit k at *S* + 1. A pending interrupt is taken when IE is set and its mask bit
+is set, the lowest k first. Taking it clears its pending bit and IE, pushes the
+address of the first instruction not issued onto the PC stack, and fetches from
+the vector, PM address 0x008 * (k + 1). With the PC stack full the interrupt is
+still taken, and its push is dropped and sets PCSTACK as for a CALL. No handler
+instruction issues until every write of the instructions issued before it has
+landed. Code that reads a register inside the delay of a pending write must
+therefore run with interrupts disabled. An interrupt is not taken while a
+branch, DO or MISC instruction (type 2, 3 or 4) is between fetch and issue, or
+once a halt has stopped the fetch. Handler code must not contain the end
+address of a loop that is active when it runs.
+
+When nothing blocks an interrupt, it is taken at *S* + 2, its vector is
+fetched at *S* + 5 at the latest, and the handler's first instruction issues
+at *S* + 7 at the latest. Each stall cycle adds one.
 
 Halt and run
 ------------
@@ -497,8 +534,17 @@ instructions already fetched issue, every write in flight lands, and the core
 then halts: ``evt_halted`` rises and CORE_STATUS.PC shows the first
 instruction not issued. ``evt_halt`` held high keeps requesting a halt. A RUN
 packet to a halted core, with no BIST running, starts it at the address that
-the packet gives, with the PC stack and loop stack emptied. The core is halted
+the packet gives, with the PC stack and loop stack emptied. IE, IMASK and the
+pending interrupts are kept through the halt and the RUN. The core is halted
 after reset.
+
+A HALT packet accepted at edge *E* stops the fetch from edge *E* + 2, when no
+earlier request delays it, and ``evt_halt`` first sampled high at edge *H*
+stops it from *H* + 1. ``evt_halted`` then rises at *E* + 7 or *H* + 6 at the
+latest. Each stall cycle adds one.
+
+A halt ends an IDLE wait. CORE_STATUS then shows the idle bit clear and PC at
+the next instruction of the program after the IDLE.
 
 Memory BIST
 -----------

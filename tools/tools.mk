@@ -61,17 +61,6 @@ endef
 $(BUILD)/equiv/pass: $(BUILD)/equiv.inputs
 	$(call equiv_job,$(realpath $(BUILD))/equiv,$(BUILD)/3_place.v)
 
-# the 2.2 placed netlist, for CI, and its final netlist, for sign-off
-$(V22_BUILD)/equiv-place/pass: $(V22_BUILD)/3_place.odb $(RTL) $(BUILD)/synth/synth.v tools/tools.mk scripts/drop_port.py
-	$(call equiv_job,$(realpath $(V22_BUILD))/equiv-place,$(V22_BUILD)/3_place.v)
-
-$(V22_BUILD)/equiv/pass: $(V22_BUILD)/6_final.odb $(RTL) $(BUILD)/synth/synth.v tools/tools.mk scripts/drop_port.py
-	$(call equiv_job,$(realpath $(V22_BUILD))/equiv,$(V22_BUILD)/6_final.v)
-
-.PHONY: v22-place-equiv v22-equiv
-v22-place-equiv: $(V22_BUILD)/equiv-place/pass
-v22-equiv: $(V22_BUILD)/equiv/pass
-
 # the top-level bench in four states, with the kit's clock-gate cell model: $(call BENCH_SIM,TOP,FILE_LIST)
 ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SIM = poppy sim --threads 4 --timescale 1ns/1ps -f $(2) $(ICG_MODEL) --top $(1)

@@ -175,6 +175,18 @@ v22-hot-core:
 	python3 scripts/hotspot/hot_core.py --power $(V22_TRIAL)/trial_power/instances.tsv --def $(V22_TRIAL)/3_place.def \
 	  --lef-dir $(PLATFORM)/lef --out $(V22_HOT_CORE)
 
+# equivalence with the RTL of the placed netlist, for CI, and of the final netlist, for sign-off
+# (equiv_job in tools/tools.mk)
+$(V22_BUILD)/equiv-place/pass: $(V22_BUILD)/3_place.odb $(RTL) $(BUILD)/synth/synth.v tools/tools.mk scripts/drop_port.py
+	$(call equiv_job,$(realpath $(V22_BUILD))/equiv-place,$(V22_BUILD)/3_place.v)
+
+$(V22_BUILD)/equiv/pass: $(V22_BUILD)/6_final.odb $(RTL) $(BUILD)/synth/synth.v tools/tools.mk scripts/drop_port.py
+	$(call equiv_job,$(realpath $(V22_BUILD))/equiv,$(V22_BUILD)/6_final.v)
+
+.PHONY: v22-place-equiv v22-equiv
+v22-place-equiv: $(V22_BUILD)/equiv-place/pass
+v22-equiv: $(V22_BUILD)/equiv/pass
+
 # the delivered release through placement for CI: the floorplan check, the equivalence of the placed
 # netlist with the RTL and the early sign-off on the placed DEF
 .PHONY: v22-early

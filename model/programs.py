@@ -1059,6 +1059,18 @@ def underflow_boundary_pair():
     raise ValueError('no boundary pair')
 
 
+def fmul_binade_pairs():
+    # 0xFFFFFF squared stays below the rounding point of a product with its lead bit
+    # set, so only a product below 2 can round up into the next binade
+    mantissa_a, mantissa_b = (significand(value) for value in underflow_boundary_pair())
+    largest = [(0x3FFFFFFF, 0x3FFFFFFF), (0xBFFFFFFF, 0x407FFFFF), (0x7F7FFFFF, 0x3F7FFFFF),
+               (0xFF7FFFFF, 0x3FFFFFFF)]
+    carried = [(float_bits(sign_a, exponent_a, mantissa_a), float_bits(sign_b, exponent_b, mantissa_b))
+               for sign_a, exponent_a, sign_b, exponent_b in
+               ((0, 127, 0, 127), (1, 127, 0, 128), (0, 254, 0, 126), (1, 254, 1, 127))]
+    return largest + carried
+
+
 def arith_fp_operations():
     rng = Rng(0xA1F9)
     core = [0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00001,
@@ -1102,8 +1114,11 @@ def arith_fp_operations():
     add_rounding = vectors_on_both(fadd_rounding_pairs(rounding_rng, 0))
     sub_rounding = vectors_on_both(fadd_rounding_pairs(rounding_rng, 1))
 
+    # largest significands and carries into the next binade, each in both PEs
+    mul_binade = vectors_on_both(fmul_binade_pairs())
+
     operations = [
-        ('mul', 'fmul', vectors_from_pairs(square + mul_extra + randoms) + mul_rounding),
+        ('mul', 'fmul', vectors_from_pairs(square + mul_extra + randoms) + mul_rounding + mul_binade),
         ('alu', 'fadd', vectors_from_pairs(square + add_extra + randoms) + add_rounding),
         ('alu', 'fsub', vectors_from_pairs(small_square + add_extra) + sub_rounding),
         ('alu', 'fcmp', vectors_from_pairs(small_square + compare_extra)),

@@ -11,7 +11,10 @@ R20 to R24 were found in the plan of release 1.2, which opens an access
 window over the keep-out for the top's monitor, and in its first layout run.
 R25 to R29 were found in the plan of release 2.0, which lays the tile out
 again with the PE hot spot under the monitor. R30 to R34 were found in the plan
-of release 2.1, which lays 2.0's netlist out again for power and area. The fixes are carried by ``doc/spec.rst`` and
+of release 2.1, which lays 2.0's netlist out again for power and area. R35 to
+R39 were found in the RTL of release 2.1 after hand-off, by directed programs
+at the tile's ports, and are fixed in the RTL of release 2.2, which is laid out
+again. The fixes are carried by ``doc/spec.rst`` and
 ``doc/interface.rst``, and the last column names the testbench run, flow run
 or sign-off check that covers each finding. The bench runs are described in
 ``doc/verification.rst``.
@@ -235,14 +238,16 @@ or sign-off check that covers each finding. The bench runs are described in
      - high
      - A RUN that acts in a cycle refuses the BIST start of that cycle
        (``start_go`` also needs ``run_req`` low), which sets BISTBUSY. A RUN
-       performed in the cycle in which BIST starts sets RUNBUSY
-       (``run_req & bist_running``). The outcome for each offset is given in
-       the interface's Requests on one address or resource. Release 1.1
-       carries the fix as an ECO on the routed 1.0 database.
+       performed in the cycle in which BIST starts is refused and sets
+       RUNBUSY (in 1.1 one cycle later, see R39). The outcome for each offset
+       is given in the interface's Requests on one address or resource.
+       Release 1.1 carried the fix as an ECO on the routed 1.0 database, and
+       the RTL holds it from release 2.2.
      - bench run ``start_meet`` on the patched RTL, which sweeps the pin edge
        from four cycles before to four after the RUN packet and sends the two
-       packets back to back and one cycle apart; it fails on the 1.0 RTL
-       (``make eco-bench-release-1.0``)
+       packets back to back and one cycle apart; it failed on the 1.0 RTL
+       (``make eco-bench-release-1.0`` at the release 2.1 commit);
+       ``make start-meet-mutants`` in CI
    * - R20
      - A routing blockage over the whole window overlaps the straps and via
        arrays that stay in it, and counts as wide metal, so the router
@@ -402,9 +407,10 @@ or sign-off check that covers each finding. The bench runs are described in
        that its record gives, joined the release hashes before any 2.0
        change landed, and every 2.0 addition has files and build variables
        of its own.
-     - ``make release-defs`` (in ``make signoff``), which reports the 1.0,
-       1.1 and 1.2 DEFs; ``make release-defs-bad`` in CI, where a DEF with
-       one changed byte fails
+     - ``make release-defs`` (in ``make signoff`` up to release 2.1), which
+       reports the 1.0, 1.1, 1.2 and 2.0 DEFs, and ``make release-defs-bad``,
+       where a DEF with one changed byte fails; both run at the release 2.1
+       commit, since releases 1.0 to 2.1 need the release 1.0 RTL
    * - R30
      - The band holds 3,125 um2 of cells in 4,929 um2 of free rows, and at
        the 65% limit about 80 um2 more fits, against 368 um2 for PE X's
@@ -420,7 +426,8 @@ or sign-off check that covers each finding. The bench runs are described in
        placement, so 2.1 keeps 2.0's floorplan, and the moves stay open.
      - the floorplan part of ``runs/2026-12-22-v21-trial.rst`` (slack,
        wire, repair cells, band density and trial power for each choice);
-       ``make v21-check-floorplan``
+       ``make v22-check-floorplan`` in ``make signoff`` and, on the 2.2
+       placement, in CI
    * - R31
      - A 10% power bar does not follow from the levers: register internal
        power and switching into sink pins are fixed, and the rest of the
@@ -432,9 +439,9 @@ or sign-off check that covers each finding. The bench runs are described in
        latency and spread its arrivals so far that the ECO stage could not
        place two SRAM clock pins, so it stays LVT. The trial reaches about
        10.64 mW, and the power bar stays open.
-     - ``make power-area`` in ``make signoff`` (fails on 2.0 by
-       ``make power-area-release-2.0``, bad inputs in CI by ``make
-       power-area-bad``); the tree part of the trial's record
+     - ``make power-area`` in ``make signoff`` (it failed on 2.0 by
+       ``make power-area-release-2.0`` at the release 2.1 commit; bad inputs
+       in CI by ``make power-area-bad``); the tree part of the trial's record
    * - R32
      - The tree stage repairs hold on placement estimates with the margin
        meant for global route, and every stage uses 25 ps, so most scan
@@ -476,6 +483,62 @@ or sign-off check that covers each finding. The bench runs are described in
        2.0 fails bar 1 for both PEs with it. In 2.1 each clock buffer whose
        sinks lie in one PE takes a 5 um bin of its own after the tree is
        built, one against the square where a free one lies within two bins.
-     - ``make v21-hotspot-bars`` in ``make signoff``; ``make
-       hotspot-bars-release-2.0``, which must fail; the clock and shared
-       cases of ``make hotspot-bars-bad`` in CI
+     - ``make v22-hotspot-bars`` in ``make signoff``; ``make
+       hotspot-bars-release-2.0``, which failed at the release 2.1 commit;
+       the clock and shared cases of ``make hotspot-bars-bad`` in CI
+   * - R35
+     - The loop stack counts an iteration, or pops a finished loop, when the
+       end is fetched in F1, up to three instructions before they issue, and
+       nothing undoes it when a taken branch, HALT or IDLE discards the
+       fetched end. A JUMP with abort in the last iteration pops twice, an
+       IDLE one or two before the end loses an iteration, an IDLE at the end
+       with iterations left leaves the loop, and a HALT before the end of the
+       last iteration drops the loop from CORE_STATUS.
+     - high
+     - The stack keeps a second copy that counts and pops when the end
+       issues. The fetch side is reloaded from it on every discard. A JUMP
+       with abort pops the loop open at its issue, and nothing more when it
+       is itself the end that closed that loop. An IDLE at a loop end with
+       iterations left returns to the loop's top.
+     - cases ``loop_abort``, ``loop_idle``, ``loop_halt_1``, ``loop_halt_2``,
+       ``loop_halt_end`` and ``loop_halt_last`` in the directed run, with
+       CORE_STATUS checked after every case; each of the first four fails on
+       the 2.1 RTL
+   * - R36
+     - A halt that enters during the drain of a taken interrupt clears the
+       drain before the vector is fetched, while pending, IE and the PC stack
+       already show the interrupt taken, so the handler never runs.
+     - high
+     - pc is loaded with the vector when a halt enters during the drain, so
+       the interrupt goes first: the core halts at the vector with IE clear
+       and one return address.
+     - the halt against interrupt sweep of the irq_halt run (HALT packet and
+       ``evt_halt`` at every offset, from a loop and from IDLE), which fails
+       on the 2.1 RTL; the sequencer unit bench
+   * - R37
+     - Circular addressing compares I + M with B and B + L after the 16-bit
+       wrap, so a buffer walked downwards through 0, or upwards past 0xFFFF,
+       leaves the buffer.
+     - high
+     - M is sign-extended and the compare is made on the 18-bit sum before
+       the wrap.
+     - case ``circular_ends`` in the directed run (walks through both ends,
+       the abs(M) = L bounds and random buffers at both ends of the space),
+       which fails on the 2.1 RTL; the sequencer unit bench
+   * - R38
+     - A refused BIST start sets BISTBUSY one cycle after the request, and
+       the fabric holds the next request behind a BIST_START for one cycle
+       only, so an ERROR read right behind the refused packet misses the bit.
+     - medium
+     - The refusal is flagged in the cycle of the request.
+     - the ERROR reads one and two requests behind a refused BIST_START in
+       the bist_pass run, which fail on the 2.1 RTL
+   * - R39
+     - A RUN performed in the cycle in which BIST starts is refused only in
+       the next cycle, by ``run_req & bist_running``, so an ERROR read right
+       behind the refused RUN packet misses RUNBUSY, the same gap as R38.
+     - medium
+     - ``run_allowed`` also needs no BIST start in the cycle, so the RUN is
+       refused in its own cycle, and the later term goes.
+     - the ERROR read right behind the RUN packet in each pin case of the
+       start_meet run, which fails at pin -1 on the 2.1 RTL

@@ -121,6 +121,15 @@ DO is still in D when F1 must compare the end of a first pass of one or two
 instructions, and such a body is therefore fetched again and costs two empty
 slots once, at loop entry. Bodies of three or more instructions cost nothing.
 
+The F1 compare counts an iteration, or pops a finished loop, up to three
+instructions before the end issues, and a taken branch, HALT or IDLE in E1
+can discard the fetched end. The loop stack therefore holds two copies. The
+fetch copy is counted and popped in F1 and steers the fetch. The issue copy is
+counted and popped when an end enters E1, takes a JUMP with abort in E1 and a
+DO from D, and is the one that CORE_STATUS shows. Every discard reloads the
+fetch copy from the issue copy, and a taken branch compares its target
+against the issue copy.
+
 An interrupt or a halt stops the fetch, lets the fetched instructions issue,
 and then leaves empty slots until all writes in flight have landed. Only then
 does the handler's first instruction issue or the core report halted. No
@@ -342,8 +351,9 @@ Floorplan
 
 This section describes the floorplan of releases 1.0 to 1.2. Release 2.0
 keeps its outline, pins, macro rows, keep-out and grid and changes the band,
-as the subsection Release 2.0 below describes, and release 2.1 keeps 2.0's
-floorplan and changes the later stages (subsection Release 2.1).
+as the subsection Release 2.0 below describes, release 2.1 keeps 2.0's
+floorplan and changes the later stages (subsection Release 2.1), and release
+2.2 lays the repaired RTL out by the 2.1 flow (subsection Release 2.2).
 
 The outline is a rectangle of 1.3:1, wide east-west, fixed at RTL freeze from
 the measured cell area (see RTL freeze below): the die is 162.00 x 125.28 um
@@ -523,6 +533,20 @@ The changes lie in the later stages:
   cells, and cells that the timer leaves untimed under case analysis, keep
   their drive. The nets of the sized cells are routed again with the ECO's
   own changes.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 lays the repaired RTL out by the 2.1 flow in the same slot of the
+top, with 2.1's outline, pins, pin order, macros, keep-out, window, grid,
+regions and margins. Two inputs follow the new netlist. Flat synthesis
+numbers the PE cells anew, so the one-bin cores take a list ranked again from
+a trial placed without them (``flow/v22/hot_core.txt``, ``make
+v22-hot-core``). The tree of the new netlist came out a level deeper, and no
+tree net within 80 um of the PM banks and of DM banks 0 and 1 arrived late
+enough for their registers, so an SRAM clock buffer now takes up to three more
+buffers in front of it, each kept only while it brings the pin nearer the
+window of its registers.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -797,8 +821,9 @@ RUN and BIST start    A ``bist_start`` edge that reached BIST in the cycle in wh
 interlocked, refused  RUN acted started both the core and BIST, and an edge one cycle
 request sets RUNBUSY  earlier dropped the RUN without an error (R19). A RUN that acts
 or BISTBUSY           refuses that cycle's BIST start with BISTBUSY, and a RUN that
-(release 1.1)         meets a starting BIST sets RUNBUSY. The change is made as an
-                      ECO on the routed 1.0 database, whose RTL stays as released.
+(release 1.1)         meets a starting BIST sets RUNBUSY. The change was made as an
+                      ECO on the routed 1.0 database, and the RTL holds it from
+                      release 2.2.
 Access window over    The top could not reach the monitor in the keep-out, because
 the keep-out, M5 to   the tile's signal wires crossed the square on M5 to M7 and the
 M7 free of tile       abstract closed those layers over the whole die. Inside
@@ -823,6 +848,14 @@ same netlist, pins    PE clock buffers. The same netlist is laid out again with
 and floorplan         hold margins measured per stage, a threshold-voltage sizing
 (release 2.1)         stage, drive sizing in the ECO and the PE clock buffers
                       spread (subsection Release 2.1).
+Loop stack counted at The loop stack counted and popped when an end was fetched,
+issue, halt lets a    and discarded fetches left it changed (R35). A halt during an
+taken interrupt go    interrupt's drain lost the interrupt (R36). Circular
+first, circular       addressing compared after the 16-bit wrap (R37). A refused
+compare before the    BIST start or RUN set its error bit a cycle late for the
+wrap, refusals        request behind it (R38, R39). The RTL is repaired and laid
+flagged in their own  out again by the 2.1 flow (subsection Release 2.2).
+cycle (release 2.2)
 ===================== ==============================================================
 
 References

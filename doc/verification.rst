@@ -104,23 +104,28 @@ Run            Checks                                                           
                branches and short loops, reads inside pending delays and same-slot writes
                to one register
 ``directed``   the hazard, addressing, FP and integer arithmetic and branch cases, loops    R1, R3,
-               with bodies of one, two and three instructions and nested loops with cycle   R16, R17
-               counts, and missing registers for the REG_ENTRIES that the ID register
+               with bodies of one, two and three instructions and nested loops with cycle   R16, R17,
+               counts, and missing registers for the REG_ENTRIES that the ID register       R35, R37
                reports. The write_priority case lands DM and PM loads, a product and an ALU
                result or LDI in one slot on every sharing of four registers, and the
                branch_delay case reads a product across taken and untaken branches, calls,
-               returns, short loop entries and loop back edges.
+               returns, short loop entries and loop back edges. loop_abort, loop_idle and
+               the loop_halt cases put a JUMP with abort, an IDLE or a HALT at each of the
+               last three places of a loop body, and circular_ends walks circular buffers
+               through both ends of the 16-bit space. Every case checks CORE_STATUS.
 ``irq_halt``   interrupts with a handler and RTI, ``evt_halt`` and the HALT packet during a R15
                loop, CORE_STATUS.PC, restart by RUN, EVENT pulses, RUN while running. Under
                DI, a jump to itself is stopped by both, and a loop with results in flight
-               is stopped at each PC of its body by both and restarted there, its DM trace
-               compared word for word.
+               is stopped at each PC of its body by both and restarted there, its DM trace  R36
+               compared word for word. A HALT packet and ``evt_halt`` are swept against an
+               interrupt edge, from a loop and from IDLE, and each offset must give halt
+               first, interrupt first or handler issued, in that order.
 ``dma``        DMA reads and writes to DM and PM while the core uses the same banks, the    -
                wait bound and the forced stall, back-pressure on ``fab_rd_ready``, four
                reads outstanding, unmapped addresses and ERROR
-``bist_pass``  BIST by packet and by pin with all fail bits clear and the cycle count below R4, R8
-               6,000, a DMA write and read queued behind the start, and a start while the
-               core runs
+``bist_pass``  BIST by packet and by pin with all fail bits clear and the cycle count below R4, R8,
+               6,000, a DMA write and read queued behind the start, and a start while the   R38
+               core runs, with ERROR read one and two requests behind the refused packet
 ``bist_fail``  a stuck bit in each of the 14 macros in turn, each reported by its own fail  -
                bit and by ``bist_fail`` with every other fail bit clear, a DM bank and a PM
                bank that fail in one run, and a bit of one word that cannot rise from 0 to
@@ -134,12 +139,13 @@ Run            Checks                                                           
                routine
 ``csr``        the ID register, CORE_STATUS and BIST_STATUS, the RUN, HALT and BIST         -
                packets, and the ERROR bits
-``start_meet`` release 1.1 only, in the patched copy: a RUN packet against a ``bist_start`` R19
-               edge from four cycles before to four after the edge that accepts it, and
-               against a BIST_START packet back to back and one cycle apart in both orders.
-               Each case checks which request acted, both ERROR bits, BIST_STATUS,
-               CORE_STATUS and ``evt_halted``, and that ``evt_halted`` and ``bist_done``
-               are never low together. The 13 outcomes come from the model.
+``start_meet`` a RUN packet against a ``bist_start`` edge from four cycles before to four    R19, R39
+               after the edge that accepts it, and against a BIST_START packet back to back
+               and one cycle apart in both orders. Each case checks which request acted,
+               both ERROR bits, BIST_STATUS, CORE_STATUS and ``evt_halted``, and that
+               ``evt_halted`` and ``bist_done`` are never low together. In the pin cases an
+               ERROR read right behind the RUN packet must show RUNBUSY exactly when the RUN
+               is refused. The 13 outcomes come from the model.
 ============== ============================================================================ ========
 
 Two assertions are active in all runs. ``bist_done`` and ``bist_fail`` may
@@ -253,14 +259,17 @@ sign-off command and then ``make checks``. It runs outside CI, and its
 failures are the next work. The tile is signed off when one such run gives
 SIGNOFF PASS and all project checks pass.
 
-On each landing, CI runs ``signoff run signoff/dsp_tile.toml --only
-lock,design,bench``, adding mutants from the first landing whose bench passes
-and coverage from RTL freeze on. It then runs the flow through global
-placement, the equivalence check
-of that flow's last netlist against the RTL, ``signoff run --early`` on the
-placed DEF and the floorplan check. The flow fails on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply. CI aims at 20 minutes.
+On each landing, CI runs ``signoff run signoff/dsp_tile_v22.toml --only
+lock,design,bench,coverage,mutants``. It then runs the flow of the delivered
+release, 2.2, through placement (synthesis, floorplan with the window's
+blockages and the hot-set regions, placement and scan stitch in
+``build/v22``), the equivalence check of the placed netlist against the RTL,
+``signoff run --early`` on the placed DEF and the 2.2 floorplan check (band
+density, cache pair, regions and the targets of release 1.0). The floorplan
+stage fails on an illegal macro or an unconnected supply, and the early
+sign-off on an unconstrained endpoint or a constraint that matches nothing.
+CI also runs the project's checks on their bad inputs and the start_meet
+mutants below. It aims at 20 minutes.
 
 
 Release 1.1
@@ -269,8 +278,9 @@ Release 1.1
 Release 1.1 carries the fix of R19 as an ECO on the routed 1.0 database. The
 patch in ``eco/`` holds the RTL fix, the ``start_meet`` run, the connection of
 the new BIST input in the memory unit bench, and the model's rule with its
-tests. ``make eco-tree`` applies it to a copy of the tree in
-``build/eco/tree``, and ``rtl/`` and ``tb/`` stay as released.
+tests. ``make eco-tree`` applies it to a copy of the release 1.0 tree in
+``build/eco/tree``. From release 2.2 the tree holds the change itself, so the
+patch and the 1.1 and 1.2 targets below run at the release 2.1 commit.
 
 ``signoff/dsp_tile_eco.toml`` runs every sign-off check on the patched copy
 and the ECO layout: the bench with ``start_meet``, gate simulation on the
@@ -282,16 +292,16 @@ the cells moved (none) and the nets routed again. The project's own checks
 run on the ECO layout as on 1.0, and ``make eco-equiv`` proves the ECO's final
 netlist equal to the patched RTL with scan held off.
 
-CI adds the ECO configuration's lock, design and bench on the patched copy,
-the three unit benches and the patched model's tests and case check on the
-same copy, and ``make eco-bench-release-1.0``, which runs ``start_meet`` on the
-1.0 RTL and passes only when it fails with the lines in
-``tests/cases/start_meet_release_1.0``. The sign-off mutant draws did not land
-on the two new terms, so ``make eco-mutants`` runs ``start_meet`` on three
-hand-made mutants of them (``tests/cases/eco_mutants``): the ``run_req`` gate
-of the BIST start removed, the RUNBUSY term removed, and ``run_req`` tied low
-at the BIST engine. Each must fail the run, and a change to a comment must
-leave the check failing.
+Up to release 2.1, CI added the ECO configuration's lock, design and bench on
+the patched copy, the unit benches and the patched model on the same copy, and
+``make eco-bench-release-1.0``, which passed only when ``start_meet`` failed on
+the 1.0 RTL. These targets run at the release 2.1 commit. The RTL holds the
+change from release 2.2, and ``make start-meet-mutants`` in CI runs
+``start_meet`` on three hand-made mutants of it (``tests/cases/eco_mutants``):
+the ``run_req`` gate of the BIST start removed, the BIST start left out of
+``run_allowed``, and ``run_req`` tied low at the BIST engine. Each must fail
+the run, and a change to a comment must leave the check failing
+(``make start-meet-mutants-bad``).
 
 
 Release 1.2
@@ -326,17 +336,29 @@ abstract           the window open but for obstructions no wider than a strap
                    release 1.1's abstract inside the window
 ================== ===========================================================
 
-``make signoff`` rebuilds releases 1.0, 1.1 and 1.2, compares the rebuilt 1.0
-and 1.1 final DEFs with the content hashes in ``runs/release-defs.sha256``,
-and then runs sign-off, the project's own checks, the window check, the
-wiring and SRAM clock comparisons and the equivalence of the 1.2 netlist. The
-sign-offs of 1.0 and 1.1 are ``make signoff-1.0`` and ``make signoff-1.1``.
-
-CI adds the 1.2 configuration's lock, design and bench, the window check on
-its small cases (``tests/cases/window``), the wiring and SRAM clock
+The sign-off of 1.2 and the rebuilds of releases 1.0 to 2.1 against the
+content hashes in ``runs/release-defs.sha256`` run at the release 2.1 commit
+(``make signoff-1.2`` and ``make release-defs`` there). CI keeps the window
+check on its small cases (``tests/cases/window``), the wiring and SRAM clock
 comparisons on bad inputs, the hot-spot map on a bad input, the abstract's
 window cases and the scratch-top route on release 1.1's abstract
-(``tests/cases/handoff``), and a wrong release hash.
+(``tests/cases/handoff``).
+
+
+Release 2.2
+-----------
+
+Release 2.2 repairs the RTL faults R35 to R39 and is laid out again by the 2.1
+flow. Each repair has a bench test that fails on the 2.1 RTL and passes on the
+2.2 RTL (``runs/2026-12-22-release-2.2.rst`` gives the failing lines), and the
+reference model gives the outcomes. ``signoff/dsp_tile_v22.toml`` runs every
+sign-off check on ``rtl/`` and the 2.2 layout, with a frozen check of pins, pin
+order and outline against the frame of the 2.1 final DEF
+(``signoff/dsp_tile_v21_frame.def``). ``make signoff`` builds 2.2 from a clean
+checkout and runs sign-off, the project's own checks, the 2.2 floorplan check,
+the window check over the whole square, the IR report beside it, the hot-spot
+bars, the power-and-area check and the equivalence of the final netlist with
+the RTL.
 
 
 Open items

@@ -495,11 +495,13 @@ or sign-off check that covers each finding. The bench runs are described in
        with iterations left leaves the loop, and a HALT before the end of the
        last iteration drops the loop from CORE_STATUS.
      - high
-     - The stack keeps a second copy that counts and pops when the end
-       issues. The fetch side is reloaded from it on every discard. A JUMP
-       with abort pops the loop open at its issue, and nothing more when it
-       is itself the end that closed that loop. An IDLE at a loop end with
-       iterations left returns to the loop's top.
+     - The stack changes only when an end, a JUMP with abort or a DO issues.
+       Each fetched end carries a mark through F2 and D, and the F1 compare
+       looks past the marked ends still there, so a discard drops the marks
+       with the instructions. A JUMP with abort pops the loop open at its
+       issue, and nothing more when it is itself the end that closed that
+       loop. An IDLE at a loop end with iterations left returns to the loop's
+       top.
      - cases ``loop_abort``, ``loop_idle``, ``loop_halt_1``, ``loop_halt_2``,
        ``loop_halt_end`` and ``loop_halt_last`` in the directed run, with
        CORE_STATUS checked after every case; each of the first four fails on

@@ -121,14 +121,14 @@ DO is still in D when F1 must compare the end of a first pass of one or two
 instructions, and such a body is therefore fetched again and costs two empty
 slots once, at loop entry. Bodies of three or more instructions cost nothing.
 
-The F1 compare counts an iteration, or pops a finished loop, up to three
-instructions before the end issues, and a taken branch, HALT or IDLE in E1
-can discard the fetched end. The loop stack therefore holds two copies. The
-fetch copy is counted and popped in F1 and steers the fetch. The issue copy is
-counted and popped when an end enters E1, takes a JUMP with abort in E1 and a
-DO from D, and is the one that CORE_STATUS shows. Every discard reloads the
-fetch copy from the issue copy, and a taken branch compares its target
-against the issue copy.
+The loop stack changes only when an instruction issues: an end counts an
+iteration or closes its loop when it enters E1, a JUMP with abort pops in E1
+and a DO pushes from D. The F1 compare finds an end up to two instructions
+ahead of its issue, so each fetched end carries a mark (iteration counted or
+loop closed) through F2 and D, and F1 compares with the stack as it will stand
+once the marked ends there have issued. A taken branch, HALT or IDLE that
+discards fetched instructions drops their marks with them, and a taken
+branch compares its target with the stack itself.
 
 An interrupt or a halt stops the fetch, lets the fetched instructions issue,
 and then leaves empty slots until all writes in flight have landed. Only then

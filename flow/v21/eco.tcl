@@ -34,9 +34,10 @@ proc arrival {pin} {
 # the largest distance at each corner from the pin to the earliest and latest of its registers,
 # against what the skew check allows less a margin for the route that follows
 set allowed {50.0 25.0}
-proc miss {times window} {
+proc miss {times window {allowed ""}} {
+  if {$allowed eq ""} { set allowed $::allowed }
   set cost 0.0
-  foreach time $times span $window limit $::allowed {
+  foreach time $times span $window limit $allowed {
     lassign $span low high
     set cost [expr {max($cost, max(abs($time - $low), abs($time - $high)) / $limit)}]
   }
@@ -74,7 +75,12 @@ foreach cell [get_cells * -filter "is_memory == 1"] {
       [get_full_name $clock_pin] {*}$times {*}[concat {*}$spans] $cost]
     if {$cost <= 1.0} continue
     set middle [expr {([lindex $spans 1 0] + [lindex $spans 1 1]) / 2}]
-    if {[lindex $times 1] > $middle} { error "eco: [get_full_name $clock_pin] is late, which a delay cannot mend" }
+    # a late pin within the check's own 60 and 30 ps stays as it is, since no delay mends it
+    if {[lindex $times 1] > $middle} {
+      if {[miss $times $spans {60.0 30.0}] > 1.0} { error "eco: [get_full_name $clock_pin] is late, which a delay cannot mend" }
+      puts [format "eco: %s is late, %.2f of the check's limits, and stays" [get_full_name $clock_pin] [miss $times $spans {60.0 30.0}]]
+      continue
+    }
     lappend early $clock_pin
   }
 }

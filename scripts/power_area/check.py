@@ -18,7 +18,7 @@ CLASSES = [
     ("clock gates", "master", r"ICG"),
     ("clock buffers", "clock", r"sram_clock_(buffer|delay)_"),
     ("hold buffers", "name", r"hold\d"),
-    ("setup and slew repair", "name", r"(rebuffer|load_slew|remap|split|clone|wire)\d"),
+    ("setup and slew repair", "name", r"(rebuffer|load_slew|remap|split|clone|wire|max_cap)\d"),
     ("port buffers", "name", r"(input|output)\d|port_buffer|pin_buffer|scan_out_gate_"),
     ("scan_en buffers", "name", r"scan_en_buffer_"),
     ("PE logic", "name", r"u_pe_[xy]\."),

@@ -5,7 +5,7 @@ V22_NETLIST = $(BUILD)/synth/synth.v
 V22_HOT_CORE ?= flow/v22/hot_core.txt
 V22_PLAN = $(V22_BUILD)/window_plan
 
-.PHONY: v22-floorplan v22-place v22-cts v22-route v22-size v22-eco v22-ports v22-finish
+.PHONY: v22-floorplan v22-place v22-cts v22-route v22-size v22-eco v22-ports v22-recover v22-finish
 
 # floorplan as 2.0's, then the window's blockages and the hot-set regions
 $(V22_BUILD)/floorplan.inputs: $(V22_NETLIST) flow/settings.tcl flow/v2/settings.tcl flow/v21/settings.tcl flow/v2/floorplan.tcl \
@@ -97,11 +97,24 @@ $(V22_BUILD)/5_3_ports.odb: $(V22_BUILD)/ports.inputs
 
 v22-ports: $(V22_BUILD)/5_3_ports.odb
 
-$(V22_BUILD)/finish.inputs: $(V22_BUILD)/5_3_ports.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(CONSTRAINTS) FORCE
+# setup recovered on the extracted wires to the sizing margin, in size and threshold voltage, with
+# hold repaired behind it
+$(V22_BUILD)/recover.inputs: $(V22_BUILD)/5_3_ports.odb flow/settings.tcl flow/v2/settings.tcl flow/v21/settings.tcl flow/v21/recover.tcl \
+  $(MODE_CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(V22_BUILD)/5_4_recover.odb: $(V22_BUILD)/recover.inputs
+	BUILD=$(V22_BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	  $(LAYOUT) flow/v21/recover.tcl > $(V22_BUILD)/recover.log 2>&1 || { tail -20 $(V22_BUILD)/recover.log; exit 1; }
+	grep -h "^recover:\|^timing" $(V22_BUILD)/recover.log
+
+v22-recover: $(V22_BUILD)/5_4_recover.odb
+
+$(V22_BUILD)/finish.inputs: $(V22_BUILD)/5_4_recover.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(V22_BUILD)/6_final.odb: $(V22_BUILD)/finish.inputs
-	BUILD=$(V22_BUILD) ROUTED=$(V22_BUILD)/5_3_ports.odb SDC=constraints/func.sdc \
+	BUILD=$(V22_BUILD) ROUTED=$(V22_BUILD)/5_4_recover.odb SDC=constraints/func.sdc \
 	  $(LAYOUT) flow/finish.tcl > $(V22_BUILD)/finish.log 2>&1 || { tail -20 $(V22_BUILD)/finish.log; exit 1; }
 	grep -h "^timing\|^electrical:\|^merge:" $(V22_BUILD)/finish.log
 

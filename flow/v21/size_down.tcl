@@ -51,7 +51,7 @@ proc worst_output_slack {inst} {
 
 # the Liberty's max_transition of the cells, in ps
 set max_slew_ps 320.0
-set size_slew_guard 0.2
+set size_slew_guard 0.3
 
 # a cell whose net now reaches a slew within size_slew_guard of the limit at any load goes back,
 # since the ECO's route can add to the slew that the extracted wires give

@@ -350,7 +350,7 @@ Release 2.2
 
 Release 2.2 repairs the RTL faults R35 to R39 and is laid out again by the 2.1
 flow. Each repair has a bench test that fails on the 2.1 RTL and passes on the
-2.2 RTL (``runs/2026-12-22-release-2.2.rst`` gives the failing lines), and the
+2.2 RTL (``runs/2026-12-23-release-2.2.rst`` gives the failing lines), and the
 reference model gives the outcomes. ``signoff/dsp_tile_v22.toml`` runs every
 sign-off check on ``rtl/`` and the 2.2 layout, with a frozen check of pins, pin
 order and outline against the frame of the 2.1 final DEF

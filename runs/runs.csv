@@ -42,3 +42,9 @@ v21-drive-one-step,2026-12-22,finish and sign-off power (not kept; 217 slew miss
 v21-drive-one-step-guarded,2026-12-22,finish and sign-off power (not kept),16,33065,38536,,,,0,,,2026-12-22-v21-trial.rst
 v21-drive-three-steps,2026-12-22,sign-off (pass; record written),16,33065,38553,27.6,0,13.4,0,0,5520,2026-12-22-v21-trial.rst
 release-2.1,2026-12-22,sign-off (pass) and release (pass); power-area check fails on 3 of 6 bars,16,33065,38553,27.6,0,13.4,0,0,5520,2026-12-22-release-2.1.rst
+v22-run1,2026-12-22,sizing stage stopped (escaped names) then ECO stopped (cache tag clock pin late),16,34028,,,,,,,,2026-12-22-v22-layout.rst
+v22-run2,2026-12-22,sign-off (29 passed; record missing); utilization 55.0% and power-area class rule fail,16,34028,,20.2,0,13.8,0,,,2026-12-22-v22-layout.rst
+v22-run3,2026-12-22,sign-off (slew 322.5 ps on one net); SRAM margin 23.8 ps on the cache tag,16,33112,,6.8,0,13.2,0,,,2026-12-22-v22-layout.rst
+v22-run4,2026-12-23,sign-off pass (record written); hot-spot bars miss for PE Y; power-area 3 of 6 bars missed,16,33112,39212,25.8,0,13.2,0,0,,2026-12-22-v22-layout.rst
+v22-run5,2026-12-23,finish and sign-off power (core bins taken by no clock buffer; not kept),16,33112,,25.8,0,13.4,0,,,2026-12-22-v22-layout.rst
+v22-run6,2026-12-23,finish and sign-off power (the ring outside the cores preferred; not kept),16,33112,,21.5,0,13.5,0,,,2026-12-22-v22-layout.rst

@@ -119,7 +119,9 @@ Run            Checks                                                           
                is stopped at each PC of its body by both and restarted there, its DM trace  R36
                compared word for word. A HALT packet and ``evt_halt`` are swept against an
                interrupt edge, from a loop and from IDLE, and each offset must give halt
-               first, interrupt first or handler issued, in that order.
+               first, interrupt first or handler issued, in that order. A JUMP with abort
+               out of a single loop lands on the end of a loop that a halt left open
+               before the last RUN, which must not count as an enclosing loop's end.
 ``dma``        DMA reads and writes to DM and PM while the core uses the same banks, the    -
                wait bound and the forced stall, back-pressure on ``fab_rd_ready``, four
                reads outstanding, unmapped addresses and ERROR

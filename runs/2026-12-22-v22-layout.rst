@@ -163,8 +163,13 @@ With the core bins taken, PE Y's peak moved to the bin of the root of its ALU's
 gated subtree (a BUFx12 of 17.4 uW beside the ALU registers, 40 um east of the
 square), which the rule leaves in place since no bin against the square lies
 within two bins of it. PE Y's hot set reaches to x = 104.7 um, and its power
-within the 20 um circle stayed between 23.6% and 24.3%. Neither change met a
-PE Y bar, and run 5 and run 6 moved PE Y's peak away from the square, so the
+within the 20 um circle stayed between 23.6% and 24.3%. A third change (run 7)
+took the roots of gated subtrees to the ring outside the cores from any
+distance, so that the ALU's root would leave its bin. The tree then spread the
+registers' arrivals over 150 ps (230.4 to 380.3 ps at SS), DM bank 6's clock
+pin lay at 351.4 ps, and the ECO stage stopped on it as late beyond the check's
+limits, so the layout did not finish. None of the three changes met a PE Y
+bar, and each moved PE Y's peak away from the square or broke the tree, so the
 release keeps 2.1's rule and run 4's layout. The bars for PE Y stay open.
 
 CI's flow job on a bad input
@@ -185,8 +190,8 @@ and the early sign-off:
 Not checked
 -----------
 
-The hot-spot rule changes were judged on sign-off's power of the placed and
-routed layout of each run, and no other change for PE Y (a wider core, a
+The hot-spot rule changes of runs 5 and 6 were judged on sign-off's power of
+the routed layout of each run; run 7 stopped in the ECO stage. No other change for PE Y (a wider core, a
 core ranked on sign-off's power, the roots of PE Y's gated subtrees moved to
 the square) was laid out. The probe without timing-driven clustering was run
 once and not kept. The

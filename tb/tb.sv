@@ -689,6 +689,59 @@ module tb;
 
     test_halt_in_loops();
     test_halt_meets_interrupt();
+    test_stale_outer_end();
+  endtask
+
+  // RUN empties the loop stack but leaves its entries, so the end of a loop that a
+  // halt left open stays below the next loop's entry. A JUMP with abort out of a
+  // single loop to that end must not count it as the end of an enclosing loop.
+  localparam logic [9:0] STALE_FIRST = 10'h300;
+  localparam logic [9:0] STALE_SECOND = 10'h320;
+  localparam logic [9:0] STALE_END = 10'h310;
+  localparam logic [15:0] STALE_MARK = 16'h0050;
+
+  task automatic test_stale_outer_end();
+    logic [63:0] status;
+    int seen;
+
+    apply_reset(4);
+    asm_clear();
+    org(STALE_FIRST);
+    emit(do_loop(16'd3, STALE_END));
+    emit(misc(SUB_HALT));
+    while (asm_address < STALE_END)
+      emit(nop());
+    emit(nop());
+    emit(alu(ADD, 4'd1, 4'd1, 4'd2));
+    emit(nop());
+    emit(nop());
+    emit(dm_xfer(STORE, 4'd1, 2'd0, 2'd0));
+    emit(misc(SUB_HALT));
+
+    org(STALE_SECOND);
+    emit(ldi_pe(4'd1, 32'd0));
+    emit(ldi_pe(4'd2, 32'd1));
+    emit_dag(1'b0, 2'd0, STALE_MARK, 16'd0);
+    emit(do_loop(16'd2, 10'(asm_address + 6)));
+    emit(jump(STALE_END, 1'b1));
+    for (int i = 0; i < 5; i++)
+      emit(nop());
+    asm_load();
+    fabric.write(STALE_MARK, 64'd0);
+    fabric.clear_errors();
+
+    start_program(STALE_FIRST, "stale end, first program");
+    wait_halted(1'b1, 64, "stale end, first program", seen);
+    fabric.read(ADDR_CORE_STATUS, status);
+    check_word("CORE_STATUS with a loop left open", status, status_word(1, 0, 0, 0, 0, STALE_FIRST + 10'd2, 1, 0), '1);
+
+    start_program(STALE_SECOND, "stale end, second program");
+    wait_halted(1'b1, 200, "stale end, second program", seen);
+    fabric.read_check(STALE_MARK, 64'h0000_0001_0000_0001, '1, "JUMP with abort to a stale loop end: ");
+    fabric.read(ADDR_CORE_STATUS, status);
+    check_word("CORE_STATUS after a JUMP with abort to a stale loop end", status,
+               status_word(1, 0, 0, 0, 0, STALE_END + 10'd6, 0, 0), '1);
+    expect_error_bits(6'd0, "after a JUMP with abort to a stale loop end");
   endtask
 
   // a halt request against an interrupt on line 0, from a loop of COMPUTE

@@ -144,10 +144,11 @@ timing-%: $(TIMING_DATABASE)
 RECORD ?= 0
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 
+# -k: each check runs, whatever an earlier one gave
 signoff: $(V22_BUILD)/6_final.odb
 	signoff run signoff/dsp_tile_v22.toml -j 4 $(SIGNOFF_RECORD); status=$$?; \
-	  $(MAKE) checks $(V22_CHECKS) || status=1; \
-	  $(MAKE) v22-check-floorplan v22-window-check v22-ir-square v22-hotspot-bars power-area || status=1; \
+	  $(MAKE) -k checks $(V22_CHECKS) || status=1; \
+	  $(MAKE) -k v22-check-floorplan v22-window-check v22-ir-square v22-hotspot-bars power-area || status=1; \
 	  $(MAKE) v22-equiv || status=1; exit $$status
 
 # the project's checks on the ECO and window layouts; utilization is judged where 1.0 placed every

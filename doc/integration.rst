@@ -65,7 +65,7 @@ Keep-out
 The keep-out is a 15 x 15 um square centred one third of the width from the
 west edge and halfway up. It spans x = 46.50 to 61.50 um and y = 55.14 to
 70.14 um, with its centre at (54.00, 62.64). The top places the chip's
-thermal and process monitor in it. In releases 2.0 and 2.1 the whole square carries
+thermal and process monitor in it. From release 2.0 on the whole square carries
 no tile signal or clock wire and no signal via on M5, M6 and M7, so the top
 can reach the monitor from M8 anywhere between the straps. Release 1.2 kept a
 window of x = 46.80 to 61.50 um free of signal wires and held 14 clock wires
@@ -96,7 +96,7 @@ and the abstract's supply pins are the M7 straps as in release 1.1.
 Access window
 ~~~~~~~~~~~~~
 
-In releases 2.0 and 2.1 the window is the whole square. From the floorplan on, each of
+From release 2.0 on the window is the whole square. From the floorplan on, each of
 M5, M6 and M7 carries a routing blockage over the square less the straps and
 their via arrays, each grown by the wide-metal spacing of 0.072 um, so the
 clock tree and every route were built around it. These shapes stay inside:
@@ -129,8 +129,8 @@ M5 to M7    148.4 um2 open on all three,   not applicable
 
 The open area counts the square less each kept shape grown by 0.072 um. A via
 stack from M8 down to the monitor's M4 pins may stand anywhere in the area
-open on all three layers. Its rectangles are written by ``make v2-floorplan``
-to ``build/v2/window_plan/open.txt``, and the abstract's obstructions give the
+open on all three layers. Its rectangles are written by ``make v22-floorplan``
+to ``build/v22/window_plan/open.txt``, and the abstract's obstructions give the
 same area. The scratch-top check of the hand-off routes a stand-in monitor of
 8 x 8 um at (49.5, 55.5) um, with 16 signal pins and VDD and VSS on M4, from
 M8 ports above its pins, with no router marker, no short and no spacing
@@ -143,51 +143,45 @@ The monitor is meant to sit over the PE hot spot. The map below spreads each
 standard cell's power on the FIR workload over the cell's own box, in 5 um
 bins registered to the square's edges, and divides each bin's power by its
 placeable area (inside the core, less macros and the square), with the
-activity that sign-off's power check reads (``make v21-hotspot-bars``, on the
-2.1 sign-off's power of each instance). A clock buffer whose sinks all lie in
+activity that sign-off's power check reads (``make v22-hotspot-bars``, on the
+2.2 sign-off's power of each instance). A clock buffer whose sinks all lie in
 one PE counts as that PE's power. Bins with under 5 um2 placeable take no part
 in the peak search. Macro power is left out of the map, because its figures
 are estimates on typical-only views and a macro's 2.3 mW would outweigh any
 bin of standard cells.
 
-.. image:: images/dsp_tile_hotspot_v21.png
+.. image:: images/dsp_tile_hotspot_v22.png
    :width: 700
    :alt: standard-cell power per um2 in 5 um bins registered to the keep-out,
          with the macros, the keep-out, the 20 um circle and both PE peaks
 
 ================================================ =========================
-Figure (release 2.1, estimates)                  Value
+Figure (release 2.2, estimates)                  Value
 ================================================ =========================
-standard-cell power, FIR workload, TT            10.38 mW
-PE X and PE Y, their clock buffers counted       6.55 mW (63% of it)
-PE X peak bin                                    (41.50, 55.14) to (46.50,
-                                                 60.14) um, 0.0617 mW,
-                                                 11.2 um from the centre,
+standard-cell power, FIR workload, TT            10.41 mW
+PE X and PE Y, their clock buffers counted       6.51 mW (63% of it)
+PE X peak bin                                    (41.50, 60.14) to (46.50,
+                                                 65.14) um, 0.0599 mW,
+                                                 10.0 um from the centre,
                                                  against the west edge
-PE Y peak bin                                    (61.50, 50.14) to (66.50,
-                                                 55.14) um, 0.0786 mW,
-                                                 14.1 um from the centre,
-                                                 at the south-east corner
-best bin against the square / best elsewhere     PE X 1.02, PE Y 1.31
-PE power within 20 um of the square's centre     PE X 27.6%, PE Y 26.6%
-hottest bin of all standard cells                (21.50, 80.14) to (26.50,
-                                                 85.14) um, 36.1 um from
-                                                 the centre, 1.08 times the
-                                                 best bin against the square
+PE Y peak bin                                    (56.50, 45.14) to (61.50,
+                                                 50.14) um, 0.0637 mW,
+                                                 15.8 um from the centre,
+                                                 one bin south of the
+                                                 square's south core strip
+best bin against the square / best elsewhere     PE X 1.03, PE Y 0.95
+PE power within 20 um of the square's centre     PE X 27.4%, PE Y 23.8%
 macros, Liberty figures                          34.1 mW
 ================================================ =========================
 
-Both peaks lie against the square, PE X's against its west edge and PE Y's
-at its south-east corner. Each PE's multiplier and ALU fill the band beside
-the square, the bins against the square hold the multiplier cells that were
-hottest in the 2.0 placement trial, and after the clock tree is built each
-clock buffer whose sinks lie in one PE takes a bin of its own, one against
-the square where one is free within two bins. The hottest bin of all standard
-cells lies north-west of the square, in the west macro channel, and holds the
-root of PE X's ALU subtree with logic of other units; PE X's own power there
-is below its peak. Release 2.0 on the same measure, with its clock buffers
-counted, had both PE peaks 30.0 and 70.2 um away, at the roots of the register
-files' subtrees.
+PE X's peak lies against the square's west edge. PE Y's lies one bin south
+of the core strip along the square's south edge, so PE Y misses both bars of
+the hot spot: the bin holds two of its multiplier's clock leaf buffers, which
+the tree stage could not keep in the core region. Each PE's multiplier and
+ALU fill the band beside the square, and the bins against the square hold the
+cells that were hottest in a placement trial of the 2.2 netlist. A monitor in
+the square therefore reads PE X's hot spot at its edge and PE Y's about one
+bin further away than its own core.
 
 Power
 -----
@@ -249,26 +243,27 @@ under Figures of the release run.
 Figures of the release run
 --------------------------
 
-These figures were measured by the release 2.1 sign-off run on its layout
-(commit 91e2e44), and the SRAM clock figures by the project's clock-skew check
-on the same layout. Release 2.0's are in ``runs/2026-12-22-release-2.0.rst``,
-and the two are compared in ``runs/2026-12-22-release-2.1.rst``. The clock
-tree is built again, so a top balanced to release 2.0's insertion delay must
-balance again: the mean arrival is 8.8 ps later at SS and 4.8 ps later at FF.
+These figures were measured by the release 2.2 sign-off run on its layout
+(commit 96c7f86), and the SRAM clock figures by the project's clock-skew check
+on the same layout. Release 2.1's are in ``runs/2026-12-22-release-2.1.rst``,
+and the two are compared in ``runs/2026-12-23-release-2.2.rst``. The clock
+tree is built again, so a top balanced to release 2.1's insertion delay must
+balance again: the mean arrival is 16.0 ps earlier at SS and 9.9 ps earlier at
+FF.
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 266.2 ps (2.0: 257.4 ps)
-clock insertion delay, FF                                149.3 ps (2.0: 144.5 ps)
-clock skew                                               48.9 ps
-port registers against the mean arrival, func and bist   13.0 ps (SS)
-port registers against the mean arrival, shift           30.3 ps (SS)
-SRAM clock pins against their registers, SS and FF       58.0 ps and 27.3 ps
-static IR drop, worst rail                               1.15% (8.03 mV), estimate
-power on the FIR workload, TT                            52.9 mW, estimate
+clock insertion delay, mean arrival at the registers, SS 250.2 ps (2.1: 266.2 ps)
+clock insertion delay, FF                                139.4 ps (2.1: 149.3 ps)
+clock skew                                               65.9 ps
+port registers against the mean arrival, func and bist   18.3 ps (SS)
+port registers against the mean arrival, shift           44.6 ps (SS)
+SRAM clock pins against their registers, SS and FF       55.8 ps and 27.9 ps
+static IR drop, worst rail                               1.15% (8.07 mV), estimate
+power on the FIR workload, TT                            53.0 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
-standard-cell power on the FIR workload, TT              10.38 mW, estimate
+standard-cell power on the FIR workload, TT              10.41 mW, estimate
 ======================================================== ==========================
 
 
@@ -413,10 +408,10 @@ Budgets count from the mean clock arrival at the tile's registers. With
 ``scan_mode`` high the macros are bypassed, and the logic around each of them
 is controllable and observable through the bypass registers.
 
-The chains below were read from the hand-off chain file of release 2.1,
-whose chains were stitched by location on its placement, which is 2.0's. Their
-lengths and polarities equal those of releases 1.0 to 1.2, and the order of
-their flops differs. The SDFH
+The chains below were read from the hand-off chain file of release 2.2,
+whose chains were stitched by location on its own placement. Release 2.2 has
+5,459 flops, five more than 2.1, so chains 2, 4, 6, 8 and 10 are one flop
+longer and invert, and the order of the flops differs. The SDFH
 scan cells have only an inverted output, so each cell inverts the shifted
 data, and a chain of odd length delivers its input inverted at its output.
 The hand-off chain file gives the order of the flops and the polarity of each
@@ -427,15 +422,15 @@ Chain Input            Output            Flops Output against input
 ===== ================ ================= ===== ==========================
 0     ``scan_in[0]``   ``scan_out[0]``   454   true
 1     ``scan_in[1]``   ``scan_out[1]``   455   inverted
-2     ``scan_in[2]``   ``scan_out[2]``   454   true
+2     ``scan_in[2]``   ``scan_out[2]``   455   inverted
 3     ``scan_in[3]``   ``scan_out[3]``   455   inverted
-4     ``scan_in[4]``   ``scan_out[4]``   454   true
+4     ``scan_in[4]``   ``scan_out[4]``   455   inverted
 5     ``scan_in[5]``   ``scan_out[5]``   455   inverted
-6     ``scan_in[6]``   ``scan_out[6]``   454   true
+6     ``scan_in[6]``   ``scan_out[6]``   455   inverted
 7     ``scan_in[7]``   ``scan_out[7]``   455   inverted
-8     ``scan_in[8]``   ``scan_out[8]``   454   true
+8     ``scan_in[8]``   ``scan_out[8]``   455   inverted
 9     ``scan_in[9]``   ``scan_out[9]``   455   inverted
-10    ``scan_in[10]``  ``scan_out[10]``  454   true
+10    ``scan_in[10]``  ``scan_out[10]``  455   inverted
 11    ``scan_in[11]``  ``scan_out[11]``  455   inverted
 ===== ================ ================= ===== ==========================
 
@@ -447,12 +442,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the layout,
-which for release 2.1 is its own new layout of 2.0's netlist in the same
-slot. Its abstract equals release 2.0's in outline, all 190 pins and every
+which for release 2.2 is its own new layout of the repaired RTL in 2.1's
+slot. Its abstract equals release 2.1's in outline, all 190 pins and every
 obstruction, and over the square it holds only the straps and their vias on
-M5 to M7, so a top built against the 2.0 abstract needs no change to its
+M5 to M7, so a top built against the 2.1 abstract needs no change to its
 floorplan. ``make handoff-check`` lists each difference. The timing models,
-netlist and parasitics are new, and the top must take all of them again.
+netlist, parasitics and scan chains are new, and the top must take all of
+them again.
 
 ================= ==========================================================================
 View              Contents

@@ -146,8 +146,8 @@ Run            Checks                                                           
                and one cycle apart in both orders. Each case checks which request acted,
                both ERROR bits, BIST_STATUS, CORE_STATUS and ``evt_halted``, and that
                ``evt_halted`` and ``bist_done`` are never low together. In the pin cases an
-               ERROR read right behind the RUN packet must show RUNBUSY exactly when the RUN
-               is refused. The 13 outcomes come from the model.
+               ERROR read right behind the RUN packet must show RUNBUSY exactly when the
+               RUN is refused. The 13 outcomes come from the model.
 ============== ============================================================================ ========
 
 Two assertions are active in all runs. ``bist_done`` and ``bist_fail`` may

@@ -453,9 +453,10 @@ or sign-off check that covers each finding. The bench runs are described in
        to sign-off's parasitics, both measured end point by end point at FF
        on 2.0. Ordering chains along the clock leaves halved the hold cells
        again but cost wire and power, and is not kept.
-     - ``runs/2026-12-22-v21-hold.rst`` and ``make v21-hold-margins`` (both
-       measurements on 2.1); ``make hold-cells-report`` on 2.0 and 2.1; hold
-       at SS and FF in every mode at sign-off
+     - ``runs/2026-12-22-v21-hold.rst`` (both measurements on 2.1, by ``make
+       v21-hold-margins`` at the release 2.1 commit; ``make v22-hold-margins``
+       makes them on 2.2 and was not run); ``make hold-cells-report``; hold at
+       SS and FF in every mode at sign-off
    * - R33
      - Downsizing to the flow's 10 ps setup margin can take macro paths
        under the 25 ps SRAM margin, and sizing after the last hold repair can

@@ -553,7 +553,8 @@ Hold margins
 
 Each margin is measured on the 2.0 layout, end point by end point at FF in
 func and shift, as the loss of hold slack from one stage to the next
-(``runs/2026-12-22-v21-hold.rst``, ``make v21-hold-margins``).
+(``runs/2026-12-22-v21-hold.rst``; ``make v22-hold-margins`` makes the same
+measurement on 2.2).
 
 =========== ====== ==========================================================
 Stage       Margin Basis
@@ -573,8 +574,8 @@ macro pin against sign-off's parasitics (1.4 ps).
 Power and area classes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is judged on its standard cells, which are every placed instance
-except the macros, fillers, tap cells and decaps. Each standard cell falls in
+Releases 2.1 and 2.2 are judged on their standard cells, which are every
+placed instance except the macros, fillers, tap cells and decaps. Each standard cell falls in
 the first class of the table below whose rule it meets. A rule names the
 cell's master or the start of its instance name, except the clock-buffer rule,
 which takes any cell that drives a net marked ``USE CLOCK`` in the final DEF.
@@ -591,8 +592,8 @@ clock gates           master ``ICG*``
 clock buffers         drives a clock net, or is named ``sram_clock_buffer_*`` or
                       ``sram_clock_delay_*``
 hold buffers          ``hold`` and a number
-setup and slew repair ``rebuffer``, ``load_slew``, ``remap``, ``split``, ``clone``
-                      or ``wire`` and a number
+setup and slew repair ``rebuffer``, ``load_slew``, ``remap``, ``split``, ``clone``,
+                      ``wire`` or ``max_cap`` and a number
 port buffers          ``input`` or ``output`` and a number, ``port_buffer*``,
                       ``pin_buffer*`` and the scan-out gates ``scan_out_gate_*``
 scan_en buffers       ``scan_en_buffer_*``

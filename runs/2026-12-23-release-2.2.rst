@@ -99,6 +99,15 @@ power-and-area check did not run there; it was run by hand on the same build,
 and the target now runs those checks with ``make -k``, so that each runs
 whatever an earlier one gave.
 
+A confirmation run on commit f239f05, which adds only that ``make -k`` and
+the documents and records, in a third clean clone: ``make signoff`` took 20
+min, rebuilt the final DEF with the same MD5, gave SIGNOFF PASS (30 passed,
+record included), and ran every project check; the hot-spot bars for PE Y
+and three power-and-area bars (10.408 mW, 1.933 mW, 2,180 hold cells) failed
+as above, every other check passed, and the final netlist was proved equal to
+the RTL. ``make ci`` through ``.ci/run`` with an empty HOME passed in 7 min
+(416 s) in a fourth clone.
+
 The configuration's verdict and the project's checks (excerpt in
 ``runs/2026-12-23-release-2.2-signoff.txt``):
 

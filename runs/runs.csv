@@ -50,3 +50,4 @@ v22-run5,2026-12-23,finish and sign-off power (core bins taken by no clock buffe
 v22-run6,2026-12-23,finish and sign-off power (the ring outside the cores preferred; not kept),16,33112,,21.5,0,13.5,0,,,2026-12-22-v22-layout.rst
 v22-run7,2026-12-23,ECO stage stopped (roots of gated subtrees moved to the square; registers spread over 150 ps; not kept),16,33112,,,,,,,,2026-12-22-v22-layout.rst
 release-2.2,2026-12-23,sign-off (pass) and release (pass); hot-spot bars missed for PE Y; power-area check fails on 3 of 6 bars,16,33112,39212,36.9,0,12.7,0,0,5555,2026-12-23-release-2.2.rst
+release-2.2-confirm,2026-12-23,sign-off (pass) with every project check run; hot-spot bars for PE Y and 3 of 6 power-area bars fail,16,33112,39212,36.9,0,12.7,0,0,5555,2026-12-23-release-2.2.rst

@@ -63,6 +63,10 @@ module dm_ctrl
   assign dma_go = dma_req & !bist_sel & !dma_blocked;
   assign waiting = dma_req & !bist_sel & dma_blocked;
 
+  // a transfer during bist completes at once and flags the error in its own cycle, so that the
+  // request accepted behind it sees ERROR set
+  assign dma_bist_err = dma_req & bist_sel;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_count <= '0;
@@ -120,13 +124,11 @@ module dm_ctrl
       load_bank <= '0;
       dma_read_bank <= '0;
       dma_rvalid <= 1'b0;
-      dma_bist_err <= 1'b0;
     end else begin
       pending <= adv & core_hit & core_load;
       load_bank <= {8{adv & core_load}} & core_bank;
       dma_read_bank <= {8{dma_go & !dma_we}} & dma_bank;
       dma_rvalid <= dma_gnt & !dma_we;
-      dma_bist_err <= dma_req & bist_sel;
     end
   end
 

@@ -485,8 +485,6 @@ module mem_unit_tb;
   bit          prev_bist_sel = 1'b0;
   bit          prev_rst = 1'b0;
   int          since_compare = 0;
-  bit          bist_err_expect_dm = 1'b0;
-  bit          bist_err_expect_pm = 1'b0;
 
   // drive
   task automatic drive();
@@ -579,11 +577,9 @@ module mem_unit_tb;
     check(dm_wait <= DMA_WAIT_BOUND, "dm transfer waited past the bound");
     check(pm_wait <= DMA_WAIT_BOUND, "pm transfer waited past the bound");
 
-    // bist errors of last cycle's transfers
-    check(dma_dm_bist_err == bist_err_expect_dm, "dm bist error pulse");
-    check(dma_pm_bist_err == bist_err_expect_pm, "pm bist error pulse");
-    bist_err_expect_dm = dma_dm_req && bist_sel;
-    bist_err_expect_pm = dma_pm_req && bist_sel;
+    // a transfer during bist flags its error in its own cycle
+    check(dma_dm_bist_err == (dma_dm_req && bist_sel), "dm bist error pulse");
+    check(dma_pm_bist_err == (dma_pm_req && bist_sel), "pm bist error pulse");
 
     // cache invalidation
     core_store_pm = adv && pm_store(e1);

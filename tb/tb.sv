@@ -1398,14 +1398,23 @@ module tb;
   // reads ERROR at the given distance behind the last accepted request, a BIST_START
   // that must be refused, with reads of ID between
   task automatic error_behind_start(input int gap, input string what);
+    error_behind(BISTBUSY, gap, what);
+  endtask
+
+  // DM and PM words that the BISTDMA cases write and read while BIST runs
+  logic [15:0] bistdma_targets [2] = '{16'h0123, 16'h1345};
+
+  // reads ERROR at the given distance behind the last accepted request, with reads of ID
+  // between, and expects the given bits set
+  task automatic error_behind(input logic [5:0] bits, input int gap, input string what);
     int start;
     start = fabric.last_accept_cycle;
     for (int i = 1; i < gap; i++)
       fabric.read_check(ADDR_ID, '0, '0);
-    fabric.read_check(ADDR_ERROR, {58'd0, BISTBUSY}, {58'd0, BISTBUSY},
+    fabric.read_check(ADDR_ERROR, {58'd0, bits}, {58'd0, bits},
                       $sformatf("%s, ERROR read %0d behind it: ", what, gap));
     if (fabric.last_accept_cycle != start + gap)
-      fail($sformatf("%s: ERROR read accepted %0d cycles behind the start, not %0d",
+      fail($sformatf("%s: ERROR read accepted %0d cycles behind it, not %0d",
                      what, fabric.last_accept_cycle - start, gap));
   endtask
 
@@ -1919,6 +1928,27 @@ module tb;
     expect_error_bits(BISTDMA, "after a DM read during BIST");
     fabric.clear_errors(BISTDMA);
     expect_error_bits(6'd0, "after clearing BISTDMA");
+
+    // a DM or PM write during BIST sets BISTDMA for the request accepted right behind it, as a
+    // read does: ERROR read right behind the transfer and with up to three reads of ID between
+    step(20);
+    foreach (bistdma_targets[i]) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        fabric.clear_errors();
+        fabric.write(bistdma_targets[i], 64'h5A5A_0000_0000_0000 | 64'(gap));
+        error_behind(BISTDMA, gap, $sformatf("write to %04h during BIST", bistdma_targets[i]));
+        fabric.drain();
+        expect_error_bits(BISTDMA, $sformatf("after a write to %04h during BIST", bistdma_targets[i]));
+      end
+      fabric.clear_errors();
+      fabric.read_check(bistdma_targets[i], 64'd0, '1, "during BIST: ");
+      error_behind(BISTDMA, 1, $sformatf("read of %04h during BIST", bistdma_targets[i]));
+      fabric.drain();
+    end
+    fabric.clear_errors();
+    expect_error_bits(6'd0, "after the transfers during BIST");
+    fabric.read(ADDR_BIST_STATUS, status);
+    check_word("BIST_STATUS behind the transfers", status, 64'h2, 64'hFFFF_0000_FFFF_FFFF);
     wait_bist_done(request, "BIST in the register test", seen);
     check_bist_status(14'd0, seen - request, "in the register test");
   endtask

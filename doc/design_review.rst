@@ -14,7 +14,9 @@ again with the PE hot spot under the monitor. R30 to R34 were found in the plan
 of release 2.1, which lays 2.0's netlist out again for power and area. R35 to
 R39 were found in the RTL of release 2.1 after hand-off, by directed programs
 at the tile's ports, and are fixed in the RTL of release 2.2, which is laid out
-again. The fixes are carried by ``doc/spec.rst`` and
+again. R40 was found in the RTL of release 2.2 after hand-off, in the same way,
+and is fixed in the RTL of release 2.3, which is laid out again. The fixes are
+carried by ``doc/spec.rst`` and
 ``doc/interface.rst``, and the last column names the testbench run, flow run
 or sign-off check that covers each finding. The bench runs are described in
 ``doc/verification.rst``.
@@ -545,3 +547,18 @@ or sign-off check that covers each finding. The bench runs are described in
        refused in its own cycle, and the later term goes.
      - the ERROR read right behind the RUN packet in each pin case of the
        start_meet run, which fails at pin -1 on the 2.1 RTL
+   * - R40
+     - A DM or PM transfer accepted while BIST runs flags BISTDMA through a
+       register in the memory controller, a cycle after the request, and ERROR
+       takes the flag a cycle later again, while the fabric performs the next
+       request in the cycle after a write. An ERROR read accepted right behind
+       such a write returns 0; behind a read the bank's data wait hides the
+       delay. The same gap as R38 and R39, in the DM and PM controllers.
+     - medium
+     - The controllers flag a transfer during BIST in the cycle of the
+       request (``dma_bist_err = dma_req & bist_sel``), so every ERROR bit
+       that a request sets is seen by the request accepted right behind it.
+     - the ERROR reads right behind a DM and a PM write during BIST, and
+       with one to three requests between, and right behind a DM and a PM
+       read, in the csr run, which fail on the 2.2 RTL; the memory unit bench
+       checks the flag in the request's own cycle

@@ -177,6 +177,8 @@ BIST start while the core runs                     ignored, BISTBUSY
 RUN while the core runs                            ignored, RUNBUSY
 ERROR read accepted right behind a refused RUN or  the word returned has the refusal's bit
 BIST_START packet                                  (RUNBUSY or BISTBUSY) set
+ERROR read accepted right behind a DM or PM        the word returned has BISTDMA set
+transfer that arrives while BIST runs
 CORE_STATUS read accepted right behind a RUN       shows the core still halted
 packet
 RUN packet and a ``bist_start`` edge that is first the RUN acts, the BIST start is refused and

@@ -1,5 +1,6 @@
-# release 2.2: the RTL synthesized by the release script and laid out by the 2.1 flow, with the pins,
-# pin order and outline of 2.1 and a hot-set core ranked again on this netlist
+# the current release, 2.3 (2.2 before it): the RTL synthesized by the release script and laid out by
+# the 2.1 flow, with the pins, pin order and outline of 2.1 and a hot-set core ranked again on this
+# netlist
 V22_BUILD = build/v22
 V22_NETLIST = $(BUILD)/synth/synth.v
 V22_HOT_CORE ?= flow/v22/hot_core.txt
@@ -39,13 +40,13 @@ v22-place: $(V22_BUILD)/3_place.odb
 
 # clock tree with hold repaired to 0 ps on placement estimates
 $(V22_BUILD)/cts.inputs: $(V22_BUILD)/3_place.odb flow/settings.tcl flow/v2/settings.tcl flow/v21/settings.tcl flow/v21/cts.tcl \
-  tools/layout.mk $(MODE_CONSTRAINTS) FORCE
+  flow/v21/scan_reorder.tcl tools/layout.mk $(MODE_CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(V22_BUILD)/4_cts.odb: $(V22_BUILD)/cts.inputs
 	BUILD=$(V22_BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc CTS_ARGS="$(CTS_ARGS)" \
 	  $(LAYOUT) flow/v21/cts.tcl > $(V22_BUILD)/cts.log 2>&1 || { tail -20 $(V22_BUILD)/cts.log; exit 1; }
-	grep -h "^cts: [0-9]\|^cts: registers\|^timing\|^Design area" $(V22_BUILD)/cts.log
+	grep -h "^cts: [0-9]\|^cts: registers\|^scan:\|^timing\|^Design area" $(V22_BUILD)/cts.log
 
 v22-cts: $(V22_BUILD)/4_cts.odb
 

@@ -7,15 +7,15 @@ set block [ord::get_db_block]
 
 # the regions have placed the hot sets; the tree builder and the later repairs keep their cells
 # out of every region, which drew the root and trunk to the regions' edges, so the hot sets'
-# regions go here and later legalization moves their cells only locally. The one-bin cores
-# against the square stay: without them, legalization after the tree and its repairs moved a
-# fifth of the core's cells out and let repair and hold buffers in, which took the core bins
-# from 1.41 times the best bin elsewhere on the trial to 1.04 at sign-off.
+# regions go here and later legalization moves their cells only locally. The cores against the
+# square (PE Y's with its second column) stay: without them, legalization after the tree and its
+# repairs moved a fifth of the core's cells out and let repair and hold buffers in, which took
+# the core bins from 1.41 times the best bin elsewhere on the trial to 1.04 at sign-off.
 foreach group [$block getGroups] {
-  if {![string match *_core [$group getName]]} { odb::dbGroup_destroy $group }
+  if {![string match *_core* [$group getName]]} { odb::dbGroup_destroy $group }
 }
 foreach region [$block getRegions] {
-  if {![string match *_core [$region getName]]} { odb::dbRegion_destroy $region }
+  if {![string match *_core* [$region getName]]} { odb::dbRegion_destroy $region }
 }
 puts "cts: regions kept [lmap region [$block getRegions] { $region getName }]"
 
@@ -133,7 +133,31 @@ foreach root $roots {
   incr spread
 }
 puts "cts: [llength $roots] buffers with their sinks in one PE, roots of gated subtrees first, $spread moved to a 5 um bin of their own"
+
+# a buffer whose bin lies in a core joins the core's group, since legalization keeps every cell
+# outside a group out of its region: on the 2.2 layout it pushed the PE clock buffers that the
+# rule had put against the square into the next bins, two into one, which made PE Y's peak there
+set joined 0
+foreach root $roots {
+  set box [$root getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach region [$block getRegions] {
+    set inside 0
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} { set inside 1 }
+    }
+    if {!$inside} continue
+    [$block findGroup [$region getName]] addInst $root
+    incr joined
+    break
+  }
+}
+puts "cts: $joined of them joined the group of the core that holds their bin"
 detailed_placement
+
+# scan chains ordered by the tree's nets
+source flow/v21/scan_reorder.tcl
 
 # clock arrival at a pin at both corners, midway between early and late; empty where case
 # analysis stops the clock
@@ -216,23 +240,37 @@ proc miss {times window} {
   return $cost
 }
 
-# the tap whose arrival plus the buffer delay comes nearest the window, within reach of the pin
-proc best_tap {x y delays window} {
-  set reach [expr {80 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set best {}
-  foreach tap $::taps {
-    lassign $tap net times tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance > $reach} continue
-    set cost [miss [lmap time $times delay $delays { expr {$time + $delay} }] $window]
-    lappend best [list [expr {$cost + 0.1 * $distance / $reach}] $net]
+# the miss of arrivals at the pin once the chain below has put up to three more buffers in
+# front of the SRAM's own, each about 25 ps at SS and 12 ps at FF, while the pin is early
+proc chained_miss {times window} {
+  set cost [miss $times $window]
+  for {set count 1} {$count <= 3} {incr count} {
+    set cost [expr {min($cost, [miss [lmap time $times delay {25.0 12.0} { expr {$time + $count * $delay} }] $window])}]
   }
-  if {![llength $best]} { error "cts: no tree net within reach of ($x, $y)" }
-  lindex [lsort -real -index 0 $best] 0 1
+  return $cost
 }
 
-# each SRAM gets a buffer beside its clock pin on the tree net that brings it nearest the target,
-# chosen again in later rounds from the delay measured in the last one
+# the tree nets within reach of a point, nearest first, each with its distance in microns
+proc candidate_taps {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set near {}
+  foreach tap $::taps {
+    lassign $tap net times tap_x tap_y
+    set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
+    if {$distance <= 80.0} { lappend near [list $distance $net] }
+  }
+  if {![llength $near]} { error "cts: no tree net within reach of ($x, $y)" }
+  lsort -real -index 0 $near
+}
+
+# each SRAM gets a buffer beside its clock pin, on the tree net within reach that brings the pin
+# nearest its window once the chain below is counted. Each tap is tried: the buffer stands beside
+# the pin, so the wire from the tap runs the whole distance, and a delay taken for the buffer
+# alone misjudges a far tap. On the first 2.3 layout, a choice made from the buffer's delay took
+# DM bank 0 to a tap 74.5 um away, whose wire made the 25 and 12 ps taken for the buffer into 61
+# and 36 ps, and the pin came 67.5 ps after its earliest register at SS at the ECO stage, where
+# the chain mends only an early pin. All SRAMs try their n-th nearest tap together, and each
+# keeps the tap whose measured arrivals miss least, with a tenth of the miss limit for each 80 um.
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set halo [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
 set buffers {}
@@ -250,39 +288,47 @@ dict for {inst pins} $sram_clock_pins {
   set net [odb::dbNet_create $block sram_clock_$count]
   $net setSigType CLOCK
   set window [dict get $windows [string map {\\ {}} [$inst getName]]]
-  [$buffer findITerm A] connect [best_tap $x $y {25.0 12.0} $window]
+  set candidates [candidate_taps $x $y]
+  [$buffer findITerm A] connect [lindex $candidates 0 1]
   [$buffer findITerm Y] connect $net
   foreach pin $pins { $pin connect $net }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend buffers [list $buffer [lindex $pins 0] $x $y $window]
+  lappend buffers [list $buffer [lindex $pins 0] $x $y $window $candidates]
   incr count
 }
+set trials [tcl::mathfunc::max {*}[lmap entry $buffers { llength [lindex $entry 5] }]]
 set kept {}
-foreach round {1 2 3 4} {
+for {set trial 0} {$trial < $trials} {incr trial} {
+  foreach entry $buffers {
+    lassign $entry buffer pin x y window candidates
+    if {$trial >= [llength $candidates]} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $candidates $trial 1]
+  }
   estimate_parasitics -placement
   foreach entry $buffers {
-    lassign $entry buffer pin x y window
-    set input [[$buffer findITerm A] getNet]
+    lassign $entry buffer pin x y window candidates
+    if {$trial >= [llength $candidates]} continue
+    lassign [lindex $candidates $trial] distance tap
     set times [arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
-    if {![dict exists $kept $buffer] || [miss $times $window] < [lindex [dict get $kept $buffer] 0]} {
-      dict set kept $buffer [list [miss $times $window] $input]
+    set cost [expr {[chained_miss $times $window] + 0.1 * $distance / 80.0}]
+    if {![dict exists $kept $buffer] || $cost < [lindex [dict get $kept $buffer] 0]} {
+      dict set kept $buffer [list $cost $tap $distance $times]
     }
-    if {$round == 4} continue
-    set tap_times [lindex [lsearch -inline -index 0 $taps $input] 1]
-    set tap [best_tap $x $y [lmap time $times tap_time $tap_times { expr {$time - $tap_time} }] $window]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap
   }
 }
+puts "cts: [llength $buffers] SRAM clock buffers, each with up to $trials taps tried"
 
-# each buffer keeps the tap of the round that brought it nearest
+# each buffer keeps the tap that brought it nearest
 dict for {buffer choice} $kept {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [lindex $choice 1]
+  puts [format "cts: %s on %s, %.1f um away, %.1f and %.1f ps before the chain" [$buffer getName] \
+    [[lindex $choice 1] getName] [lindex $choice 2] {*}[lindex $choice 3]]
 }
 
-# An SRAM whose tree nets within reach all arrive early gets up to three more buffers in front of
+# An SRAM whose pin is still early at either corner gets up to three more buffers in front of
 # its own, each kept only while it brings the pin nearer its window. On the 2.2 netlist the tree
 # came out a level deeper, and the PM banks and DM banks 0 and 1 were clocked 40 to 65 ps before
 # the earliest register of their windows.
@@ -294,8 +340,7 @@ foreach entry $buffers {
   for {set count 1} {$count <= 3} {incr count} {
     estimate_parasitics -placement
     set times [arrival [get_pins $pin_name]]
-    set low [lindex $window 0 0]
-    if {[lindex $times 0] >= $low} break
+    if {[lindex $times 0] >= [lindex $window 0 0] && [lindex $times 1] >= [lindex $window 1 0]} break
     set cost [miss $times $window]
     set tap [[$buffer findITerm A] getNet]
     set delay [odb::dbInst_create $block $buffer_master sram_clock_chain_$chained]

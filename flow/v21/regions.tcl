@@ -112,7 +112,9 @@ proc macro_box {name} {
 # its sides, the slab widened until the cells fill the region's free area at the region density.
 # With a ranked list, the hottest cells fill the ring of 5 um bins along those two sides at the
 # same density, so that the hot spot's peak lies against the square rather than wherever the
-# placer puts the densest cells of a uniform region.
+# placer puts the densest cells of a uniform region; where a hot set takes a second column, the
+# next cells of the list fill it, so that more of the bins within the share radius hold the
+# hottest cells rather than any of the set.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set bin [expr {5 * $dbu}]
 lassign $square square_xmin square_ymin square_xmax square_ymax
@@ -145,31 +147,53 @@ foreach {group_name prefixes side strip} $hot_sets {
     } else {
       set row [list $square_xmin [expr {$square_ymin - $bin}] $square_xmax $square_ymin]
     }
-    set holes [list $column $row]
-    set core_free [free_area $holes]
+    set rings [list [list $core_name [list $column $row]]]
+
+    # a second column of bins beside the core's column, for the hot sets named in
+    # hot_core_second_column, whose bins' centres lie within 18 um of the square's centre, inside
+    # the hot-spot share radius; it is filled at hot_core_second_density, under the region
+    # density, so that the 10 um bins across both columns stay within the band's 65% limit
+    if {$core_name in $hot_core_second_column} {
+      if {$side eq "west"} {
+        set column [list [expr {$square_xmin - 2 * $bin}] [expr {$square_ymin - $bin}] [expr {$square_xmin - $bin}] [expr {$square_ymax + $bin}]]
+      } else {
+        set column [list [expr {$square_xmax + $bin}] [expr {$square_ymin - $bin}] [expr {$square_xmax + 2 * $bin}] [expr {$square_ymax + $bin}]]
+      }
+      lappend rings [list ${core_name}2 [list $column]]
+    }
+
     set by_name {}
     foreach inst $members { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
-    set core {}
-    set core_area 0
+    set in_core {}
     # cells that the trial's placement repair made are not in the netlist yet
     set absent 0
     set ranked [dict get $core_ranks $core_name]
-    foreach name $ranked {
-      if {$core_area >= $region_density * $core_free} break
-      if {![dict exists $by_name $name]} {
-        incr absent
-        continue
+    set next 0
+    foreach ring $rings {
+      lassign $ring ring_name ring_boxes
+      set ring_free [free_area $ring_boxes]
+      set ring_density [expr {$ring_name eq $core_name ? $region_density : $hot_core_second_density}]
+      set core {}
+      set core_area 0
+      while {$core_area < $ring_density * $ring_free && $next < [llength $ranked]} {
+        set name [lindex $ranked $next]
+        incr next
+        if {![dict exists $by_name $name]} {
+          incr absent
+          continue
+        }
+        set inst [dict get $by_name $name]
+        lappend core $inst
+        dict set in_core $inst 1
+        set core_area [expr {$core_area + [area_of [list $inst]]}]
       }
-      set inst [dict get $by_name $name]
-      lappend core $inst
-      set core_area [expr {$core_area + [area_of [list $inst]]}]
+      if {$core_area < $ring_density * $ring_free} { error "regions: the ranked list of $core_name is too short for $ring_name" }
+      puts "regions: $ring_name takes [llength $core] cells of the ranked list of $core_name"
+      make_region $ring_name $ring_boxes $core $ring_free
+      lappend holes {*}$ring_boxes
     }
-    if {$core_area < $region_density * $core_free} { error "regions: the ranked list of $core_name is too short" }
-    if {$absent > 0.05 * [llength $core]} { error "regions: $absent cells of the ranked list of $core_name are not in the netlist" }
-    puts "regions: $core_name takes [llength $core] cells of its ranked list, $absent of them absent from the netlist"
-    make_region $core_name $holes $core $core_free
-    set in_core {}
-    foreach inst $core { dict set in_core $inst 1 }
+    if {$absent > 0.05 * [dict size $in_core]} { error "regions: $absent cells of the ranked list of $core_name are not in the netlist" }
+    puts "regions: $core_name, $absent cells of its ranked list absent from the netlist"
     set rest {}
     foreach inst $members { if {![dict exists $in_core $inst]} { lappend rest $inst } }
     set members $rest

@@ -25,3 +25,12 @@ set moved_units {}
 
 # hot sets that take a channel's rows next to the band once the band beside the square is full
 set hot_set_channels {}
+
+# hot sets whose core takes a second column of 5 um bins beside its column, within the hot-spot
+# share radius, filled with the next cells of the ranked list at hot_core_second_density
+# (flow/v21/regions.tcl). PE X meets its share with the core alone. PE Y's register file lies
+# by the cache, far east of its hot set, and with the core alone PE Y had 23.6% of its power
+# within 20 um of the square's centre on the 2.3 trial; a second column at the region density
+# gave 27.1% but took the fullest 10 um bin of the band to 65.6%, over its 65% limit.
+set hot_core_second_column {pe_y_core}
+set hot_core_second_density 0.50

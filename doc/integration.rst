@@ -144,7 +144,7 @@ standard cell's power on the FIR workload over the cell's own box, in 5 um
 bins registered to the square's edges, and divides each bin's power by its
 placeable area (inside the core, less macros and the square), with the
 activity that sign-off's power check reads (``make v22-hotspot-bars``, on the
-2.2 sign-off's power of each instance). A clock buffer whose sinks all lie in
+2.3 sign-off's power of each instance). A clock buffer whose sinks all lie in
 one PE counts as that PE's power. Bins with under 5 um2 placeable take no part
 in the peak search. Macro power is left out of the map, because its figures
 are estimates on typical-only views and a macro's 2.3 mW would outweigh any
@@ -156,32 +156,31 @@ bin of standard cells.
          with the macros, the keep-out, the 20 um circle and both PE peaks
 
 ================================================ =========================
-Figure (release 2.2, estimates)                  Value
+Figure (release 2.3, estimates)                  Value
 ================================================ =========================
-standard-cell power, FIR workload, TT            10.41 mW
-PE X and PE Y, their clock buffers counted       6.51 mW (63% of it)
+standard-cell power, FIR workload, TT            10.42 mW
+PE X and PE Y, their clock buffers counted       6.55 mW (63% of it)
 PE X peak bin                                    (41.50, 60.14) to (46.50,
-                                                 65.14) um, 0.0599 mW,
+                                                 65.14) um, 0.0787 mW,
                                                  10.0 um from the centre,
                                                  against the west edge
-PE Y peak bin                                    (56.50, 45.14) to (61.50,
-                                                 50.14) um, 0.0637 mW,
-                                                 15.8 um from the centre,
-                                                 one bin south of the
-                                                 square's south core strip
-best bin against the square / best elsewhere     PE X 1.03, PE Y 0.95
-PE power within 20 um of the square's centre     PE X 27.4%, PE Y 23.8%
+PE Y peak bin                                    (61.50, 70.14) to (66.50,
+                                                 75.14) um, 0.0647 mW,
+                                                 14.1 um from the centre,
+                                                 at the north-east corner
+best bin against the square / best elsewhere     PE X 1.41, PE Y 1.05
+PE power within 20 um of the square's centre     PE X 29.3%, PE Y 25.8%
 macros, Liberty figures                          34.1 mW
 ================================================ =========================
 
-PE X's peak lies against the square's west edge. PE Y's lies one bin south
-of the core strip along the square's south edge, so PE Y misses both bars of
-the hot spot: the bin holds two of its multiplier's clock leaf buffers, which
-the tree stage could not keep in the core region. Each PE's multiplier and
-ALU fill the band beside the square, and the bins against the square hold the
-cells that were hottest in a placement trial of the 2.2 netlist. A monitor in
-the square therefore reads PE X's hot spot at its edge and PE Y's about one
-bin further away than its own core.
+Both PEs' peaks lie against the square: PE X's at its west edge, PE Y's at
+its north-east corner, where the core column along the east edge meets the
+square's corner. Each PE's multiplier and ALU fill the band beside the
+square, the bins against the square hold the cells that were hottest in a
+placement trial of the 2.3 netlist, and PE Y's core has a second column of
+the next hottest cells beside the first. PE Y's lead over its best bin
+elsewhere is thin (1.05), so a monitor in the square reads PE X's hot spot
+clearly and PE Y's about as strongly as PE Y's next hottest bin.
 
 Power
 -----
@@ -243,27 +242,26 @@ under Figures of the release run.
 Figures of the release run
 --------------------------
 
-These figures were measured by the release 2.2 sign-off run on its layout
-(commit 96c7f86), and the SRAM clock figures by the project's clock-skew check
-on the same layout. Release 2.1's are in ``runs/2026-12-22-release-2.1.rst``,
-and the two are compared in ``runs/2026-12-23-release-2.2.rst``. The clock
-tree is built again, so a top balanced to release 2.1's insertion delay must
-balance again: the mean arrival is 16.0 ps earlier at SS and 9.9 ps earlier at
-FF.
+These figures were measured by the release 2.3 sign-off run on its layout
+(commit 2119f87), and the SRAM clock figures by the project's clock-skew check
+on the same layout. Release 2.2's are in ``runs/2026-12-23-release-2.2.rst``,
+and the two are compared in ``runs/2026-12-23-release-2.3.rst``. The clock
+tree is built again, so a top balanced to release 2.2's insertion delay must
+balance again: the mean arrival is 2.9 ps later at SS and 3.3 ps later at FF.
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 250.2 ps (2.1: 266.2 ps)
-clock insertion delay, FF                                139.4 ps (2.1: 149.3 ps)
-clock skew                                               65.9 ps
-port registers against the mean arrival, func and bist   18.3 ps (SS)
-port registers against the mean arrival, shift           44.6 ps (SS)
-SRAM clock pins against their registers, SS and FF       55.8 ps and 27.9 ps
-static IR drop, worst rail                               1.15% (8.07 mV), estimate
+clock insertion delay, mean arrival at the registers, SS 253.1 ps (2.2: 250.2 ps)
+clock insertion delay, FF                                142.7 ps (2.2: 139.4 ps)
+clock skew                                               54.2 ps
+port registers against the mean arrival, func and bist   8.4 ps (SS)
+port registers against the mean arrival, shift           28.5 ps (SS)
+SRAM clock pins against their registers, SS and FF       42.0 ps and 20.7 ps
+static IR drop, worst rail                               1.16% (8.14 mV), estimate
 power on the FIR workload, TT                            53.0 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
-standard-cell power on the FIR workload, TT              10.41 mW, estimate
+standard-cell power on the FIR workload, TT              10.42 mW, estimate
 ======================================================== ==========================
 
 
@@ -408,14 +406,15 @@ Budgets count from the mean clock arrival at the tile's registers. With
 ``scan_mode`` high the macros are bypassed, and the logic around each of them
 is controllable and observable through the bypass registers.
 
-The chains below were read from the hand-off chain file of release 2.2,
-whose chains were stitched by location on its own placement. Release 2.2 has
-5,459 flops, five more than 2.1, so chains 2, 4, 6, 8 and 10 are one flop
-longer and invert, and the order of the flops differs. The SDFH
-scan cells have only an inverted output, so each cell inverts the shifted
-data, and a chain of odd length delivers its input inverted at its output.
-The hand-off chain file gives the order of the flops and the polarity of each
-cell.
+The chains below were read from the hand-off chain file of release 2.3.
+Release 2.3 has 5,457 flops, two fewer than 2.2, so chains 4 and 8 are one
+flop shorter than in 2.2 and no longer invert. Each chain keeps the flops that
+the stitch gave it by location, and after the clock tree its flops are
+ordered by the tree net that clocks them, so the order of the flops differs
+from 2.2's. The SDFH scan cells have only an inverted output, so each cell
+inverts the shifted data, and a chain of odd length delivers its input
+inverted at its output. The hand-off chain file gives the order of the flops
+and the polarity of each cell.
 
 ===== ================ ================= ===== ==========================
 Chain Input            Output            Flops Output against input
@@ -424,11 +423,11 @@ Chain Input            Output            Flops Output against input
 1     ``scan_in[1]``   ``scan_out[1]``   455   inverted
 2     ``scan_in[2]``   ``scan_out[2]``   455   inverted
 3     ``scan_in[3]``   ``scan_out[3]``   455   inverted
-4     ``scan_in[4]``   ``scan_out[4]``   455   inverted
+4     ``scan_in[4]``   ``scan_out[4]``   454   true
 5     ``scan_in[5]``   ``scan_out[5]``   455   inverted
 6     ``scan_in[6]``   ``scan_out[6]``   455   inverted
 7     ``scan_in[7]``   ``scan_out[7]``   455   inverted
-8     ``scan_in[8]``   ``scan_out[8]``   455   inverted
+8     ``scan_in[8]``   ``scan_out[8]``   454   true
 9     ``scan_in[9]``   ``scan_out[9]``   455   inverted
 10    ``scan_in[10]``  ``scan_out[10]``  455   inverted
 11    ``scan_in[11]``  ``scan_out[11]``  455   inverted
@@ -442,13 +441,15 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the layout,
-which for release 2.2 is its own new layout of the repaired RTL in 2.1's
-slot. Its abstract equals release 2.1's in outline, all 190 pins and every
-obstruction, and over the square it holds only the straps and their vias on
-M5 to M7, so a top built against the 2.1 abstract needs no change to its
-floorplan. ``make handoff-check`` lists each difference. The timing models,
-netlist, parasitics and scan chains are new, and the top must take all of
-them again.
+which for release 2.3 is its own new layout of the RTL with the repair of R40
+in 2.1's slot. Its abstract equals release 2.1's in outline, all 190 pins and
+every obstruction, and over the square it holds only the straps and their
+vias on M5 to M7, so a top built against the 2.1 or 2.2 abstract needs no
+change to its floorplan. ``make handoff-check`` lists each difference. The
+timing models, netlist, parasitics and scan chains are new, and the top must
+take all of them again. Each timing model is written in a session of its own,
+one mode and corner at a time, so that the fast model carries the fast
+corner's delays alone.
 
 ================= ==========================================================================
 View              Contents

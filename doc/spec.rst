@@ -353,7 +353,9 @@ This section describes the floorplan of releases 1.0 to 1.2. Release 2.0
 keeps its outline, pins, macro rows, keep-out and grid and changes the band,
 as the subsection Release 2.0 below describes, release 2.1 keeps 2.0's
 floorplan and changes the later stages (subsection Release 2.1), and release
-2.2 lays the repaired RTL out by the 2.1 flow (subsection Release 2.2).
+2.2 lays the repaired RTL out by the 2.1 flow (subsection Release 2.2), and
+release 2.3 lays the RTL with the repair of R40 out again (subsection
+Release 2.3).
 
 The outline is a rectangle of 1.3:1, wide east-west, fixed at RTL freeze from
 the measured cell area (see RTL freeze below): the die is 162.00 x 125.28 um
@@ -548,6 +550,40 @@ enough for their registers, so an SRAM clock buffer now takes up to three more
 buffers in front of it, each kept only while it brings the pin nearer the
 window of its registers.
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 lays the RTL with the repair of R40 out by the 2.2 flow, with the
+same outline, pins, pin order, macros, keep-out, window, grid, regions and
+margins, and these changes:
+
+- PE Y's core takes a second column of 5 um bins beside its column against
+  the square's east edge, inside the 20 um share radius, filled with the next
+  cells of the ranked list at 50% (``hot_core_second_column`` and
+  ``hot_core_second_density`` in ``flow/v21/settings.tcl``). PE Y's register
+  file lies by the cache, far east of its hot set, and with the one-bin core
+  alone PE Y had 23.6% of its power within the radius. At the region density
+  of 59% the column took the band's fullest 10 um bin to 65.6%, over the 65%
+  limit of section Floorplan; at 50% it stays at 64.0%. PE X keeps its one-bin
+  core.
+- The tree stage tries each tree net within 80 um of an SRAM's clock buffer,
+  all SRAMs at once, measures the pin's arrival at both corners, and keeps the
+  tap whose arrivals, with up to three chained buffers counted, miss the
+  window of the SRAM's registers least. The buffer stands beside the pin, so
+  the wire from the tap runs the whole distance, and a choice made from the
+  buffer's own delay had hung DM bank 0 on a tap 74.5 um away, 67.5 ps after
+  its earliest register at SS.
+- A PE clock buffer that the bin rule puts in a bin of a core joins the core's
+  group, since legalization keeps any other cell out of a core's region.
+- After the tree, each scan chain keeps its flops, its first and its last
+  flop, and orders the rest by the tree net that clocks them: from the first
+  flop, the group with the flop nearest the last one placed comes next, and
+  inside a group each flop is followed by the nearest one left. A shift path
+  inside one leaf has no clock skew to repair, so the hold cells fall from
+  about 2,000 to under 1,000 with the chains' wiring about as long as the
+  stitch made it. The two stages of each synchronizer stay together, and no
+  chain ends on a first stage.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -574,7 +610,7 @@ macro pin against sign-off's parasitics (1.4 ps).
 Power and area classes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 2.1 and 2.2 are judged on their standard cells, which are every
+Releases 2.1 to 2.3 are judged on their standard cells, which are every
 placed instance except the macros, fillers, tap cells and decaps. Each standard cell falls in
 the first class of the table below whose rule it meets. A rule names the
 cell's master or the start of its instance name, except the clock-buffer rule,
@@ -857,6 +893,10 @@ compare before the    BIST start or RUN set its error bit a cycle late for the
 wrap, refusals        request behind it (R38, R39). The RTL is repaired and laid
 flagged in their own  out again by the 2.1 flow (subsection Release 2.2).
 cycle (release 2.2)
+BISTDMA flagged in    A DM or PM transfer during BIST set BISTDMA a cycle late for
+its own cycle         the request behind it (R40). The DM and PM controllers flag it
+(release 2.3)         in the request's cycle, and the RTL is laid out again
+                      (subsection Release 2.3).
 ===================== ==============================================================
 
 References

@@ -139,8 +139,9 @@ Run            Checks                                                           
 ``overlay``    core PM stores that rewrite a routine which ran through the cache, the       R14
                routine run again, and a fabric write into cached code between two runs of a
                routine
-``csr``        the ID register, CORE_STATUS and BIST_STATUS, the RUN, HALT and BIST         -
-               packets, and the ERROR bits
+``csr``        the ID register, CORE_STATUS and BIST_STATUS, the RUN, HALT and BIST         R40
+               packets, and the ERROR bits, with ERROR read right behind DM and PM
+               transfers during BIST and one to three requests behind
 ``start_meet`` a RUN packet against a ``bist_start`` edge from four cycles before to four    R19, R39
                after the edge that accepts it, and against a BIST_START packet back to back
                and one cycle apart in both orders. Each case checks which request acted,
@@ -263,10 +264,10 @@ SIGNOFF PASS and all project checks pass.
 
 On each landing, CI runs ``signoff run signoff/dsp_tile_v22.toml --only
 lock,design,bench,coverage,mutants``. It then runs the flow of the delivered
-release, 2.2, through placement (synthesis, floorplan with the window's
+release, 2.3, through placement (synthesis, floorplan with the window's
 blockages and the hot-set regions, placement and scan stitch in
 ``build/v22``), the equivalence check of the placed netlist against the RTL,
-``signoff run --early`` on the placed DEF and the 2.2 floorplan check (band
+``signoff run --early`` on the placed DEF and the 2.3 floorplan check (band
 density, cache pair, regions and the targets of release 1.0). The floorplan
 stage fails on an illegal macro or an unconnected supply, and the early
 sign-off on an unconstrained endpoint or a constraint that matches nothing.
@@ -347,20 +348,33 @@ window cases and the scratch-top route on release 1.1's abstract
 (``tests/cases/handoff``).
 
 
-Release 2.2
------------
+Releases 2.2 and 2.3
+--------------------
 
-Release 2.2 repairs the RTL faults R35 to R39 and is laid out again by the 2.1
-flow. Each repair has a bench test that fails on the 2.1 RTL and passes on the
-2.2 RTL (``runs/2026-12-23-release-2.2.rst`` gives the failing lines), and the
-reference model gives the outcomes. ``signoff/dsp_tile_v22.toml`` runs every
-sign-off check on ``rtl/`` and the 2.2 layout, with a frozen check of pins, pin
-order and outline against the frame of the 2.1 final DEF
-(``signoff/dsp_tile_v21_frame.def``). ``make signoff`` builds 2.2 from a clean
-checkout and runs sign-off, the project's own checks, the 2.2 floorplan check,
-the window check over the whole square, the IR report beside it, the hot-spot
-bars, the power-and-area check and the equivalence of the final netlist with
-the RTL.
+Release 2.2 repaired the RTL faults R35 to R39. Each repair has a bench test
+that fails on the 2.1 RTL and passes on the repaired RTL
+(``runs/2026-12-23-release-2.2.rst`` gives the failing lines), and the
+reference model gives the outcomes.
+
+Release 2.3 repairs R40 in the DM and PM controllers and is laid out again by
+the 2.2 flow with the changes of the specification's subsection Release 2.3.
+The csr run reads ERROR right behind a DM write and a PM write accepted
+twenty cycles into a BIST run, with one to three ID reads between, and right
+behind a DM read and a PM read; each read must return BISTDMA set. On the
+2.2 RTL the reads right behind the writes return 0, and the run fails with two
+errors (``runs/2026-12-23-release-2.3.rst`` gives the lines). The memory unit
+bench checks that each controller flags a transfer during BIST in the cycle of
+its request. The reference model needed no change: it performs each request
+in order and sets the bit before the next.
+
+``signoff/dsp_tile_v22.toml`` runs every sign-off check on ``rtl/`` and the
+layout of the current release, 2.3, with a frozen check of pins, pin order and
+outline against the frame of the 2.1 final DEF
+(``signoff/dsp_tile_v21_frame.def``). ``make signoff`` builds the release from
+a clean checkout and runs sign-off, the project's own checks, the floorplan
+check, the window check over the whole square, the IR report beside it, the
+hot-spot bars, the power-and-area check and the equivalence of the final
+netlist with the RTL.
 
 
 Open items

@@ -51,3 +51,21 @@ v22-run6,2026-12-23,finish and sign-off power (the ring outside the cores prefer
 v22-run7,2026-12-23,ECO stage stopped (roots of gated subtrees moved to the square; registers spread over 150 ps; not kept),16,33112,,,,,,,,2026-12-22-v22-layout.rst
 release-2.2,2026-12-23,sign-off (pass) and release (pass); hot-spot bars missed for PE Y; power-area check fails on 3 of 6 bars,16,33112,39212,36.9,0,12.7,0,0,5555,2026-12-23-release-2.2.rst
 release-2.2-confirm,2026-12-23,sign-off (pass) with every project check run; hot-spot bars for PE Y and 3 of 6 power-area bars fail,16,33112,39212,36.9,0,12.7,0,0,5555,2026-12-23-release-2.2.rst
+v23-run9,2026-12-23,ECO stage stopped (DM bank 0 clock pin late on a far tap; not kept),16,33227,,,,,,,,2026-12-23-v23-layout.rst
+v23-run10,2026-12-23,finish and sign-off power (two rings; chains by mean place; not kept),16,33227,38760,23.1,0,14.2,0,0,,2026-12-23-v23-layout.rst
+v23-trial-A,2026-12-23,finish and sign-off power (run 10 without the chain order; not kept),16,33227,39603,22.4,0,13.6,0,0,,2026-12-23-v23-layout.rst
+v23-trial-B,2026-12-23,finish and sign-off power (chains nearest first; not kept),16,33227,38926,26.8,0,14.4,0,0,,2026-12-23-v23-layout.rst
+v23-trial-C,2026-12-23,finish and sign-off power (tree-stage repair without buffers; not kept),16,33227,38694,27.0,0,14.2,0,0,,2026-12-23-v23-layout.rst
+v23-trial-D,2026-12-23,finish and sign-off power (route-stage repair without buffers too; not kept),16,33227,38773,26.1,0,12.7,0,0,,2026-12-23-v23-layout.rst
+v23-trial-E,2026-12-23,finish and sign-off power (one-bin cores; PE Y share 23.6%; not kept),16,33227,37416,25.4,0,13.3,0,0,,2026-12-23-v23-layout.rst
+v23-trial-F,2026-12-23,finish and sign-off power (second rings as columns only; not kept),16,33227,39000,26.9,0,14.5,0,0,,2026-12-23-v23-layout.rst
+v23-trial-G,2026-12-23,finish and sign-off power (PE Y column alone; band 65.6% over the limit; not kept),16,33227,38344,24.9,0,14.9,0,0,,2026-12-23-v23-layout.rst
+v23-trial-H,2026-12-23,finish and sign-off power (PE clock buffers drawn inside the radius; not kept),16,33227,37583,24.8,0,13.2,0,0,,2026-12-23-v23-layout.rst
+v23-trial-J,2026-12-23,finish and sign-off power (repairs of few cells; not kept),16,33227,36737,26.9,0,14.6,0,0,,2026-12-23-v23-layout.rst
+v23-trial-K,2026-12-23,finish and sign-off power (repairs of few cells on B; not kept),16,33227,37415,13.7,0,14.2,0,0,,2026-12-23-v23-layout.rst
+v23-trial-M,2026-12-23,finish and sign-off power (PE Y column of three bins; not kept),16,33227,38718,24.8,0,13.5,0,0,,2026-12-23-v23-layout.rst
+v23-trial-R,2026-12-23,finish and sign-off power (regions at 62%; band 68.3% over the limit; not kept),16,33227,38489,17.3,0,13.1,0,0,,2026-12-23-v23-layout.rst
+v23-trial-S,2026-12-23,finish and sign-off power (buffer search widened; not kept),16,33227,37667,27.2,0,13.4,0,0,,2026-12-23-v23-layout.rst
+v23-trial-W,2026-12-23,finish and sign-off power (PE Y column at 50%; kept as release 2.3),16,33227,37889,26.4,0,13.0,0,0,,2026-12-23-v23-layout.rst
+v23-trial-W2,2026-12-23,finish and sign-off power (sizing reserve 10 ps; not kept),16,33227,37889,24.9,0,13.1,0,0,,2026-12-23-v23-layout.rst
+release-2.3,2026-12-23,sign-off (pass) and release (pass); power-area check misses its power bar (10.424 mW),16,33227,37889,36.4,0,12.8,0,0,5465,2026-12-23-release-2.3.rst

@@ -383,10 +383,15 @@ Open items
 A check that has not passed yet stays listed, one row each, with its best
 figure and its cause:
 
-* ``signoff/pending`` holds the sign-off command's misses under keys of the
-  form ``dsp_tile:CHECK`` or ``dsp_tile:CHECK:ITEM``, and the project checks
-  under their keys from the table above, which have no colon.
-* ``tb/pending`` holds bench runs that fail, as ``dsp_tile:bench:run/NAME``.
+* ``tb/pending`` is the one list of open items that the sign-off command
+  reads. It holds the sign-off command's misses under keys of the form
+  ``dsp_tile:CHECK`` or ``dsp_tile:CHECK:ITEM``, bench runs that fail as
+  ``dsp_tile:bench:run/NAME``, and the project checks that miss under their
+  keys from the table above, which have no colon. It now holds
+  ``power_area_power_bar`` (standard-cell power of release 2.3 against its
+  bar) and the row that lets bench items stand open while a change to the
+  released design is open.
+* No ``signoff/pending`` is kept, since the command takes only one list.
 
 A row under which nothing fails is removed. A fault of the sign-off command
 itself is listed with a reason that starts with ``tool:``, and the smallest

@@ -1,7 +1,7 @@
 # hand-off views for the chip top, from the final database, and their read-back
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF).work
-# release 2.3 hands off its own layout, whose abstract opens the whole keep-out square on M5 to M7
+# release 2.4 hands off its own layout, whose abstract opens the whole keep-out square on M5 to M7
 # but for the straps and their vias, with no clock net held there
 HANDOFF_BUILD ?= $(V22_BUILD)
 HANDOFF_WINDOW ?= flow/v2/window.tcl

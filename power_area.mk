@@ -1,4 +1,4 @@
-# standard-cell power and cells as placed against flow/v21/power_area.tcl, on the 2.3 layout
+# standard-cell power and cells as placed against flow/v21/power_area.tcl, on the 2.4 layout
 POWER_AREA_DEF ?= build/v22/6_final.def
 POWER_AREA_POWER ?= build/signoff/dsp_tile_v22/power/instances.tsv
 POWER_AREA_OUT ?= build/v22/power_area
@@ -32,7 +32,7 @@ power-area:
 	$(call power_area_inputs,$(POWER_AREA_DEF) $(POWER_AREA_POWER) $(POWER_AREA_BARS))
 	@mkdir -p $(POWER_AREA_OUT)
 	$(POWER_AREA_RUN) --bars $(POWER_AREA_BARS) --power $(POWER_AREA_POWER) --def $(POWER_AREA_DEF) \
-	  --out $(POWER_AREA_OUT)/report.txt --name "release 2.3"
+	  --out $(POWER_AREA_OUT)/report.txt --name "release 2.4"
 
 # release 2.0 must miss both main bars
 power-area-release-2.0:

@@ -1,4 +1,4 @@
-# the current release, 2.3 (2.2 before it): the RTL synthesized by the release script and laid out by
+# the current release, 2.4 (2.3 and 2.2 before it): the RTL synthesized by the release script and laid out by
 # the 2.1 flow, with the pins, pin order and outline of 2.1 and a hot-set core ranked again on this
 # netlist
 V22_BUILD = build/v22

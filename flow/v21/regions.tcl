@@ -110,8 +110,8 @@ proc macro_box {name} {
 
 # each hot set in a region of a slab of the band beside the square and a strip along one more of
 # its sides, the slab widened until the cells fill the region's free area at the region density.
-# With a ranked list, the hottest cells fill the ring of 5 um bins along those two sides at the
-# same density, so that the hot spot's peak lies against the square rather than wherever the
+# With a ranked list, the hottest cells fill the ring of 5 um bins along those two sides at
+# hot_core_density, so that the hot spot's peak lies against the square rather than wherever the
 # placer puts the densest cells of a uniform region; where a hot set takes a second column, the
 # next cells of the list fill it, so that more of the bins within the share radius hold the
 # hottest cells rather than any of the set.
@@ -151,7 +151,7 @@ foreach {group_name prefixes side strip} $hot_sets {
 
     # a second column of bins beside the core's column, for the hot sets named in
     # hot_core_second_column, whose bins' centres lie within 18 um of the square's centre, inside
-    # the hot-spot share radius; it is filled at hot_core_second_density, under the region
+    # the hot-spot share radius; it is filled at hot_core_second_density, under the core's
     # density, so that the 10 um bins across both columns stay within the band's 65% limit
     if {$core_name in $hot_core_second_column} {
       if {$side eq "west"} {
@@ -172,7 +172,7 @@ foreach {group_name prefixes side strip} $hot_sets {
     foreach ring $rings {
       lassign $ring ring_name ring_boxes
       set ring_free [free_area $ring_boxes]
-      set ring_density [expr {$ring_name eq $core_name ? $region_density : $hot_core_second_density}]
+      set ring_density [expr {$ring_name eq $core_name ? $hot_core_density : $hot_core_second_density}]
       set core {}
       set core_area 0
       while {$core_area < $ring_density * $ring_free && $next < [llength $ranked]} {

@@ -34,3 +34,8 @@ set hot_set_channels {}
 # gave 27.1% but took the fullest 10 um bin of the band to 65.6%, over its 65% limit.
 set hot_core_second_column {pe_y_core}
 set hot_core_second_density 0.50
+
+# fill of each hot set's core column and row of 5 um bins against the square. The 10 um bins of
+# the band that span PE Y's core and its second column reached 68.3% on a trial with both at the
+# region density of 0.62, so the core stays at 0.59 while the regions around it pack at 0.62.
+set hot_core_density 0.59

@@ -144,7 +144,7 @@ standard cell's power on the FIR workload over the cell's own box, in 5 um
 bins registered to the square's edges, and divides each bin's power by its
 placeable area (inside the core, less macros and the square), with the
 activity that sign-off's power check reads (``make v22-hotspot-bars``, on the
-2.3 sign-off's power of each instance). A clock buffer whose sinks all lie in
+2.4 sign-off's power of each instance). A clock buffer whose sinks all lie in
 one PE counts as that PE's power. Bins with under 5 um2 placeable take no part
 in the peak search. Macro power is left out of the map, because its figures
 are estimates on typical-only views and a macro's 2.3 mW would outweigh any
@@ -156,31 +156,31 @@ bin of standard cells.
          with the macros, the keep-out, the 20 um circle and both PE peaks
 
 ================================================ =========================
-Figure (release 2.3, estimates)                  Value
+Figure (release 2.4, estimates)                  Value
 ================================================ =========================
-standard-cell power, FIR workload, TT            10.42 mW
-PE X and PE Y, their clock buffers counted       6.55 mW (63% of it)
-PE X peak bin                                    (41.50, 60.14) to (46.50,
-                                                 65.14) um, 0.0787 mW,
-                                                 10.0 um from the centre,
-                                                 against the west edge
-PE Y peak bin                                    (61.50, 70.14) to (66.50,
-                                                 75.14) um, 0.0647 mW,
+standard-cell power, FIR workload, TT            10.30 mW
+PE X and PE Y, their clock buffers counted       6.37 mW (62% of it)
+PE X peak bin                                    (41.50, 70.14) to (46.50,
+                                                 75.14) um, 0.0636 mW,
                                                  14.1 um from the centre,
-                                                 at the north-east corner
-best bin against the square / best elsewhere     PE X 1.41, PE Y 1.05
-PE power within 20 um of the square's centre     PE X 29.3%, PE Y 25.8%
+                                                 at the north-west corner
+PE Y peak bin                                    (61.50, 50.14) to (66.50,
+                                                 55.14) um, 0.0734 mW,
+                                                 14.1 um from the centre,
+                                                 at the south-east corner
+best bin against the square / best elsewhere     PE X 1.07, PE Y 1.13
+PE power within 20 um of the square's centre     PE X 28.8%, PE Y 26.2%
 macros, Liberty figures                          34.1 mW
 ================================================ =========================
 
-Both PEs' peaks lie against the square: PE X's at its west edge, PE Y's at
-its north-east corner, where the core column along the east edge meets the
-square's corner. Each PE's multiplier and ALU fill the band beside the
-square, the bins against the square hold the cells that were hottest in a
-placement trial of the 2.3 netlist, and PE Y's core has a second column of
-the next hottest cells beside the first. PE Y's lead over its best bin
-elsewhere is thin (1.05), so a monitor in the square reads PE X's hot spot
-clearly and PE Y's about as strongly as PE Y's next hottest bin.
+Both PEs' peaks lie against the square: PE X's at its north-west corner, PE
+Y's at its south-east corner, each where a core's column meets its row. Each
+PE's multiplier and ALU fill the band beside the square, the bins against the
+square hold the cells that were hottest in a placement trial of the 2.3
+netlist, and PE Y's core has a second column of the next hottest cells beside
+the first. Both leads over the best bin elsewhere are thin (PE X 1.07, PE Y
+1.13), so a monitor in the square reads each PE's hot spot only a little more
+strongly than that PE's next hottest bin.
 
 Power
 -----
@@ -242,26 +242,27 @@ under Figures of the release run.
 Figures of the release run
 --------------------------
 
-These figures were measured by the release 2.3 sign-off run on its layout
-(commit 2119f87), and the SRAM clock figures by the project's clock-skew check
-on the same layout. Release 2.2's are in ``runs/2026-12-23-release-2.2.rst``,
-and the two are compared in ``runs/2026-12-23-release-2.3.rst``. The clock
-tree is built again, so a top balanced to release 2.2's insertion delay must
-balance again: the mean arrival is 2.9 ps later at SS and 3.3 ps later at FF.
+These figures were measured by the release 2.4 sign-off run on its layout
+(commit cf19bbb), and the SRAM clock figures by the project's clock-skew check
+on the same layout. Release 2.3's are in ``runs/2026-12-23-release-2.3.rst``,
+and the two are compared in ``runs/2026-12-23-release-2.4.rst``. The clock
+tree is built again, so a top balanced to release 2.3's insertion delay must
+balance again: the mean arrival is 12.1 ps later at SS and 8.6 ps later at
+FF.
 
 ======================================================== ==========================
 Figure                                                   Value
 ======================================================== ==========================
-clock insertion delay, mean arrival at the registers, SS 253.1 ps (2.2: 250.2 ps)
-clock insertion delay, FF                                142.7 ps (2.2: 139.4 ps)
-clock skew                                               54.2 ps
-port registers against the mean arrival, func and bist   8.4 ps (SS)
-port registers against the mean arrival, shift           28.5 ps (SS)
-SRAM clock pins against their registers, SS and FF       42.0 ps and 20.7 ps
-static IR drop, worst rail                               1.16% (8.14 mV), estimate
-power on the FIR workload, TT                            53.0 mW, estimate
+clock insertion delay, mean arrival at the registers, SS 265.2 ps (2.3: 253.1 ps)
+clock insertion delay, FF                                151.3 ps (2.3: 142.7 ps)
+clock skew                                               50.5 ps
+port registers against the mean arrival, func and bist   13.2 ps (SS)
+port registers against the mean arrival, shift           30.3 ps (SS)
+SRAM clock pins against their registers, SS and FF       52.3 ps and 25.4 ps
+static IR drop, worst rail                               1.17% (8.16 mV), estimate
+power on the FIR workload, TT                            52.8 mW, estimate
 part of that power in the macros                         42.5 mW, estimate
-standard-cell power on the FIR workload, TT              10.42 mW, estimate
+standard-cell power on the FIR workload, TT              10.30 mW, estimate
 ======================================================== ==========================
 
 
@@ -406,14 +407,13 @@ Budgets count from the mean clock arrival at the tile's registers. With
 ``scan_mode`` high the macros are bypassed, and the logic around each of them
 is controllable and observable through the bypass registers.
 
-The chains below were read from the hand-off chain file of release 2.3.
-Release 2.3 has 5,457 flops, two fewer than 2.2, so chains 4 and 8 are one
-flop shorter than in 2.2 and no longer invert. Each chain keeps the flops that
-the stitch gave it by location, and after the clock tree its flops are
-ordered by the tree net that clocks them, so the order of the flops differs
-from 2.2's. The SDFH scan cells have only an inverted output, so each cell
-inverts the shifted data, and a chain of odd length delivers its input
-inverted at its output. The hand-off chain file gives the order of the flops
+The chains below were read from the hand-off chain file of release 2.4.
+Release 2.4 has 5,457 flops, as 2.3, and the same lengths and polarities per
+chain. Each chain keeps the flops that the stitch gave it by location, and
+after the clock tree its flops are ordered by the tree net that clocks them,
+so the members and order of each chain's flops differ from 2.3's. The SDFH
+scan cells have only an inverted output, so each cell inverts the shifted
+data, and a chain of odd length delivers its input inverted at its output. The hand-off chain file gives the order of the flops
 and the polarity of each cell.
 
 ===== ================ ================= ===== ==========================
@@ -441,11 +441,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database of the layout,
-which for release 2.3 is its own new layout of the RTL with the repair of R40
+which for release 2.4 is its own new layout of the RTL with the repair of R40
 in 2.1's slot. Its abstract equals release 2.1's in outline, all 190 pins and
 every obstruction, and over the square it holds only the straps and their
-vias on M5 to M7, so a top built against the 2.1 or 2.2 abstract needs no
-change to its floorplan. ``make handoff-check`` lists each difference. The
+vias on M5 to M7, so a top built against the 2.1, 2.2 or 2.3 abstract needs
+no change to its floorplan. ``make handoff-check`` lists each difference. The
 timing models, netlist, parasitics and scan chains are new, and the top must
 take all of them again. Each timing model is written in a session of its own,
 one mode and corner at a time, so that the fast model carries the fast

@@ -353,9 +353,10 @@ This section describes the floorplan of releases 1.0 to 1.2. Release 2.0
 keeps its outline, pins, macro rows, keep-out and grid and changes the band,
 as the subsection Release 2.0 below describes, release 2.1 keeps 2.0's
 floorplan and changes the later stages (subsection Release 2.1), and release
-2.2 lays the repaired RTL out by the 2.1 flow (subsection Release 2.2), and
+2.2 lays the repaired RTL out by the 2.1 flow (subsection Release 2.2),
 release 2.3 lays the RTL with the repair of R40 out again (subsection
-Release 2.3).
+Release 2.3), and release 2.4 lays the same RTL out with denser regions
+(subsection Release 2.4).
 
 The outline is a rectangle of 1.3:1, wide east-west, fixed at RTL freeze from
 the measured cell area (see RTL freeze below): the die is 162.00 x 125.28 um
@@ -584,6 +585,26 @@ margins, and these changes:
   stitch made it. The two stages of each synchronizer stay together, and no
   chain ends on a first stage.
 
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 lays the RTL of release 2.3 out by the 2.3 flow with one change
+of densities (``flow/v2/settings.tcl`` and ``flow/v21/settings.tcl``):
+
+- The placer aims at 62% and the hot sets' regions are sized for 62%, where
+  releases 2.0 to 2.3 used 59%. The denser placement shortens the signal
+  wires and the clock tree, which is where the standard-cell power of the FIR
+  workload goes.
+- Each hot set's core against the square keeps a fill of 59%
+  (``hot_core_density``) and PE Y's second column 50%. With the cores at the
+  region density of 62% a trial took the band's 10 um bins that span PE Y's
+  core and second column to 68.3%, over the 65% limit of section Floorplan.
+
+The outline, pins, pin order, macros, keep-out, window, grid, region shapes,
+the ranked core list and the later stages are those of release 2.3. The
+ranked list was taken from a trial placed at 59% and was not ranked again at
+62%.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -610,7 +631,7 @@ macro pin against sign-off's parasitics (1.4 ps).
 Power and area classes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 2.1 to 2.3 are judged on their standard cells, which are every
+Releases 2.1 to 2.4 are judged on their standard cells, which are every
 placed instance except the macros, fillers, tap cells and decaps. Each standard cell falls in
 the first class of the table below whose rule it meets. A rule names the
 cell's master or the start of its instance name, except the clock-buffer rule,
@@ -897,6 +918,11 @@ BISTDMA flagged in    A DM or PM transfer during BIST set BISTDMA a cycle late f
 its own cycle         the request behind it (R40). The DM and PM controllers flag it
 (release 2.3)         in the request's cycle, and the RTL is laid out again
                       (subsection Release 2.3).
+Layout again at 62%   Release 2.3 drew more standard-cell power on the FIR workload
+density, the same     than release 2.1. The placer and the hot sets' regions pack
+RTL, pins and         at 62% in place of 59%, the cores against the square keep
+floorplan             59%, and the layout is made again (subsection Release 2.4).
+(release 2.4)
 ===================== ==============================================================
 
 References

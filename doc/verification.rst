@@ -264,10 +264,10 @@ SIGNOFF PASS and all project checks pass.
 
 On each landing, CI runs ``signoff run signoff/dsp_tile_v22.toml --only
 lock,design,bench,coverage,mutants``. It then runs the flow of the delivered
-release, 2.3, through placement (synthesis, floorplan with the window's
+release, 2.4, through placement (synthesis, floorplan with the window's
 blockages and the hot-set regions, placement and scan stitch in
 ``build/v22``), the equivalence check of the placed netlist against the RTL,
-``signoff run --early`` on the placed DEF and the 2.3 floorplan check (band
+``signoff run --early`` on the placed DEF and the 2.4 floorplan check (band
 density, cache pair, regions and the targets of release 1.0). The floorplan
 stage fails on an illegal macro or an unconnected supply, and the early
 sign-off on an unconstrained endpoint or a constraint that matches nothing.
@@ -348,8 +348,8 @@ window cases and the scratch-top route on release 1.1's abstract
 (``tests/cases/handoff``).
 
 
-Releases 2.2 and 2.3
---------------------
+Releases 2.2 to 2.4
+-------------------
 
 Release 2.2 repaired the RTL faults R35 to R39. Each repair has a bench test
 that fails on the 2.1 RTL and passes on the repaired RTL
@@ -367,8 +367,12 @@ bench checks that each controller flags a transfer during BIST in the cycle of
 its request. The reference model needed no change: it performs each request
 in order and sets the bit before the next.
 
+Release 2.4 lays the RTL of release 2.3 out again with the densities of the
+specification's subsection Release 2.4. Its RTL, and so its bench, coverage
+and mutant runs, are those of 2.3.
+
 ``signoff/dsp_tile_v22.toml`` runs every sign-off check on ``rtl/`` and the
-layout of the current release, 2.3, with a frozen check of pins, pin order and
+layout of the current release, 2.4, with a frozen check of pins, pin order and
 outline against the frame of the 2.1 final DEF
 (``signoff/dsp_tile_v21_frame.def``). ``make signoff`` builds the release from
 a clean checkout and runs sign-off, the project's own checks, the floorplan
@@ -388,7 +392,7 @@ figure and its cause:
   ``dsp_tile:CHECK`` or ``dsp_tile:CHECK:ITEM``, bench runs that fail as
   ``dsp_tile:bench:run/NAME``, and the project checks that miss under their
   keys from the table above, which have no colon. It now holds
-  ``power_area_power_bar`` (standard-cell power of release 2.3 against its
+  ``power_area_power_bar`` (standard-cell power of release 2.4 against its
   bar) and the row that lets bench items stand open while a change to the
   released design is open.
 * No ``signoff/pending`` is kept, since the command takes only one list.

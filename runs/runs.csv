@@ -69,3 +69,7 @@ v23-trial-S,2026-12-23,finish and sign-off power (buffer search widened; not kep
 v23-trial-W,2026-12-23,finish and sign-off power (PE Y column at 50%; kept as release 2.3),16,33227,37889,26.4,0,13.0,0,0,,2026-12-23-v23-layout.rst
 v23-trial-W2,2026-12-23,finish and sign-off power (sizing reserve 10 ps; not kept),16,33227,37889,24.9,0,13.1,0,0,,2026-12-23-v23-layout.rst
 release-2.3,2026-12-23,sign-off (pass) and release (pass); power-area check misses its power bar (10.424 mW),16,33227,37889,36.4,0,12.8,0,0,5465,2026-12-23-release-2.3.rst
+v24-trial-X1,2026-12-23,finish and sign-off power (placer at 62% in regions sized for 59%; 10.718 mW; not kept),16,33227,38899,26.6,0,13.6,0,0,,2026-12-23-v24-layout.rst
+v24-trial-X2,2026-12-23,finish and sign-off power (placer and regions at 62% with cores at 59%; 10.303 mW; kept as release 2.4),16,33227,38546,25.2,0,13.2,0,0,,2026-12-23-v24-layout.rst
+v24-trial-X3,2026-12-23,placement (placer at 65% in regions sized for 59%; band 68.8% over the limit; not kept),16,33227,,,,,,,,2026-12-23-v24-layout.rst
+release-2.4,2026-12-23,sign-off (pass) and release (pass); power-area check misses its power bar (10.303 mW),16,33227,38546,36.9,0,12.6,0,0,5492,2026-12-23-release-2.4.rst

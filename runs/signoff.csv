@@ -60,20 +60,20 @@ dsp_tile_v21,synth_cells,33065
 dsp_tile_v21,timed_endpoints,36857
 dsp_tile_v21,wire_length_um,462953
 dsp_tile_v22,bench_fir_macs_per_cycle,1.94
-dsp_tile_v22,cell_area_um2,5464.57
+dsp_tile_v22,cell_area_um2,5491.99
 dsp_tile_v22,core_area_um2,19073
 dsp_tile_v22,die_area_um2,20295.4
-dsp_tile_v22,excepted_endpoints,36
+dsp_tile_v22,excepted_endpoints,40
 dsp_tile_v22,exceptions,14
-dsp_tile_v22,hold_slack_ns,0.012837
+dsp_tile_v22,hold_slack_ns,0.012645
 dsp_tile_v22,max_delays_ns,1.25
 dsp_tile_v22,multicycles,7
 dsp_tile_v22,period_ns,1.25
-dsp_tile_v22,power_mw,52.9737
-dsp_tile_v22,setup_slack_ns,0.036429
+dsp_tile_v22,power_mw,52.8471
+dsp_tile_v22,setup_slack_ns,0.036856
 dsp_tile_v22,synth_cells,33213
 dsp_tile_v22,timed_endpoints,37038
-dsp_tile_v22,wire_length_um,460447
+dsp_tile_v22,wire_length_um,442902
 dsp_tile_window,bench_fir_macs_per_cycle,1.94
 dsp_tile_window,cell_area_um2,5659.74
 dsp_tile_window,core_area_um2,19073
